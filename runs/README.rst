@@ -23,6 +23,7 @@ r08   c78293e, sign-off      SIGNOFF PASS      +63.1 ps   0    +7.2 ps   0      
 r09   aee2023, mutants       bench             n/a        n/a  n/a       n/a       n/a  n/a
 r10   4e3de4a, release run   SIGNOFF PASS      +64.0 ps   0    +2.5 ps   0         0    6,468 um2
 r11   b1f9f6e, release       SIGNOFF PASS      +64.0 ps   0    +2.5 ps   0         0    6,468 um2
+r12   b1f9f6e, 1.1 bench     bench, 2 fail     n/a        n/a  n/a       n/a       n/a  n/a
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -45,6 +46,8 @@ The records:
   finding T3.
 * ``r10_release.rst``: runs r10 and r11, one ``make signoff`` each from a clean
   checkout, and release 1.0.
+* ``r12_before_figures.rst``: the rates of release 1.0 in the bench runs
+  ``+test=appends`` and ``+test=hot``.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record``, against which later sign-off runs

@@ -56,12 +56,17 @@ Closed: the full-size RTL and its self-checking testbench, the constraints by
 mode, the flow from synthesis to a routed GDS that repeats byte for byte, the
 refill rate with one-element buckets in separate table words, parity checking
 with error injection, the hand-off views with their checks, and the whole
-sign-off with SIGNOFF PASS from a clean checkout. Nothing stands in
-`signoff/pending`. Known limitations, each with its figure and cause, are
-listed in the specification (section 19) and the release notes: appends that
-each link behind an old tail outside the pipeline are accepted at one every 2
-cycles, a hot bucket inside a sparse backlog gives one grant every 1.91 cycles,
-and the placed cell count is above the estimate of 49,000. The block is one
+sign-off with SIGNOFF PASS from a clean checkout.
+
+Open: release 1.0 misses the required rate of one enqueue and one grant every
+1.5 cycles in two traffic patterns, and both stand in `signoff/pending` as the
+project's own rows with their figures and causes (specification, section 19).
+Appends that each link behind an old tail outside the pipeline are accepted at
+one every 2.083 cycles, and a hot bucket inside a sparse backlog gives one
+grant every 1.929 cycles (run r12, the RTL of release 1.0 with the bench runs
+`+test=appends` and `+test=hot`). The sign-off command does not measure these
+two runs for release 1.0, so its SIGNOFF PASS does not cover them. The placed
+cell count is above the estimate of 49,000. The block is one
 level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
