@@ -2,20 +2,32 @@
 # handoff.mk    Hand-off views of pifo and their checks
 # ==============================================================================
 
-SIGNOFF_DIR  ?= build/signoff/$(DESIGN)
 TIMER        ?= sta -no_init -no_splash -exit
 PYTHON       ?= python3
 
-HANDOFF       = $(BUILD)/handoff
-HANDOFF_WORK  = $(HANDOFF)/work
-HANDOFF_LOGS  = $(HANDOFF)/logs
-HANDOFF_KEYS := $(BUILD)/keys
-HANDOFF_ENV   = $(LAYOUT_ENV) HANDOFF=$(HANDOFF) SIGNOFF_DIR=$(SIGNOFF_DIR)
-CORNERS       = SS TT FF
-MODEL_SDC     = $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
+# Release 1.0 stands in build/pifo with its sign-off in build/signoff/pifo.
+# Any other build folder, such as an ECO's build/eco1, takes its sign-off from
+# build/signoff/pifo_eco1, its database from final.odb, and is held to the
+# views of release 1.0, whose pins it must keep.
+RELEASE_BUILD    = build/$(DESIGN)
+IS_RELEASE       = $(filter $(RELEASE_BUILD),$(patsubst %/,%,$(BUILD)))
+SIGNOFF_DIR     ?= build/signoff/$(if $(IS_RELEASE),$(DESIGN),$(DESIGN)_$(notdir $(patsubst %/,%,$(BUILD))))
+FINAL_ODB       ?= $(if $(IS_RELEASE),$(BUILD)/8_final.odb,$(BUILD)/final.odb)
+SCAN_CHAINS     ?= $(BUILD)/scan_chains.txt
+RELEASE_HANDOFF ?= $(if $(IS_RELEASE),,$(RELEASE_BUILD)/handoff)
+
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_WORK     = $(HANDOFF)/work
+HANDOFF_LOGS     = $(HANDOFF)/logs
+HANDOFF_KEYS    := $(BUILD)/keys
+HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF=$(HANDOFF) SIGNOFF_DIR=$(SIGNOFF_DIR) FINAL_ODB=$(FINAL_ODB)
+CORNERS          = SS TT FF
+MODEL_SDC        = $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
+SHIFT_SDC        = constraints/$(DESIGN)_shift.sdc
+SHIFT_MODEL_SDC  = $(HANDOFF_WORK)/$(DESIGN)_shift_model.sdc
 
 HANDOFF_VIEWS  = $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pins
-HANDOFF_MODELS = $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_MODELS = $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SPEF   = $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_SDC    = $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF)/$(DESIGN)_boundary.txt
 HANDOFF_ALL    = $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN).gds \
@@ -46,20 +58,25 @@ $(HANDOFF_KEYS)/handoff_parasitics.key: FORCE
 	$(call write_key,sha256sum $(BUILD)/final.def $(foreach corner,$(CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef))
 
 $(HANDOFF_KEYS)/handoff.key: FORCE
-	$(call write_key,sha256sum flow/handoff.tcl flow/settings.tcl $(BUILD)/8_final.odb \
+	$(call write_key,sha256sum flow/handoff.tcl flow/settings.tcl $(FINAL_ODB) \
 	    && echo '$(PNR)' $(if $(PNR_VERSION),&& $(PNR_VERSION)))
 
 $(HANDOFF_KEYS)/handoff_gds.key: FORCE
 	$(call write_key,sha256sum $(BUILD)/final.gds)
 
 $(HANDOFF_KEYS)/handoff_chains.key: FORCE
-	$(call write_key,sha256sum $(BUILD)/scan_chains.txt)
+	$(call write_key,sha256sum $(SCAN_CHAINS))
 
-.PRECIOUS: $(HANDOFF_KEYS)/handoff_model_%.key
+.PRECIOUS: $(HANDOFF_KEYS)/handoff_model_%.key $(HANDOFF_KEYS)/handoff_shift_model_%.key
 
 $(HANDOFF_KEYS)/handoff_model_%.key: $(HANDOFF_KEYS)/handoff_parasitics.key $(MODEL_SDC) FORCE
 	$(call write_key,sha256sum flow/handoff_model.tcl flow/handoff_corner.tcl flow/settings.tcl \
-	    $(BUILD)/8_final.odb $(MODEL_SDC) $(SIGNOFF_DIR)/parasitics/$*.spef \
+	    $(FINAL_ODB) $(MODEL_SDC) $(SIGNOFF_DIR)/parasitics/$*.spef \
+	    && echo '$(PNR)' $(if $(PNR_VERSION),&& $(PNR_VERSION)))
+
+$(HANDOFF_KEYS)/handoff_shift_model_%.key: $(HANDOFF_KEYS)/handoff_parasitics.key $(SHIFT_MODEL_SDC) FORCE
+	$(call write_key,sha256sum flow/handoff_model.tcl flow/handoff_corner.tcl flow/handoff_shift.tcl \
+	    flow/settings.tcl $(FINAL_ODB) $(SHIFT_MODEL_SDC) $(SIGNOFF_DIR)/parasitics/$*.spef \
 	    && echo '$(PNR)' $(if $(PNR_VERSION),&& $(PNR_VERSION)))
 
 # ------------------------------------------------------------------------------
@@ -71,7 +88,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_KEYS)/handoff.key
 
 # The models are written without the assumed input driver, which would
 # otherwise be counted into every arc, the clock's included.
-$(MODEL_SDC): $(FUNC_SDC)
+$(HANDOFF_WORK)/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell\b/d' $< > $@.new
 	@if grep -q 'set_driving_cell' $@.new; then echo "driving cells left in $@"; rm -f $@.new; exit 1; fi
@@ -80,7 +97,10 @@ $(MODEL_SDC): $(FUNC_SDC)
 # One corner a session: with several loaded, the fast model would take the
 # slow clock-to-output.
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_KEYS)/handoff_model_%.key
-	$(call run_handoff,flow/handoff_model.tcl,model_$*,CORNER=$* MODEL_SDC=$(MODEL_SDC))
+	$(call run_handoff,flow/handoff_model.tcl,model_$*,CORNER=$* MODE=func MODEL_SDC=$(MODEL_SDC))
+
+$(HANDOFF)/$(DESIGN)_shift_%.lib: $(HANDOFF_KEYS)/handoff_shift_model_%.key
+	$(call run_handoff,flow/handoff_model.tcl,model_shift_$*,CORNER=$* MODE=shift MODEL_SDC=$(SHIFT_MODEL_SDC))
 
 $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_KEYS)/handoff_parasitics.key
 	@mkdir -p $(@D)
@@ -92,7 +112,7 @@ $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_KEYS)/handoff_gds.key
 
 $(HANDOFF)/$(DESIGN)_scan_chains.txt: $(HANDOFF_KEYS)/handoff_chains.key
 	@mkdir -p $(@D)
-	cp $(BUILD)/scan_chains.txt $@
+	cp $(SCAN_CHAINS) $@
 
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
@@ -112,12 +132,18 @@ $(HANDOFF)/$(DESIGN)_boundary.txt: doc/integration.rst
 # Checks
 # ------------------------------------------------------------------------------
 
+# An ECO's views are also held to the pins, abstract and pin order of release
+# 1.0, which must exist.
+RELEASE_VIEWS = $(if $(RELEASE_HANDOFF),$(RELEASE_HANDOFF)/$(DESIGN).lef $(RELEASE_HANDOFF)/$(DESIGN).pins \
+                    $(RELEASE_BUILD)/final.def)
+
 $(HANDOFF)/checks/views.pass: $(HANDOFF_ALL) scripts/check_views.py scripts/check_floorplan.py \
-        flow/handoff_ports.tcl flow/handoff_corner.tcl $(FUNC_SDC)
+        flow/handoff_ports.tcl flow/handoff_corner.tcl flow/handoff_shift.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+        $(RELEASE_VIEWS)
 	@rm -f $@
 	@start=$$(date +%s); \
 	$(PYTHON) scripts/check_views.py views --build $(BUILD) --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) \
-	    --timer "$(TIMER)" && \
+	    --scan-chains $(SCAN_CHAINS) --timer "$(TIMER)" $(if $(RELEASE_HANDOFF),--release $(RELEASE_HANDOFF)) && \
 	echo "checks $$(( $$(date +%s) - start )) s" >> $(HANDOFF_LOGS)/times.txt
 	@touch $@
 
@@ -141,3 +167,41 @@ $(HARNESS)/harness.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_SS.lib $(w
 
 .PHONY: handoff-harness
 handoff-harness: $(HARNESS)/harness.rpt
+
+# ------------------------------------------------------------------------------
+# Hold at a top
+# ------------------------------------------------------------------------------
+
+HOLD_GAP     ?= 11.76
+HOLD_HARNESS  = $(HANDOFF)/hold_gap_$(HOLD_GAP)
+HOLD_ENV      = $(LAYOUT_ENV) HANDOFF=$(HANDOFF) HARNESS=$(HOLD_HARNESS) HARNESS_GAP=$(HOLD_GAP)
+HOLD_SCRIPTS  = tests/harness/pair.tcl tests/harness/approved_cells.tcl tests/harness/harness.sdc flow/settings.tcl
+
+# A harness session in the place-and-route tool: $(1) script, $(2) more environment.
+define run_hold
+	@mkdir -p $(HOLD_HARNESS)
+	@echo "$(strip $(2)) $(PNR) tests/harness/$(1).tcl"
+	@$(2) $(HOLD_ENV) $(PNR) tests/harness/$(1).tcl > $(HOLD_HARNESS)/$(1)$(3).log 2>&1 \
+	    || { tail -n 30 $(HOLD_HARNESS)/$(1)$(3).log; exit 1; }
+endef
+
+# The pair stands apart at the pitch of the integration notes. Its tree is
+# built at SS, its hold is repaired at FF with the top's own buffers, and it is
+# timed again at SS and at FF, each corner in a session of its own.
+$(HOLD_HARNESS)/tree.odb: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_SS.lib $(DONT_USE) \
+        tests/harness/harness_tree.tcl $(HOLD_SCRIPTS) $(wildcard tools/hooks/cts_options*.tcl)
+	$(call run_hold,harness_tree,HARNESS_CORNER=SS)
+
+$(HOLD_HARNESS)/hold.odb: $(HOLD_HARNESS)/tree.odb $(HANDOFF)/$(DESIGN)_FF.lib tests/harness/harness_hold.tcl
+	$(call run_hold,harness_hold,HARNESS_CORNER=FF)
+
+$(HOLD_HARNESS)/corner_%.rpt: $(HOLD_HARNESS)/hold.odb $(HANDOFF)/$(DESIGN)_%.lib tests/harness/harness_corner.tcl
+	$(call run_hold,harness_corner,HARNESS_CORNER=$*,_$*)
+
+$(HOLD_HARNESS)/hold.pass: $(HOLD_HARNESS)/corner_SS.rpt $(HOLD_HARNESS)/corner_FF.rpt scripts/check_views.py
+	@rm -f $@
+	$(PYTHON) scripts/check_views.py harness --harness $(HOLD_HARNESS)
+	@touch $@
+
+.PHONY: handoff-hold
+handoff-hold: $(HOLD_HARNESS)/hold.pass

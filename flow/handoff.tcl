@@ -8,7 +8,7 @@ set handoff_dir [setting HANDOFF $build_dir/handoff]
 set work_dir    $handoff_dir/work
 file mkdir $work_dir
 
-read_db $build_dir/8_final.odb
+read_db [setting FINAL_ODB $build_dir/8_final.odb]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

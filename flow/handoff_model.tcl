@@ -1,13 +1,18 @@
 # ==============================================================================
-# handoff_model.tcl    Liberty timing model of pifo at one corner
+# handoff_model.tcl    Liberty timing model of pifo, one corner and mode
 # ==============================================================================
 
 source flow/settings.tcl
 source flow/handoff_corner.tcl
 
+set mode [setting MODE func]
+if {$mode ni {func shift}} {
+    error "MODE must be func or shift, not '$mode'"
+}
 set handoff_dir [setting HANDOFF $build_dir/handoff]
-set model_sdc   [setting MODEL_SDC $handoff_dir/work/${design_top}_func_model.sdc]
-set model_file  $handoff_dir/${design_top}_$corner.lib
+set model_sdc   [setting MODEL_SDC $handoff_dir/work/${design_top}_${mode}_model.sdc]
+set model_name  [expr {$mode eq "func" ? "${design_top}_$corner" : "${design_top}_${mode}_$corner"}]
+set model_file  $handoff_dir/$model_name.lib
 
 # ------------------------------------------------------------------------------
 # Routed block at this corner
@@ -18,19 +23,22 @@ set model_file  $handoff_dir/${design_top}_$corner.lib
 foreach lib $corner_libs {
     read_liberty $lib
 }
-read_db $build_dir/8_final.odb
+read_db [setting FINAL_ODB $build_dir/8_final.odb]
 read_spef $spef_file
 
-# The copy of the functional constraints has no driving cells, so no arc
-# counts the block's assumed input driver.
+# The copy of the mode's constraints has no driving cells, so no arc counts
+# the block's assumed input driver.
 read_sdc $model_sdc
+if {$mode eq "shift"} {
+    source flow/handoff_shift.tcl
+}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Model
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $model_file
+write_timing_model -library_name $model_name -cell_name $design_top $model_file
 
 # The tool gives the cell area of the netlist and no leakage. The model takes
 # the die area, which is what a top places, and the leakage of this corner.
@@ -64,4 +72,4 @@ if {![regsub {\n(\s*)area\s*:\s*[0-9.eE+-]+\s*;?} $body \
 set model [open $model_file w]
 puts -nonewline $model $head$body
 close $model
-puts "model $corner: area [format %.1f $die_area] um2, leakage [format %.3f [expr {$leakage_watts * 1e3}]] mW"
+puts "model $model_name: area [format %.1f $die_area] um2, leakage [format %.3f [expr {$leakage_watts * 1e3}]] mW"

@@ -2,14 +2,16 @@
 # handoff_ports.tcl    Port slacks of the flat block or its model
 # ==============================================================================
 
-# Run in the timer with VIEW set to flat or model. Both read the functional
-# constraints as signed off, so the two tables differ only by the model.
+# Run in the timer with VIEW set to flat or model and MODE to func or shift.
+# Both views read the mode's constraints as signed off, so the two tables
+# differ only by the model.
 
 source flow/settings.tcl
 source flow/handoff_corner.tcl
 
 set view     [setting VIEW ""]
-set sdc      [setting PORT_SDC constraints/${design_top}_func.sdc]
+set mode     [setting MODE func]
+set sdc      [setting PORT_SDC constraints/${design_top}_$mode.sdc]
 set table    [setting PORT_TABLE ""]
 set netlist  [setting PORT_NETLIST ""]
 set model    [setting PORT_MODEL ""]
@@ -54,6 +56,9 @@ switch -- $view {
 # at the pins, the same in both views. Inside the model session the lines that
 # name the block's own cells find nothing and are left to warn.
 read_sdc $sdc
+if {$mode eq "shift"} {
+    source flow/handoff_shift.tcl
+}
 set_propagated_clock [all_clocks]
 if {$view eq "flat"} {
     write_sdc -no_timestamp $table.sdc

@@ -20,11 +20,14 @@ from check_floorplan import read_def  # noqa: E402
 
 DESIGN = "pifo"
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 CLOSED_LAYERS = [f"M{n}" for n in range(1, 9)]
 CLOCKS = ("clk", "tclk")
+SCAN_CHAINS = 24
+TIMER_CHAIN = 23
 
 # Edges of the specification, by port name prefix. Everything else is south.
 EDGE_RULES = (("enq_", "west"), ("desc_", "east"), ("adv_", "north"), ("gnt_", "north"))
@@ -67,6 +70,15 @@ def sample(items, count=3):
     items = sorted(items)
     text = ", ".join(str(item) for item in items[:count])
     return text + (f" and {len(items) - count} more" if len(items) > count else "")
+
+
+def model_key(mode, corner):
+    return f"model {corner}" if mode == "func" else f"{mode} model {corner}"
+
+
+def model_file(handoff, mode, corner):
+    name = f"{DESIGN}_{corner}" if mode == "func" else f"{DESIGN}_{mode}_{corner}"
+    return os.path.join(handoff, name + ".lib")
 
 
 def sha256(path):
@@ -301,7 +313,7 @@ def check_parasitics(results, def_file, signoff_dir):
 # Views against each other
 # ------------------------------------------------------------------------------
 
-def check_views(results, build, handoff, signoff_dir):
+def check_views(results, build, handoff, signoff_dir, scan_chains):
     paths = {
         "def": os.path.join(build, "final.def"),
         "lef": os.path.join(handoff, f"{DESIGN}.lef"),
@@ -310,13 +322,14 @@ def check_views(results, build, handoff, signoff_dir):
         "pin order": os.path.join(handoff, f"{DESIGN}.pins"),
     }
     for corner in CORNERS:
-        paths[f"model {corner}"] = os.path.join(handoff, f"{DESIGN}_{corner}.lib")
+        for mode in MODES:
+            paths[model_key(mode, corner)] = model_file(handoff, mode, corner)
         paths[f"SPEF {corner}"] = os.path.join(handoff, f"{DESIGN}_{corner}.spef")
     views = {}
     readers = {"def": read_def, "lef": read_lef, "netlist": read_netlist_ports,
                "pg netlist": read_netlist_ports, "pin order": read_pin_order}
     for key, path in paths.items():
-        reader = readers.get(key) or (read_liberty if key.startswith("model") else read_spef_ports)
+        reader = readers.get(key) or (read_liberty if "model" in key else read_spef_ports)
         try:
             views[key] = reader(path)
         except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
@@ -337,7 +350,9 @@ def check_views(results, build, handoff, signoff_dir):
     signals["pg netlist"] = {n: d for n, d in views["pg netlist"][0].items() if n not in SUPPLIES}
     signals["pin order"] = {r["name"]: r["direction"] for r in views["pin order"] if r["edge"] != "supply"}
     for corner in CORNERS:
-        signals[f"model {corner}"] = {n: (p["direction"] or "").lower() for n, p in views[f"model {corner}"]["pins"].items()}
+        for mode in MODES:
+            key = model_key(mode, corner)
+            signals[key] = {n: (p["direction"] or "").lower() for n, p in views[key]["pins"].items()}
         signals[f"SPEF {corner}"] = views[f"SPEF {corner}"]
     reference = signals["DEF"]
     for key, ports in signals.items():
@@ -359,9 +374,10 @@ def check_views(results, build, handoff, signoff_dir):
         "pin order": {r["name"]: SUPPLIES.get(r["name"]) for r in views["pin order"] if r["edge"] == "supply"},
     }
     for corner in CORNERS:
-        pg = views[f"model {corner}"]["pg_pins"]
-        supplies[f"model {corner}"] = {n: {"primary_power": "POWER", "primary_ground": "GROUND"}.get(t)
-                                       for n, t in pg.items()}
+        for mode in MODES:
+            pg = views[model_key(mode, corner)]["pg_pins"]
+            supplies[model_key(mode, corner)] = {n: {"primary_power": "POWER", "primary_ground": "GROUND"}.get(t)
+                                                 for n, t in pg.items()}
     bad = [k for k, v in supplies.items() if v != SUPPLIES]
     results.check("supply pins", not bad,
                   "VDD (power) and VSS (ground) in the DEF, LEF, netlist with supplies, pin order and models"
@@ -470,22 +486,38 @@ def check_views(results, build, handoff, signoff_dir):
 
     # Models
     die_area = width * height
-    for corner in CORNERS:
-        model = views[f"model {corner}"]
+    for key in (model_key(mode, corner) for mode in MODES for corner in CORNERS):
+        model = views[key]
         clocks = {n: [kind for _, kind in model["pins"][n]["arcs"]] for n in CLOCKS if n in model["pins"]}
         no_tree = [n for n in CLOCKS if not {"min_clock_tree_path", "max_clock_tree_path"} <= set(clocks.get(n, []))]
         no_cap = [n for n, p in model["pins"].items() if p["capacitance"] is None]
         ok = (model["area"] is not None and abs(model["area"] - die_area) < 0.01
               and model["leakage"] is not None and model["leakage"] > 0 and not no_tree and not no_cap)
-        results.check(f"model {corner} cell", ok,
+        results.check(f"{key} cell", ok,
                       f"area {model['area']:.1f} um2 (the die), leakage {model['leakage']:.4g}, "
                       f"capacitance on every pin, clock tree on clk and tclk" if ok else
                       f"area {model['area']}, leakage {model['leakage']}, no tree on {no_tree}, "
                       f"no capacitance on {sample(no_cap) or 'none'}")
 
+    # Scan ports of the shift models. Chain 23 shifts on tclk, the others on clk,
+    # and scan_en is timed against both clocks.
+    for corner in CORNERS:
+        pins = views[model_key("shift", corner)]["pins"]
+        wanted = {("scan_en", clock, kind) for clock in CLOCKS for kind in ("setup_rising", "hold_rising")}
+        for chain in range(SCAN_CHAINS):
+            clock = "tclk" if chain == TIMER_CHAIN else "clk"
+            wanted |= {(f"scan_in[{chain}]", clock, "setup_rising"), (f"scan_in[{chain}]", clock, "hold_rising"),
+                       (f"scan_out[{chain}]", clock, "rising_edge")}
+        found = {(name, related, kind) for name, pin in pins.items() for related, kind in pin["arcs"]}
+        missing = sorted(wanted - found)
+        results.check(f"shift model {corner} scan", not missing,
+                      f"scan_in setup and hold, scan_out clock to output on the chain's clock, "
+                      f"scan_en to clk and tclk ({len(wanted)} arcs)" if not missing else
+                      f"{len(missing)} arcs missing, such as {sample(f'{n} {k} to {c}' for n, c, k in missing)}")
+
     # Copies
     copies = [(os.path.join(handoff, f"{DESIGN}.gds"), os.path.join(build, "final.gds")),
-              (os.path.join(handoff, f"{DESIGN}_scan_chains.txt"), os.path.join(build, "scan_chains.txt"))]
+              (os.path.join(handoff, f"{DESIGN}_scan_chains.txt"), scan_chains)]
     for corner in CORNERS:
         copies.append((os.path.join(handoff, f"{DESIGN}_{corner}.spef"),
                        os.path.join(signoff_dir, "parasitics", f"{corner}.spef")))
@@ -575,41 +607,48 @@ def sdc_ports(sdc_path, command):
     return ports
 
 
-def run_corner(build, handoff, signoff_dir, corner, timer, wrapper):
-    """Both sessions of a corner; the first failure, or None."""
+def timing_tag(mode, corner):
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
+def run_corner(build, handoff, signoff_dir, mode, corner, timer, wrapper):
+    """Both sessions of a mode at a corner; the first failure, or None."""
     work = os.path.join(handoff, "work")
-    common = {"BUILD": build, "CORNER": corner, "SIGNOFF_DIR": signoff_dir,
+    common = {"BUILD": build, "CORNER": corner, "MODE": mode, "SIGNOFF_DIR": signoff_dir,
+              "PORT_SDC": os.path.join("constraints", f"{DESIGN}_{mode}.sdc"),
               "SPEF": os.path.join(signoff_dir, "parasitics", f"{corner}.spef")}
     for view, netlist in (("flat", os.path.join(handoff, f"{DESIGN}.v")), ("model", wrapper)):
-        table = os.path.join(work, f"ports_{view}_{corner}.txt")
+        table = os.path.join(work, f"ports_{view}_{timing_tag(mode, corner)}.txt")
         if os.path.exists(table):
             os.remove(table)
         failure = run_session(timer, dict(common, VIEW=view, PORT_TABLE=table, PORT_NETLIST=netlist,
-                                          PORT_MODEL=os.path.join(handoff, f"{DESIGN}_{corner}.lib")),
+                                          PORT_MODEL=model_file(handoff, mode, corner)),
                               table.replace(".txt", ".log"))
         if failure:
             return f"{view}: {failure}"
     return None
 
 
-def check_timing(results, handoff, corner, failure):
+def check_timing(results, handoff, mode, corner, failure):
     work = os.path.join(handoff, "work")
+    tag = timing_tag(mode, corner)
+    label = corner if mode == "func" else f"{mode} {corner}"
     if failure:
-        return results.check(f"timing {corner}", False, failure)
+        return results.check(f"timing {label}", False, failure)
     tables = {}
     for view in ("flat", "model"):
         try:
-            tables[view] = read_slacks(os.path.join(work, f"ports_{view}_{corner}.txt"))
+            tables[view] = read_slacks(os.path.join(work, f"ports_{view}_{tag}.txt"))
         except (OSError, ValueError) as error:
-            return results.check(f"timing {corner}, {view}", False, str(error))
+            return results.check(f"timing {label}, {view}", False, str(error))
 
-    with open(os.path.join(work, f"ports_flat_{corner}.log")) as handle:
+    with open(os.path.join(work, f"ports_flat_{tag}.log")) as handle:
         unmatched = re.findall(r"^Warning.*(?:not found|no valid objects).*$", handle.read(), re.M)
-    results.check(f"timing {corner}, constraints", not unmatched,
-                  "every line of the functional constraints matches the flat block"
+    results.check(f"timing {label}, constraints", not unmatched,
+                  f"every line of the {'functional' if mode == 'func' else mode} constraints matches the flat block"
                   if not unmatched else unmatched[0])
 
-    written = os.path.join(work, f"ports_flat_{corner}.txt.sdc")
+    written = os.path.join(work, f"ports_flat_{tag}.txt.sdc")
     bounded = sdc_ports(written, "set_(max|min)_delay")
     constant = sdc_ports(written, "set_case_analysis")
     flat, model = tables["flat"], tables["model"]
@@ -618,6 +657,7 @@ def check_timing(results, handoff, corner, failure):
     high = (-math.inf, "none")
     low = (math.inf, "none")
     compared = 0
+    untimed = set()
     for name in sorted(flat):
         if name in CLOCKS:
             continue
@@ -638,6 +678,7 @@ def check_timing(results, handoff, corner, failure):
                     verdict = "FAIL"
             elif math.isinf(a) and math.isinf(b):
                 verdict = "none"
+                untimed.add(name)
             elif math.isinf(a) != math.isinf(b):
                 faults.append(f"{name} {check} {'missing' if math.isfinite(a) else 'extra'} in the model")
                 verdict = "FAIL"
@@ -651,21 +692,157 @@ def check_timing(results, handoff, corner, failure):
                     faults.append(f"{name} {check} {difference:+.2f} ps")
             rows.append((name, check, a, b, verdict))
 
-    with open(os.path.join(handoff, "checks", f"ports_{corner}.txt"), "w") as handle:
-        handle.write(f"# {corner}: port slacks of the flat block and of the model, ps\n")
+    with open(os.path.join(handoff, "checks", f"ports_{tag}.txt"), "w") as handle:
+        handle.write(f"# {label}: port slacks of the flat block and of the model, ps\n")
         handle.write(f"{'port':<18} {'check':<6} {'flat':>10} {'model':>10} {'model-flat':>10}  verdict\n")
         for name, check, a, b, verdict in rows:
             difference = b - a if math.isfinite(a) and math.isfinite(b) else math.nan
             handle.write(f"{name:<18} {check:<6} {a:>10.2f} {b:>10.2f} {difference:>10.2f}  {verdict}\n")
 
     if faults or not compared:
-        return results.check(f"timing {corner}, model", False,
+        return results.check(f"timing {label}, model", False,
                              f"{len(faults)} faults, such as {sample(faults)}" if faults else "nothing compared")
-    return results.check(f"timing {corner}, model", True,
+    return results.check(f"timing {label}, model", True,
                          f"{compared} port checks within +{OPTIMISM_PS} and -{PESSIMISM_PS} ps of the flat "
                          f"block, from {low[0]:+.2f} ({low[1]}) to {high[0]:+.2f} ps ({high[1]}); "
                          f"bounded by a path delay: {sample(bounded) or 'none'}; "
-                         f"held constant: {sample(constant) or 'none'}")
+                         f"held constant: {sample(constant) or 'none'}; "
+                         f"untimed in both views: {sample(untimed) or 'none'}")
+
+
+# ------------------------------------------------------------------------------
+# Pins against release 1.0
+# ------------------------------------------------------------------------------
+
+def def_pin_statements(path):
+    """The PINS section of a DEF, one statement a pin, by pin name."""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no PINS section")
+    pins = {}
+    for statement in section.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise ValueError(f"unparsed pin statement: {' '.join(words[:6])}")
+        pins.setdefault(words[1], []).append(" ".join(words))
+    if sum(len(v) for v in pins.values()) != int(section.group(1)):
+        raise ValueError(f"{sum(len(v) for v in pins.values())} pin statements, the header says {section.group(1)}")
+    return pins
+
+
+def lef_pin_text(lef):
+    return {name: (pin["direction"], pin["use"], sorted(pin["shapes"])) for name, pin in lef["pins"].items()}
+
+
+def check_release(results, build, handoff, release):
+    """Pins, abstract and pin order equal to those of the release."""
+    release_build = os.path.dirname(os.path.normpath(release))
+    pairs = {
+        "LEF": (os.path.join(handoff, f"{DESIGN}.lef"), os.path.join(release, f"{DESIGN}.lef")),
+        "pin order": (os.path.join(handoff, f"{DESIGN}.pins"), os.path.join(release, f"{DESIGN}.pins")),
+        "DEF pins": (os.path.join(build, "final.def"), os.path.join(release_build, "final.def")),
+    }
+    if os.path.realpath(pairs["DEF pins"][0]) == os.path.realpath(pairs["DEF pins"][1]) \
+            or os.path.realpath(handoff) == os.path.realpath(release):
+        return results.check("release pins", False, f"{handoff} is the release itself, {release}")
+
+    readers = {"LEF": lambda path: lef_pin_text(read_lef(path)),
+               "pin order": read_pin_order, "DEF pins": def_pin_statements}
+    for key, (path, reference) in pairs.items():
+        try:
+            new, old = readers[key](path), readers[key](reference)
+            same_bytes = key == "DEF pins" or sha256(path) == sha256(reference)
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            results.check(f"release {key}", False, str(error))
+            continue
+        if key == "pin order":
+            pairs_differ = [(a, b) for a, b in zip(new, old) if a != b]
+            differ = [f"{a['name']} ({a['edge']} {a['index']})" for a, b in pairs_differ]
+            first = (f"{pairs_differ[0][0]['name']} at {pairs_differ[0][0]['layer']} {pairs_differ[0][0]['offset']} um, "
+                     f"released {pairs_differ[0][1]['name']} at {pairs_differ[0][1]['layer']} "
+                     f"{pairs_differ[0][1]['offset']} um") if pairs_differ else ""
+            if len(new) != len(old):
+                differ.append(f"{len(new)} rows, the release has {len(old)}")
+        else:
+            differ = sorted(name for name in set(new) | set(old) if new.get(name) != old.get(name))
+            first = f"{differ[0]} is {new.get(differ[0])}, released {old.get(differ[0])}" if differ else ""
+        if not differ and not same_bytes:
+            differ = ["the file's text, with the same pins"]
+        results.check(f"release {key}", not differ,
+                      f"{len(new)} {'rows' if key == 'pin order' else 'pins'} identical to {reference}"
+                      if not differ else f"{len(differ)} differ from {reference}, such as {sample(differ)}"
+                      + (f"; {first}" if first else ""))
+
+    try:
+        lef, reference = read_lef(pairs["LEF"][0]), read_lef(pairs["LEF"][1])
+    except (OSError, ValueError) as error:
+        return results.check("release abstract", False, str(error))
+    same = lef["size"] == reference["size"] and lef["foreign"] == reference["foreign"] \
+        and lef["obstructions"] == reference["obstructions"]
+    return results.check("release abstract", same,
+                         f"size {lef['size'][0]:.3f} x {lef['size'][1]:.3f} um, origin and obstructions as released"
+                         if same else f"size {lef['size']} against {reference['size']}, origin {lef['foreign']} "
+                         f"against {reference['foreign']}, obstructions "
+                         f"{'equal' if lef['obstructions'] == reference['obstructions'] else 'differ'}")
+
+
+# ------------------------------------------------------------------------------
+# Harness top
+# ------------------------------------------------------------------------------
+
+def read_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s+((?:setup|hold) (?:WNS|TNS), [\w, ]+?)\s+(-?[0-9.]+) ps(?:\s+->\s+(-?[0-9.]+) ps)?$",
+                             line.rstrip())
+            if match:
+                figures[match.group(1)] = float(match.group(3) or match.group(2))
+            match = re.match(r"\s+cells added: (\d+)", line)
+            if match:
+                figures["cells added"] = int(match.group(1))
+    return figures
+
+
+def check_harness(results, harness):
+    """Setup at SS and hold at FF of the repaired top, each read alone."""
+    pins = ("block inputs", "block outputs")
+    wanted = {"hold_repair.rpt": ("hold WNS, FF", "cells added"),
+              "corner_SS.rpt": ("setup WNS, SS", "setup TNS, SS", "hold WNS, SS")
+              + tuple(f"setup WNS, SS, {p}" for p in pins),
+              "corner_FF.rpt": ("hold WNS, FF", "hold TNS, FF", "setup WNS, FF")
+              + tuple(f"hold WNS, FF, {p}" for p in pins)}
+    figures = {}
+    for name, keys in wanted.items():
+        path = os.path.join(harness, name)
+        try:
+            found = read_figures(path)
+        except OSError as error:
+            results.check(f"harness {name}", False, str(error))
+            continue
+        missing = [key for key in keys if key not in found]
+        if missing:
+            results.check(f"harness {name}", False, f"no line for {sample(missing)}")
+            continue
+        figures[name] = found
+    if len(figures) != len(wanted):
+        return False
+    repair = figures["hold_repair.rpt"]
+    slow, fast = figures["corner_SS.rpt"], figures["corner_FF.rpt"]
+    results.note(f"      harness repair               {repair['cells added']} cells added at FF, "
+                 f"hold WNS after repair {repair['hold WNS, FF']:+.1f} ps")
+    results.check("harness hold FF", min(fast[key] for key in wanted["corner_FF.rpt"] if "WNS" in key) >= 0,
+                  f"hold WNS {fast['hold WNS, FF']:+.1f} ps, TNS {fast['hold TNS, FF']:.1f} ps, "
+                  f"into the blocks {fast['hold WNS, FF, block inputs']:+.1f} ps, out of them "
+                  f"{fast['hold WNS, FF, block outputs']:+.1f} ps, setup WNS {fast['setup WNS, FF']:+.1f} ps, FF alone")
+    return results.check("harness setup SS", min(slow[key] for key in wanted["corner_SS.rpt"] if "setup WNS" in key) >= 0,
+                         f"setup WNS {slow['setup WNS, SS']:+.1f} ps, TNS {slow['setup TNS, SS']:.1f} ps, "
+                         f"into the blocks {slow['setup WNS, SS, block inputs']:+.1f} ps, out of them "
+                         f"{slow['setup WNS, SS, block outputs']:+.1f} ps, hold WNS {slow['hold WNS, SS']:+.1f} ps, SS alone")
 
 
 # ------------------------------------------------------------------------------
@@ -674,40 +851,61 @@ def check_timing(results, handoff, corner, failure):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the pifo block against each other.")
-    parser.add_argument("step", choices=("parasitics", "views"))
+    parser.add_argument("step", choices=("parasitics", "views", "release", "harness"))
     parser.add_argument("--build", default="build/pifo")
     parser.add_argument("--handoff", help="default BUILD/handoff")
     parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}", help="folder of the sign-off run")
+    parser.add_argument("--scan-chains", help="chain order of the build, default BUILD/scan_chains.txt")
+    parser.add_argument("--release", help="views of the release whose pins these must keep")
+    parser.add_argument("--harness", help="folder of the harness top, for the harness step")
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit", help="timer command that runs a Tcl file")
     parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--jobs", type=int, default=2, help="timer sessions at once")
     parser.add_argument("--report", help="file for the verdict lines")
     arguments = parser.parse_args()
     handoff = arguments.handoff or os.path.join(arguments.build, "handoff")
+    scan_chains = arguments.scan_chains or os.path.join(arguments.build, "scan_chains.txt")
 
-    os.makedirs(os.path.join(handoff, "checks"), exist_ok=True)
-    os.makedirs(os.path.join(handoff, "work"), exist_ok=True)
-    report = arguments.report or os.path.join(handoff, "checks", f"{arguments.step}.txt")
+    if arguments.step == "harness":
+        if not arguments.harness:
+            parser.error("the harness step needs --harness")
+        report = arguments.report or os.path.join(arguments.harness, "hold.txt")
+    else:
+        os.makedirs(os.path.join(handoff, "checks"), exist_ok=True)
+        os.makedirs(os.path.join(handoff, "work"), exist_ok=True)
+        report = arguments.report or os.path.join(handoff, "checks", f"{arguments.step}.txt")
     with open(report, "w") as log:
         results = Results(log)
         if arguments.step == "parasitics":
             check_parasitics(results, os.path.join(arguments.build, "final.def"), arguments.signoff)
+        elif arguments.step == "harness":
+            check_harness(results, arguments.harness)
+        elif arguments.step == "release":
+            if not arguments.release:
+                results.check("release pins", False, "no --release folder given")
+            else:
+                check_release(results, arguments.build, handoff, arguments.release)
         else:
-            views = check_views(results, arguments.build, handoff, arguments.signoff)
+            views = check_views(results, arguments.build, handoff, arguments.signoff, scan_chains)
+            if arguments.release:
+                check_release(results, arguments.build, handoff, arguments.release)
             corners = [c for c in arguments.corners.split(",") if c]
-            unknown = set(corners) - set(CORNERS)
-            if unknown or not corners:
-                results.check("corners", False, f"unknown corners {sorted(unknown)}")
+            modes = [m for m in arguments.modes.split(",") if m]
+            unknown = (set(corners) - set(CORNERS)) | (set(modes) - set(MODES))
+            if unknown or not corners or not modes:
+                results.check("corners and modes", False, f"unknown or none: {sorted(unknown)}")
             elif views is None:
                 results.check("timing", False, "not run, the views could not be read")
             else:
                 wrapper = os.path.join(handoff, "work", f"{DESIGN}_model_top.v")
                 write_wrapper(wrapper, views["netlist"][0])
+                cases = [(mode, corner) for mode in modes for corner in corners]
                 with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-                    failures = pool.map(lambda corner: run_corner(arguments.build, handoff, arguments.signoff,
-                                                                  corner, arguments.timer, wrapper), corners)
-                    for corner, failure in zip(corners, list(failures)):
-                        check_timing(results, handoff, corner, failure)
+                    failures = pool.map(lambda case: run_corner(arguments.build, handoff, arguments.signoff, *case,
+                                                                arguments.timer, wrapper), cases)
+                    for (mode, corner), failure in zip(cases, list(failures)):
+                        check_timing(results, handoff, mode, corner, failure)
         verdict = f"{'FAIL' if results.failed else 'PASS'}  {results.failed} of {results.failed + results.passed} checks failed"
         results.note(verdict)
     return 1 if results.failed else 0
