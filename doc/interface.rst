@@ -396,9 +396,11 @@ still waiting. A write sets the register to the value written, so a write of 0
 cancels a pending injection.
 
 An injected word is counted each time it is read from its macro and checked. A
-word or lane that is rewritten before it is read, such as an old tail that
-receives a link, or that is read through a bypass, no longer carries the error
-and counts nothing. The two sequences below give a count that a testbench can
+word or lane that is rewritten before it is read, or that is read through a
+bypass, no longer carries the error and counts nothing. An old tail that is
+linked from the append pipeline counts nothing, while one linked through a link
+slot is read and checked first and counts once. A refill read that takes the
+word written to its cell in the same cycle is not checked. The two sequences below give a count that a testbench can
 check at the ports. Each starts with the count at 0, no element in the buckets
 and the front array full, so that the elements of the sequence are appended.
 

@@ -235,8 +235,18 @@ the same cycle, clears the list's occupancy at once. The engine then leaves a
 word whose last list it has just read in the cycle of the read, so a run of
 one-element buckets in separate words is refilled at up to one element a cycle.
 The last element of a longer list is still found by its next field when it
-returns, which costs one cycle at the end of that list. An append that links
-behind the element being read sets the second bit and is not settled early.
+returns, which costs one cycle at the end of that list. An append in the
+pointer stage in the cycle that a read of its old tail is issued links behind
+the element being read, sets the second bit, and the read is not settled early.
+An append whose old tail is being read by a read issued in an earlier cycle,
+returning or waiting for its bank, waits in the pointer stage until that read
+has returned.
+
+A refill read is issued even when its bank is taken in that cycle by the write
+of the same cell, either the new element of an append or an old-tail link
+(section 8.7). The read then takes the written word from the write registers
+and skips the bank, and its parity is not checked. The engine can thus follow a
+list right up to its tail while the list is being appended.
 The returning word takes the new link from the pipeline (section 8.4), and a
 link write still waiting for a cell that a refill has read is dropped, because
 the refill has taken the link and the cell goes to the free list.
@@ -258,6 +268,37 @@ from the lowest occupied word. No word is loaded while such a list waits, so
 the engine cannot take a new ahead slot and go on reading the word that it is
 leaving. The rates that it reaches are given in section
 18.7. Each is above the required 0.667 refills a cycle.
+
+The common case needs no reload. When a commit makes a list occupied in a word
+below the active word, and no other list of that word is occupied, the engine
+takes the list as its quick list. It keeps the list's bucket and its head, which
+is the cell that the commit has just written. From the next cycle, whenever a
+refill is wanted, it reads the quick list ahead of the active word, with the
+same settle and follow rules. The engine keeps one quick list, and none while a
+list below its held words is waiting.
+
+The quick list's word counts as held, and is masked from the search of
+section 8.1, only while no other list of that word is occupied. The test reads
+the list-occupancy array itself rather than the word bits, so a commit to
+another bucket of the word, such as an eviction, ends the mask in the cycle
+after it, and the word then shows as a list below the held words. The word
+also stays masked in the cycle after the quick list is given up, because the
+word bits lag the list occupancy by a cycle.
+
+The engine gives the quick list up when it drains, or when a list below its held
+words is waiting. In the latter case it first waits for any unsettled read of
+the list still in flight. When it has followed the list, it then writes the
+head from its copy into ``u_heads`` and gives the list up in the cycle that the
+write is issued. Until then the list stays held. The pointer stage takes the head
+of a followed quick list from the copy, and a push to the list updates the copy
+and writes ``u_heads`` itself, so the copy then needs no write-back. The
+``u_heads`` write port serves, from highest priority, a commit of the pointer
+stage, the active word's write-back and the quick list's write-back. A write in
+flight is seen by every later read of that word through the bypass of section
+8.4. The engine then reloads from the lowest occupied word as above. A hot
+bucket that empties and fills again below the engine's words (section 18.14) is
+thus read in the cycle after each append that refills it, when a refill is
+wanted.
 
 An accepted element never waits indefinitely for a free cell. While an append
 waits because every cell is in use, and the front array holds fewer than
@@ -361,9 +402,9 @@ engine takes the first of them that lies above its current highest word, so it
 can load one word a cycle. Only committed lists are searched, so the engine
 passes over a bucket whose append still waits in the operation queue, which may
 be waiting for the very cells that a refill frees. The same 128 word bits, with
-the words that the engine holds and the word that it left in the last cycle
-masked out, show a list that has become occupied below the engine's highest
-word (section 4.4).
+the words that the engine holds, the word that it left in the last cycle and
+the quick list's word masked out as section 4.4 gives, show a list that has
+become occupied below the engine's highest word.
 
 8.2 Pointer tables
 ==================
@@ -412,6 +453,8 @@ flight takes the newest value.
 
 The priority on each bank is, from highest: new element, free-list link, sweep
 claim, old-tail link, refill read, old-tail read, free-list fetch, sweep read.
+A refill read of the cell that the new element or an old-tail link writes in the
+same cycle takes the written word (section 4.4).
 
 8.5 Operation queue
 ===================
@@ -449,6 +492,25 @@ check adds one to ``PARITY_ERRORS``, which saturates at 255, so several failed
 checks in one cycle add several. The data is used as read, because the block
 has no way to correct it. The interface document (section 5.5) gives the
 register and the error injection that tests the check.
+
+
+8.7 Old-tail links
+==================
+
+An append whose old tail is neither in the append pipeline nor one of the last
+two new elements takes one of two link slots. The slot holds the new link and
+the old tail's cell, reads the old tail's word, and writes the word back with
+the new link in the cycle that the read returns, from the returning data. When
+a write of higher priority takes the bank in that cycle (section 8.4), the slot
+keeps the returned element in its element register, which a slot linked from
+the append pipeline already uses, and writes it in a later cycle. The slot is
+free again in the cycle that its link is written and can take the next append
+in that cycle. A link therefore holds a slot for at least two cycles, a
+read and a write, and two slots sustain one such append a cycle, where the
+design of release 1.0 held a slot from the read to a separate write-back, about
+four cycles, and accepted these appends at one every 2.083 cycles (run r12). A
+refill that reads the old tail while its link is waiting takes the new link, and
+a link still waiting for a cell that a refill has read is dropped (section 4.4).
 
 
 ------------------------------------------------------------------------------
@@ -911,6 +973,29 @@ synchronizer), all on chain 23. The rest spread over 23 chains give 293 or 294
 flops each, 2% below the limit of 300. Six banks, with about 7,700 registers,
 would not fit, because 23 chains of 300 hold 6,900 flops.
 
+Release 1.1 keeps the scan ports, so its registers on ``clk`` must fit the same
+23 chains, at most 6,900 flops against the 6,744 of release 1.0. The budget of
+its changes is listed below. The old-tail links of section 8.7 change only
+logic.
+
+==========================================  =====
+Register                                    Flops
+==========================================  =====
+quick list: valid, changed, left marks      3
+quick list: bucket                          9
+quick list: head cell                       11
+read of a written word: flag                1
+read of a written word: next cell           11
+read of a written word: element             52
+total                                       87
+==========================================  =====
+
+That gives 6,831 flops on ``clk``, 297 on each chain if they were spread
+evenly. The chains of release 1.0 hold 293 or 294 flops, so the 87 new flops,
+which are placed together in the refill engine, cannot all join their nearest
+chains. The ECO adds each new flop to the nearest chain that still has room
+below 300, so every chain stays within the limit.
+
 18.10 Static drop
 =================
 
@@ -968,7 +1053,7 @@ above the estimate of 49,000.
 
 
 18.12 Sparse backlog workload
-============================
+=============================
 
 The run ``+test=sparse`` measures the port rates while the refill works through
 one-element buckets in separate table words. ``BASE`` and ``SHIFT`` stay at 0,
@@ -1001,6 +1086,43 @@ By the end of the window the run takes about 108 grants in 162 cycles. The first
 the 118 buckets are refilled and the pattern lasts through the window.
 
 
+18.13 Appends behind old tails
+==============================
+
+The run ``+test=appends`` measures the port rates when every enqueue links
+behind an old tail outside the append pipeline. It starts from the backlog of
+section 18.12, step 1, and then appends two elements to each of buckets 504 to
+511, so that each of those eight buckets holds a list of two. When
+``BUCKET_COUNT`` reads the backlog, the scheduler grants by the rule and an
+enqueue is offered in every cycle, sent in turn to buckets 504 to 511. Each
+enqueue is thus appended behind the tail that the enqueue eight before it made,
+long after that one has left the pipeline. Warm-up, window (150 cycles), figures
+(``FIGURE appends_enqueue_interval`` and ``FIGURE appends_grant_interval``), the
+limit of 1.5 and the closing ``FRONT_COUNT`` read are those of section 18.12.
+
+Release 1.0 accepted one enqueue every 2.083 cycles in this run (run r12),
+because each link held a slot for about four cycles. With the links of section
+8.7 both figures are 1.5.
+
+18.14 Hot bucket inside a sparse backlog
+========================================
+
+The run ``+test=hot`` fills the front array as in section 18.12 and then appends
+one element of rank 4w to each word w from 50 to 125. Grants and enqueues then
+follow section 18.12, step 2, except that the half of the enqueues that went to
+bucket 511 go to bucket 241, which lies inside the backlog. The hot list
+therefore empties and fills again below the words that the refill engine holds.
+The window is 600 cycles after the warm-up, so the engine passes the hot bucket
+while it works through the backlog, and the figures are ``FIGURE
+hot_enqueue_interval`` and ``FIGURE hot_grant_interval``, with the limit of 1.5
+and the closing ``FRONT_COUNT`` read of section 18.12.
+
+Release 1.0 gave one grant every 1.929 cycles in this run (run r12), because the
+engine dropped its words and reloaded from the hot word each time the hot list
+filled again, about six cycles a return. The quick list of section 4.4 reads
+the hot list in the cycle after the append that refills it.
+
+
 ------------------------------------------------------------------------------
 19. Limitations
 ------------------------------------------------------------------------------
@@ -1012,20 +1134,20 @@ The design has the known limitations below.
 * A list that has once held two elements keeps its second occupancy bit until
   it drains, so its last element is found when it returns and costs one cycle
   more (section 4.4).
-* When the hot bucket of a workload lies inside a backlog of one-element
-  buckets, its list empties and fills again below the words that the engine
-  holds, and each return costs the engine about six cycles. With the traffic of
-  section 18.12 and the hot bucket at 241, the run ``+test=hot`` measured 314
-  grants in 600 cycles, one every 1.91 cycles, against 290 for the engine of
-  run r04. The order rules hold in that traffic.
-* An append whose old tail is not one of the last two new elements must read
-  that tail and write it back with the new link, and it holds one of the two
-  link slots for about four cycles. Appends of that kind alone are therefore
-  accepted at one every 2 cycles, which is slower than the required rate. Sent
-  in turn to eight occupied buckets while the sparse backlog of section 18.12
-  drains, they were accepted at one every 2.0 cycles, against 1.43 with half of
-  them sent to one bucket as in the hot-spot workload. Two more link slots would
-  need about 150 flops and bring the longest scan chain to the limit of 300
-  (section 18.9).
+* The engine keeps one quick list (section 4.4). When a second list becomes
+  occupied below its words while the quick list is held, or a list becomes
+  occupied in a word that holds another occupied list, the engine drops its
+  words and reloads from the lowest occupied word, at about six cycles a
+  return, as release 1.0 did for every such list.
+* The quick list and the reads of written words let the engine read a list at
+  its tail more often, and an append whose old tail is being read waits one
+  cycle. Under the hot-spot workload the run ``+test=workload`` accepts one
+  enqueue every 1.0201 cycles, against 1.0145 in release 1.0, which is one
+  enqueue fewer in its window, while its grant interval improves from 1.3375
+  to 1.3363 (run r13).
+* Release 1.0 missed the required rate in two patterns, which release 1.1
+  closes: appends behind old tails (one enqueue every 2.083 cycles, section
+  18.13) and a hot bucket inside a sparse backlog (one grant every 1.929 cycles,
+  section 18.14), both measured in run r12.
 * An element that waits through a period of invalid time longer than 2^14 ticks
   can look not yet eligible again (interface document, section 7.3).
