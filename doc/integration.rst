@@ -40,6 +40,9 @@ timing models      ``pifo_SS.lib``,          the place-and-route tool, one sessi
                    ``pifo_TT.lib``,          from the routed block with the sign-off's
                    ``pifo_FF.lib``           parasitics and the functional constraints
                                              without their input drivers
+shift models       ``pifo_shift_SS.lib``,    the same, from the shift constraints without
+                   ``pifo_shift_TT.lib``,    their input drivers (section 3.4)
+                   ``pifo_shift_FF.lib``
 SPEF               ``pifo_SS.spef`` and      the sign-off run's extraction, copied
                    the same for TT and FF
 SDC                ``pifo_func.sdc``,        the constraints as the block is signed off, and
@@ -51,7 +54,7 @@ scan chains        ``pifo_scan_chains.txt``  the order of the 24 chains, as stit
 =================  ========================  ==================================================
 
 The check (``scripts/check_views.py``) holds the views to each other. It
-requires that the routed DEF, the LEF, the three models, both netlists, the
+requires that the routed DEF, the LEF, the six models, both netlists, the
 pin order and the three SPEF files name the same 223 signal pins with the same
 directions, and that the supply pins agree. The LEF must match the die and
 every pin shape of the DEF, and every pin must stand on the edge that the
@@ -61,6 +64,15 @@ equal their sources. The models are read back into the timer and compared with
 the flat block at every port (section 3.3). The check also stops the build
 when the sign-off run extracted its parasitics from another layout than the
 one in the build folder.
+
+The views of an ECO build are also held to those of release 1.0
+(``make handoff BUILD=build/eco1``, which reads ``build/eco1/final.odb`` and
+the parasitics of ``build/signoff/pifo_eco1``). Every pin of the LEF must have
+the same shapes on the same layers, the abstract the same size, origin and
+obstructions, the pin order the same rows and the routed DEF the same pin
+statements as in ``build/pifo``. The check fails on any difference and names
+the first pin that moved. When all three are identical it says so for each
+file.
 
 The models' area is the die area (23,097.6 um2), which the top places, rather
 than the cell area that the tool writes. Their leakage is that of the whole
@@ -178,7 +190,8 @@ early values in the groups that carry an ``sdf_cond``, and the clock tree
 paths, pulse widths and internal minimum period of ``clk`` and ``tclk``. The
 arcs are tables of the clock and data slews and of the output load.
 
-The models are written for the functional mode only. Their checks already hold
+The functional models are written from the functional constraints, and the
+shift models of section 3.4 from the shift constraints. Their checks already hold
 the block's derates (5% OCV, and 10% on the memories), while their delay arcs
 and clock tree paths are nominal. At the top, the same 5% cell and net derates
 are set globally, as the block's constraints set them, and no derate is set on
@@ -220,6 +233,54 @@ SS      434          -20.35 ps, ``enq_valid`` setup      +1.90 ps, ``enq_elig[10
 TT      434          -12.45 ps, ``enq_valid`` setup      +2.15 ps, ``desc_handle[0]`` hold    r10
 FF      434          -8.89 ps, ``enq_valid`` setup       +2.15 ps, ``desc_data[18]`` hold     r10
 ======  ===========  ==================================  ===================================  ======
+
+
+3.4 Shift models
+================
+
+The shift models let the chip time its scan stitching and its scan enable
+tree at 100 MHz. Each corner's shift model is written in a session of its own,
+in the same way as the functional model, from the shift constraints without
+their input drivers. Two changes are made to those constraints before the
+model is written, and the check makes the same changes in the flat block.
+
+* ``scan_en`` is freed and given 4.0 ns outside the block against ``clk``.
+  The constraints hold it at 1, which would leave it without arcs. The
+  functional inputs are then timed through the scan muxes at the shift clocks
+  as well.
+* The paths from ``rst_n`` and ``trst_n`` are cut, because the tester holds
+  both high while the chains shift (section 3.1). With both pins held at 1 by
+  case analysis instead, the TT model read 3.76 ps more setup slack on
+  ``enq_cfg`` than the flat block, over the 3 ps bound.
+
+The scan ports carry the arcs listed below in every shift model. ``test_mode``
+is held at 1 and has no arc, and ``rst_n`` and ``trst_n`` have none.
+
+============================  ======  ===============================
+Ports                         Clock   Arcs
+============================  ======  ===============================
+``scan_in[0]`` to ``[22]``    clk     setup and hold
+``scan_in[23]``               tclk    setup and hold
+``scan_out[0]`` to ``[22]``   clk     clock to output, late and early
+``scan_out[23]``              tclk    clock to output, late and early
+``scan_en``                   clk     setup and hold
+``scan_en``                   tclk    setup and hold
+============================  ======  ===============================
+
+The check holds each shift model to the flat block in shift mode with the
+bounds of section 3.3, and it requires every arc of the table above. The
+results of run r13, on the views of release 1.0, are listed below.
+
+======  ===========  ==================================  ===================================  ======
+Corner  Port checks  Least (model less slack)            Most (model more slack)              Run
+======  ===========  ==================================  ===================================  ======
+SS      436          -8.22 ps, ``enq_valid`` setup       +1.90 ps, ``enq_elig[10]`` setup     r13
+TT      436          -6.61 ps, ``enq_valid`` hold        +2.15 ps, ``desc_handle[0]`` hold    r13
+FF      436          -5.76 ps, ``enq_valid`` hold        +2.15 ps, ``desc_data[18]`` hold     r13
+======  ===========  ==================================  ===================================  ======
+
+On the scan ports alone the models read from -2.99 ps (``scan_out[5]`` setup
+at FF) to +2.13 ps (``scan_out[11]`` hold at FF) against the flat block.
 
 
 ------------------------------------------------------------------------------
@@ -281,7 +342,8 @@ or 294 flops each, and chain 23 is on ``tclk`` and holds 18 (run r10). Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``, and ``pifo_scan_chains.txt`` gives
 the order of its flops. The shift mode is timed in the block with 4.0 ns
 outside it at every port, with +830 ps of setup slack at SS and +2.5 ps of hold
-slack at FF (run r10). The timing models do not cover it.
+slack at FF (run r10). The shift models of section 3.4 carry the arcs of the
+scan ports.
 
 
 ------------------------------------------------------------------------------
@@ -369,8 +431,44 @@ tree's skew. In the separated pair it clocks the capture flop of the east
 block's ``desc_data[24]`` at 426 ps and that block's clock pin at 118 ps, and
 it leaves 89 flop clock pins over their slew limit. The top must build and
 repair its own tree. Apart, the router connected all 521 nets of the pair, 442
-of them to block pins, through the 11.76 um channel without a marker. The
-harness only times the SS model. Hold at FF at the top was not run.
+of them to block pins, through the 11.76 um channel without a marker.
+
+8.2 Hold at FF
+==============
+
+``make handoff-hold`` places the pair of section 8.1 11.76 um apart and builds
+and repairs the top's own clock tree before it times hold at FF. The tree is
+built at SS with the block's own tree settings (buffer list, root buffer and
+sink clusters) and its clock nets are then repaired. Hold is repaired at FF
+with the top's own buffers from the approved list, a margin of 10 ps and only
+the FF libraries and models loaded, on global routes. The pair is then timed
+at SS with the SS models and at FF with the FF models, each corner in a
+session of its own. The same target runs on the views of an ECO build
+(``BUILD=build/eco1``).
+
+The tree has 88 buffers on ``clk`` (400 sinks, latency 169.3 to 381.0 ps at
+SS) and 7 on ``tclk`` (38 sinks), and no pin over its slew or capacitance
+limit. The hold repair found no violation and added no cell, because the
+worst hold at FF was +16.1 ps before it. The results of run r13 on the views
+of release 1.0 are listed below.
+
+=====================================  =========  =========  ======
+Figure                                 SS         FF         Run
+=====================================  =========  =========  ======
+setup WNS                              +439.2 ps  +738.8 ps  r13
+hold WNS                               +49.6 ps   +16.1 ps   r13
+hold WNS at the blocks' inputs         +138.3 ps  +53.8 ps   r13
+hold WNS at flops fed by the blocks    +81.5 ps   +38.4 ps   r13
+setup WNS at the blocks' inputs        +439.2 ps  +738.8 ps  r13
+setup WNS at flops fed by the blocks   +569.8 ps  +847.3 ps  r13
+cells added by the hold repair                    0          r13
+=====================================  =========  =========  ======
+
+The worst hold at FF is a harness flop that toggles through its own output,
+so the block pins hold by at least 38.4 ps at FF. The tree of section 8.1,
+built by the tree builder's defaults and not repaired, gave -31.4 ps at SS.
+The figures rest on global routes, and the pair was not routed in detail for
+this run.
 
 
 ------------------------------------------------------------------------------
@@ -424,8 +522,6 @@ reset bound not modelled   the bound on ``rst_n`` and            167 ps and 122 
                            ``trst_n`` ignores clock latency      slack in the models at SS
 model pessimism            worst-of-many setups interpolated     up to 20.35 ps less slack than    r10
                            linearly between slews                the flat block
-functional mode only       the models are written from the       shift mode not modelled           r10
-                           functional constraints
 one set of parasitics      the kit has one set of extraction     SPEF identical at SS, TT, FF      r10
                            rules
 memory estimates           typical-only memory views             section 10                        r10

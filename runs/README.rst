@@ -24,6 +24,7 @@ r09   aee2023, mutants       bench             n/a        n/a  n/a       n/a    
 r10   4e3de4a, release run   SIGNOFF PASS      +64.0 ps   0    +2.5 ps   0         0    6,468 um2
 r11   b1f9f6e, release       SIGNOFF PASS      +64.0 ps   0    +2.5 ps   0         0    6,468 um2
 r12   b1f9f6e, 1.1 bench     bench, 2 fail     n/a        n/a  n/a       n/a       n/a  n/a
+r13   r11 views, shift, FF   views checked     n/a        n/a  n/a       n/a       n/a  n/a
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -48,6 +49,8 @@ The records:
   checkout, and release 1.0.
 * ``r12_before_figures.rst``: the rates of release 1.0 in the bench runs
   ``+test=appends`` and ``+test=hot``.
+* ``r13_views_shift_hold.rst``: shift-mode models, hold at FF at a chip top
+  with a repaired tree, and the identity check of an ECO build's pins.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record``, against which later sign-off runs
