@@ -11,7 +11,7 @@ same way, followed and gave six further cases. Three more faults were found
 later by the testbench, not by a review, and are kept in section 3 in the same
 form.
 A change of the refill engine after the RTL freeze was reviewed in the same way
-(section 4).
+(section 4), and so was the change of release 1.1 (section 5).
 
 Every finding below held for the plan and led to a fix in it, except R9, which
 was not adopted. Each fix is part of the specification and the interface
@@ -354,4 +354,115 @@ V6   Only grants change the       low       Section 18.12 corrected.   ``+test=s
      a refill rate of 0.55. The             measured runs.
      table of 18.7 still held
      placeholders.
+===  ===========================  ========  =========================  ======================
+
+
+------------------------------------------------------------------------------
+5. Review of the 1.1 change
+------------------------------------------------------------------------------
+
+Release 1.1 changes the old-tail links and the refill engine to close the two
+rate misses of release 1.0 (specification, sections 4.4, 8.7, 18.13 and 18.14).
+The changed specification was reviewed from the requirements and the changed
+documents only, with concrete cases worked by hand and nothing run: an append
+and a refill of the same list in flight, an eviction to a bucket whose tail is
+in a link slot, a grant of the last front entry while the hot list refills,
+equal ranks, a full free list, a core reset with slots busy, a configuration
+write while slots are busy, and cases of the quick list. The review stopped
+after five serious faults. Its findings are listed below. The cases of the
+grant of the last front entry, the full free list, the core reset and the
+configuration write held. The covering cases were added to the testbench after
+the review, and each was seen to fail on an RTL copy with the rule removed or
+on a reversed expected order. Q7 rests on the sign-off's timing of the ECO
+rather than a test.
+
+===  ===========================  ========  =========================  ======================
+No.  Failing case                 Severity  Fix, or reason for none    Covered by
+===  ===========================  ========  =========================  ======================
+Q1   A link slot's tail read      high      Held already. The slot     ``+test=quick`` (in
+     returns while a new element            keeps the returned         ``order+hot+quick``),
+     write or free-list link                element in its element     case 5
+     takes the same bank, so the            register, which release
+     write-back from the                    1.0 had for links from
+     returning data cannot go               the pipeline, and writes
+     out in that cycle. If the              it later. Now stated in
+     word were held nowhere, the            8.7.
+     old tail would keep next =
+     itself and the later
+     elements would be lost.
+Q2   Bucket 241 is the quick      medium    Held already. The mask     ``+test=quick``, cases
+     list in word 60. An                    tests the list-occupancy   2 and 3
+     eviction to bucket 240                 array of the quick word
+     makes a second list of word            itself, so it ends in the
+     60 occupied, but the word              cycle after the commit to
+     bit was already set and                240 and the word shows as
+     masked, so the engine would            a list below. Now stated
+     refill 241 ahead of 240.               in 4.4 and 8.1.
+Q3   The quick list's only        medium    Held already. The quick    ``+test=hot``, 1.3921
+     element is settled and the             word stays masked in the   grants (run r14)
+     list is given up. The word             cycle after it is given
+     bits lag by a cycle, so the            up. Now stated in 4.4.
+     word still shows occupied
+     and would cause a flush and
+     reload at every drain.
+Q4   A followed quick list is     medium    Held already. A push to    ``+test=quick``, cases
+     given up, and its head                 the quick list updates     1 and 4
+     write-back meets an                    the copy and writes
+     eviction onto the same                 u_heads itself, so the
+     bucket in the pointer                  copy needs no write-back.
+     stage. The write-back could            The write-back is issued
+     land after the eviction's              only in a cycle with no
+     head write and lose it, or             commit, and the list
+     the eviction could read the            stays held until then.
+     stale head.                            The port priority is
+                                            stated in 4.4.
+Q5   The 87 new flops sit         high      The ECO adds each new      ``make scan-check`` on
+     together in the refill                 flop to the nearest chain  the ECO netlist (run
+     engine. Added to their                 with room below 300.       r14)
+     nearest chains, two to four            Stated in 18.9.
+     chains would take 22 to 44
+     each and exceed 300.
+Q6   The rule that an append      medium    Stated once in 4.4: an     ``+test=order``,
+     waits while a read of its              append in the cycle the    ``+test=random``
+     old tail is in flight was              read is issued links
+     given only in section 19,              behind it, and one whose
+     while 4.4 had appends link             old tail is being read by
+     behind the element being               an earlier read waits
+     read.                                  until it returns. The
+                                            rule is that of release
+                                            1.0.
+Q7   The link write from the      medium    Timed by the ECO's repair  sign-off ``slack``
+     returning tail read and the            and the sign-off at SS     (run r14)
+     compare of the returning               (run r14), which gives
+     next cell with the cells               the slack of these paths.
+     being written add logic to             No budget is derived in
+     one-cycle paths from the               section 18.
+     bank outputs, for which
+     section 18 gives no budget.
+Q8   With SHIFT = 0, the array    medium    Held already, and outside  ``+test=quick``, case
+     holds 31 entries with the              the change. The insert of  6
+     top of rank 5. Y and then              rank 3 fills the array,
+     N, both of rank 5, arrive              so Y lands on top and is
+     in consecutive cycles after            diverted to the tail of
+     an enqueue of rank 3. If Y             bucket 5 before the
+     were decided for the front             append of N reaches it,
+     and then diverted behind N,            and Y leaves first.
+     the younger N would leave
+     first.
+Q9   Section 4.4 and 18.14 said   low       Now stated: it is read     ``+test=fill``,
+     the quick list is read in              whenever a refill is       ``+test=hot``
+     the next cycle without the             wanted.
+     refill decision, which
+     would overfill the array.
+Q10  Section 8.7 gave 2 cycles    low       Figures made consistent,   none needed
+     for release 1.0 where 18.13            and the 1.1 figures name
+     gave 2.083, and the 1.1                run r14.
+     figures named no run.
+Q11  The interface document said  low       Interface document         ``+test=parity``
+     an old tail that receives a            section 5.5 corrected: a
+     link counts nothing for                slot's read counts once,
+     parity, while a slot's tail            a pipeline link nothing,
+     read is checked.                       and a refill read of a
+                                            written word is not
+                                            checked.
 ===  ===========================  ========  =========================  ======================
