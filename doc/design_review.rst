@@ -390,14 +390,16 @@ Q1   A link slot's tail read      high      Held already. The slot     ``+test=q
      old tail would keep next =
      itself and the later
      elements would be lost.
-Q2   Bucket 241 is the quick      medium    Held already. The mask     ``+test=quick``, cases
-     list in word 60. An                    tests the list-occupancy   2 and 3
-     eviction to bucket 240                 array of the quick word
-     makes a second list of word            itself, so it ends in the
-     60 occupied, but the word              cycle after the commit to
-     bit was already set and                240 and the word shows as
-     masked, so the engine would            a list below. Now stated
-     refill 241 ahead of 240.               in 4.4 and 8.1.
+Q2   Bucket 241 is the quick      medium    Held already. A commit     ``+test=quick``, cases
+     list in word 60. An                    that makes another list    2 and 3
+     eviction to bucket 240                 of the quick word
+     makes a second list of word            occupied marks the quick
+     60 occupied, but the word              list, so the mask ends in
+     bit was already set and                the cycle after the
+     masked, so the engine would            commit to 240 and the
+     refill 241 ahead of 240.               word shows as a list
+                                            below. Now stated in 4.4
+                                            and 8.1.
 Q3   The quick list's only        medium    Held already. The quick    ``+test=hot``, 1.3921
      element is settled and the             word stays masked in the   grants (run r14)
      list is given up. The word             cycle after it is given

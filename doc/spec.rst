@@ -278,10 +278,12 @@ same settle and follow rules. The engine keeps one quick list, and none while a
 list below its held words is waiting.
 
 The quick list's word counts as held, and is masked from the search of
-section 8.1, only while no other list of that word is occupied. The test reads
-the list-occupancy array itself rather than the word bits, so a commit to
-another bucket of the word, such as an eviction, ends the mask in the cycle
-after it, and the word then shows as a list below the held words. The word
+section 8.1, only while no other list of that word is occupied. The engine
+marks the quick list when a commit makes another list of its word occupied,
+such as an eviction, so the mask ends in the cycle after that commit and the
+word then shows as a list below the held words. It also keeps its own copy of
+the list's second occupancy bit, set by any commit to the list, so neither
+test selects from the 512-bit arrays on the path to the bank addresses. The word
 also stays masked in the cycle after the quick list is given up, because the
 word bits lag the list occupancy by a cycle.
 
@@ -289,7 +291,9 @@ The engine gives the quick list up when it drains, or when a list below its held
 words is waiting. In the latter case it first waits for any unsettled read of
 the list still in flight. When it has followed the list, it then writes the
 head from its copy into ``u_heads`` and gives the list up in the cycle that the
-write is issued. Until then the list stays held. The pointer stage takes the head
+write is issued. Until then the list stays held, and the active word is not
+dropped for a reload, so a reload never takes the quick list's word while it
+is held. The pointer stage takes the head
 of a followed quick list from the copy, and a push to the list updates the copy
 and writes ``u_heads`` itself, so the copy then needs no write-back. The
 ``u_heads`` write port serves, from highest priority, a commit of the pointer
@@ -982,16 +986,17 @@ logic.
 Register                                    Flops
 ==========================================  =====
 quick list: valid, changed, left marks      3
+quick list: second element, shared word     2
 quick list: bucket                          9
 quick list: head cell                       11
 read of a written word: flag                1
 read of a written word: next cell           11
 read of a written word: element             52
-total                                       87
+total                                       89
 ==========================================  =====
 
-That gives 6,831 flops on ``clk``, 297 on each chain if they were spread
-evenly. The chains of release 1.0 hold 293 or 294 flops, so the 87 new flops,
+That gives 6,833 flops on ``clk``, 297 or 298 on each chain if they were spread
+evenly. The chains of release 1.0 hold 293 or 294 flops, so the 89 new flops,
 which are placed together in the refill engine, cannot all join their nearest
 chains. The ECO adds each new flop to the nearest chain that still has room
 below 300, so every chain stays within the limit.
@@ -1144,7 +1149,7 @@ The design has the known limitations below.
   cycle. Under the hot-spot workload the run ``+test=workload`` accepts one
   enqueue every 1.0201 cycles, against 1.0145 in release 1.0, which is one
   enqueue fewer in its window, while its grant interval improves from 1.3375
-  to 1.3363 (run r13).
+  to 1.3363 (run r14).
 * Release 1.0 missed the required rate in two patterns, which release 1.1
   closes: appends behind old tails (one enqueue every 2.083 cycles, section
   18.13) and a hot bucket inside a sparse backlog (one grant every 1.929 cycles,
