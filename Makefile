@@ -47,6 +47,9 @@ include tools/tools.mk
 include tests/checks.mk
 include flow/handoff.mk
 
+# Release 1.1, a functional ECO on the routed 1.0 database in its own build
+include eco/eco.mk
+
 # ------------------------------------------------------------------------------
 # Content keys
 # ------------------------------------------------------------------------------
@@ -139,6 +142,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final MEASURE_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Views for the chip's integration, built from the routed database and checked

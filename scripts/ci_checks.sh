@@ -37,6 +37,10 @@ step equivalence make equivalence BUILD=$BUILD NETLIST=$BUILD/placed.v
 # Constraints and taps on the placed design
 step early      signoff run signoff/pifo.toml --early $BUILD/placed.def --out $SIGNOFF_OUT/ci_early
 
+# Release 1.1: the patched sources and their function
+step eco-sources make eco-sources eco/design.json
+step eco-function signoff run signoff/pifo_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $SIGNOFF_OUT/ci_eco_function
+
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
