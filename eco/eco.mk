@@ -267,4 +267,13 @@ eco-signoff: eco
 	$(ECO_MAKE) $(ECO_KEEP) -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/8_final.odb handoff || status=1; \
 	exit $$status
 
+# Pictures of the ECO's layout, with the cells that 1.0 does not hold
+.PHONY: eco-pictures
+
+eco-pictures: eco-finish
+	@$(ECO_MAKE) $(ECO_KEEP) $(ECO_BUILD)/pictures/layout.png
+	@$(LAYOUT_ENV) BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	    flow/picture_eco.tcl > $(ECO_BUILD)/pictures/logs/eco_cells.log 2>&1 \
+	    || { tail -n 30 $(ECO_BUILD)/pictures/logs/eco_cells.log; exit 1; }
+
 endif
