@@ -536,6 +536,8 @@ hot bucket inside a        its list empties and fills again      one grant every
 sparse backlog             below the refill engine's words       (314 grants in 600 cycles)
 =========================  ====================================  ================================  =============
 
+The RTL of release 1.1 closes the two rate rows, but release 1.1 is not signed
+off (run r14, release notes section 5), so these notes describe release 1.0.
 The last three rows and the other functional limitations of the block are
 given in the specification, section 19. The parity row rests on the bench run
 ``test=config+parity`` and the hot-bucket row on ``test=order+hot``, both in

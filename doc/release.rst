@@ -120,3 +120,51 @@ with their figures and causes, as the specification gives them (section 19).
   bounds.
 * Power, the static drop and the paths through the memories rest on the
   memories' typical-only views and are estimates.
+
+
+------------------------------------------------------------------------------
+5. Release 1.1, not released
+------------------------------------------------------------------------------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0, made to
+close the two rate misses of section 4, which run r12 measured again on the RTL
+of release 1.0 with the bench runs of specification sections 18.13 and 18.14.
+Its RTL and test changes are the patch ``eco/pifo_1.1.patch``, and ``make eco``
+builds it (``eco/README.rst``). It is not released, because its whole sign-off
+(run r14, on commit 4dd8df0) did not pass. The sign-off configuration is
+``signoff/pifo_eco1.toml``, with the locked limits and the layout of 1.0 frozen
+in its ports, pins, pin order and outline.
+
+The change writes an old-tail link from the returning tail read and frees the
+link slot in the same cycle, lets a refill read take a word written to its cell
+in that cycle, and adds a quick list to the refill engine, which reads a list
+that becomes occupied below the engine's words without a reload
+(specification, sections 4.4 and 8.7). It adds 89 flops (section 18.9). The
+design review of the change is section 5 of the design review.
+
+The figures of run r14 are listed below.
+
+==============================  ===================  ======================
+Figure                          Specification        Run r14
+==============================  ===================  ======================
+Appends enqueue / grant         <= 1.5 cycles        1.5000 / 1.5000
+Hot bucket enqueue / grant      <= 1.5 cycles        1.0909 / 1.3986
+Workload enqueue / grant        <= 1.5 cycles        1.0306 / 1.3345
+Sparse enqueue / grant          <= 1.5 cycles        1.2295 / 1.5000
+Setup slack, func, SS           >= 0                 -40.3 ps (fail)
+Clock slew, TT                  <= 60 ps             65.9 ps (fail)
+Port buffers                    every port           3 ports without (fail)
+Equivalence, final netlist      proved               proved
+Frozen ports, pins, outline     kept                 kept
+Own checks of the netlist       pass                 scan, reset and cell
+                                                     audit pass
+Cells added / removed           (reported)           12,879 / 12,286
+==============================  ===================  ======================
+
+Closed in the RTL of 1.1, and shown by its bench runs: the append rate and the
+hot-bucket rate. Open: the setup miss of the incremental layout and three ports
+without a buffer (``signoff/pending``, run r14), and therefore the release
+itself. The hand-off views of 1.1 were not built. The view scripts now write
+shift-mode models and hold a 1.1 build's pins, LEF and pin order to those of
+1.0, and the harness times hold at FF with the top's tree built and repaired
+(run r13, on the views of release 1.0).

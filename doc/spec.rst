@@ -1107,7 +1107,7 @@ limit of 1.5 and the closing ``FRONT_COUNT`` read are those of section 18.12.
 
 Release 1.0 accepted one enqueue every 2.083 cycles in this run (run r12),
 because each link held a slot for about four cycles. With the links of section
-8.7 both figures are 1.5.
+8.7 both figures are 1.5 (run r14).
 
 18.14 Hot bucket inside a sparse backlog
 ========================================
@@ -1125,7 +1125,8 @@ and the closing ``FRONT_COUNT`` read of section 18.12.
 Release 1.0 gave one grant every 1.929 cycles in this run (run r12), because the
 engine dropped its words and reloaded from the hot word each time the hot list
 filled again, about six cycles a return. The quick list of section 4.4 reads
-the hot list in the cycle after the append that refills it.
+the hot list in the cycle after the append that refills it, and the run gives
+one enqueue every 1.0909 cycles and one grant every 1.3986 (run r14).
 
 
 ------------------------------------------------------------------------------
@@ -1146,12 +1147,12 @@ The design has the known limitations below.
   return, as release 1.0 did for every such list.
 * The quick list and the reads of written words let the engine read a list at
   its tail more often, and an append whose old tail is being read waits one
-  cycle. Under the hot-spot workload the run ``+test=workload`` accepts one
-  enqueue every 1.0201 cycles, against 1.0145 in release 1.0, which is one
-  enqueue fewer in its window, while its grant interval improves from 1.3375
-  to 1.3363 (run r14).
-* Release 1.0 missed the required rate in two patterns, which release 1.1
-  closes: appends behind old tails (one enqueue every 2.083 cycles, section
+  cycle, and a followed quick list that drains costs the cycle in which its
+  last element returns. Under the hot-spot workload the run ``+test=workload``
+  accepts one enqueue every 1.0306 cycles, against 1.0145 in release 1.0,
+  while its grant interval improves from 1.3375 to 1.3345 (run r14).
+* Release 1.0 missed the required rate in two patterns, which the RTL of
+  release 1.1 closes: appends behind old tails (one enqueue every 2.083 cycles, section
   18.13) and a hot bucket inside a sparse backlog (one grant every 1.929 cycles,
   section 18.14), both measured in run r12.
 * An element that waits through a period of invalid time longer than 2^14 ticks

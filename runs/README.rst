@@ -25,6 +25,7 @@ r10   4e3de4a, release run   SIGNOFF PASS      +64.0 ps   0    +2.5 ps   0      
 r11   b1f9f6e, release       SIGNOFF PASS      +64.0 ps   0    +2.5 ps   0         0    6,468 um2
 r12   b1f9f6e, 1.1 bench     bench, 2 fail     n/a        n/a  n/a       n/a       n/a  n/a
 r13   r11 views, shift, FF   views checked     n/a        n/a  n/a       n/a       n/a  n/a
+r14   4dd8df0, 1.1 ECO       sign-off fails    -40.3 ps   <0   +15.1 ps  n/a       0    n/a
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -51,6 +52,9 @@ The records:
   ``+test=appends`` and ``+test=hot``.
 * ``r13_views_shift_hold.rst``: shift-mode models, hold at FF at a chip top
   with a repaired tree, and the identity check of an ECO build's pins.
+* ``r14_eco.rst``: the functional ECO of release 1.1, three layouts, its
+  frozen figures and its sign-off, with ``eco1_layout.png`` and
+  ``eco1_cells.png``.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record``, against which later sign-off runs

@@ -66,7 +66,29 @@ one every 2.083 cycles, and a hot bucket inside a sparse backlog gives one
 grant every 1.929 cycles (run r12, the RTL of release 1.0 with the bench runs
 `+test=appends` and `+test=hot`). The sign-off command does not measure these
 two runs for release 1.0, so its SIGNOFF PASS does not cover them. The placed
-cell count is above the estimate of 49,000. The block is one
+cell count is above the estimate of 49,000.
+
+Release 1.1, a functional ECO on the routed 1.0 database that closes both rate
+misses in its RTL, is built by `make eco` (`eco/README.rst`) but is not
+released: its whole sign-off (run r14, `signoff/pifo_eco1.toml`) fails on
+-40.3 ps of setup slack at SS on the refill issue path, on three ports without
+a buffer, on the clock slew at 36 new flops, and on the record of its figures,
+which waits for a passing layout. Each is listed in `signoff/pending`, and 26
+checks passed, among them frozen, equivalence, LVS, DRC and the four rate
+goals of 1.1. The table below gives its
+figures, none of which is a sign-off.
+
+| Target | Specification | Release 1.1, run r14 (commit 4dd8df0) |
+|---|---|---|
+| Appends enqueue / grant interval | at most 1.5 cycles each | 1.5000 / 1.5000 |
+| Hot bucket enqueue / grant interval | at most 1.5 cycles each | 1.0909 / 1.3986 |
+| Hot-spot workload enqueue / grant | at most 1.5 cycles each | 1.0306 / 1.3345 |
+| Sparse backlog enqueue / grant | at most 1.5 cycles each | 1.2295 / 1.5000 |
+| Setup slack at SS, func | >= 0 | -40.3 ps (fail) |
+| Port buffers | every port | 3 ports without (fail) |
+| Clock slew at TT | at most 60 ps | 65.9 ps at 36 pins (fail) |
+| Final netlist against the patched RTL | equivalent | equivalent |
+| Scan chains | at most 300 flops | 293 to 300 | The block is one
 level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -90,6 +112,8 @@ audit, the layout measurement and the refill-rate bench) and builds the
 hand-off views (`make handoff`: GDS, netlists, LEF abstract, Liberty per
 corner, SPEF, SDC and pin order, checked against each other). `make pictures`
 draws the routed layout, the global-route congestion and the clock tree.
+`make signoff` then runs `make eco-signoff`, the same for release 1.1 on its
+own sign-off configuration, which fails until release 1.1 closes (run r14).
 Results go to `build/`, which is not committed.
 
 ## Required tools
@@ -113,6 +137,7 @@ Results go to `build/`, which is not committed.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and picture scripts |
 | `scripts/` | cell-list cut, floorplan check, cell audit, layout measurement, view checks, CI steps |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits and pending list |
+| `eco/` | the functional ECO of release 1.1: its patch, make include and design description |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table and records |
