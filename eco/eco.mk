@@ -151,7 +151,7 @@ $(ECO_BUILD)/settings/edit.tcl: FORCE
 	$(call settings_section,Design|Kit|Floorplan)
 
 $(ECO_BUILD)/settings/place.tcl: FORCE
-	$(call settings_section,Design|Kit|Placement and timing)
+	$(call settings_section,Design|Kit|Placement and timing|Clock tree)
 
 $(ECO_BUILD)/settings/route.tcl: FORCE
 	$(call settings_section,Design|Kit|Placement and timing|Clock tree|Routing)

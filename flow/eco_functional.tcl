@@ -253,6 +253,7 @@ if {$eco_step eq "place"} {
             lappend new_cells $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             set was([$inst getName]) [$inst getLocation]
+            set master_of([$inst getName]) [[$inst getMaster] getName]
             lappend unchanged $inst
         }
     }
@@ -262,28 +263,80 @@ if {$eco_step eq "place"} {
 
     # Only new cells move while the rest stand LOCKED. The global placer
     # spreads them from the centroids over the room that the removed cells
-    # left, which the legalizer alone packs into a few rows.
+    # left, weighting the nets of failing paths, where the legalizer alone
+    # would pack them into a few rows.
     foreach inst $unchanged {
         $inst setPlacementStatus LOCKED
     }
     source flow/load_timing.tcl
-    global_placement -incremental -routability_driven -density $place_density
-    detailed_placement
+    global_placement -incremental -routability_driven -timing_driven -density $place_density
     foreach inst $unchanged {
         $inst setPlacementStatus PLACED
     }
-    set moved {}
+
+    # The new logic comes from synthesis unbuffered and unsized, so it gets
+    # the repair that the base gave its logic at placement, with every move
+    # the repair has. Repair may resize or buffer cells of the base where the
+    # new logic meets them; those are counted as resized.
+    # Repair changes the cells of failing paths alone (-few_cells) and keeps
+    # the base's buffers, since sizing all cells together for area resized
+    # most of the base.
+    estimate_parasitics -placement
+    set setup_placed [worst_slack -max -corner slow]
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
+    set setup_repaired [worst_slack -max -corner slow]
+
+    # A cell that repair took out is no longer among the unchanged.
+    set kept {}
+    set taken_out 0
+    foreach name [lsort [array names master_of]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            incr taken_out
+        } else {
+            lappend kept $inst
+        }
+    }
+    set unchanged $kept
+    set kept {}
+    foreach name [lsort [dict keys $new_names]] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            lappend kept $inst
+        }
+    }
+    set new_cells $kept
+
+    # Legalization moves new cells, repair buffers and resized cells only.
+    set locked {}
     foreach inst $unchanged {
-        if {[$inst getLocation] ne $was([$inst getName])} {
-            lappend moved $inst
+        if {[[$inst getMaster] getName] eq $master_of([$inst getName])} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set repair_cells {}
+    foreach inst [$block getInsts] {
+        if {![info exists was([$inst getName])] && ![dict exists $new_names [$inst getName]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend repair_cells $inst
         }
     }
     check_placement
 
-    # A new register is clocked from the leaf net of its nearest neighbour
-    # below the same clock gate or port, which the change list gives. The leaf
-    # must be driven by the tree, never by the root.
-    set new_flops 0
+    # Clock leaves. The patch hangs each new register on the leaf of its
+    # nearest register of the base below the same clock gate or port, which
+    # crowds a few leaves once the registers are placed. Each new register is
+    # now hung on the nearest leaf below the same root, at most
+    # $eco_leaf_added new registers a leaf, and a leaf whose sinks then see a
+    # slower clock edge than any register of the base gets a larger buffer.
+    set eco_leaf_added 3
+    set new_flops {}
     foreach inst $new_cells {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || ![string match {SDF*} [[$inst getMaster] getName]]} {
@@ -293,16 +346,199 @@ if {$eco_step eq "place"} {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
             error "new register [$inst getName] has no clock leaf"
         }
-        incr new_flops
+        lappend new_flops $inst
+    }
+    set new_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops]
+    foreach inst $new_flops {
+        set is_new([$inst getName]) 1
     }
 
-    set unrouted [unroute [nets_of [concat $new_cells $moved]]]
+    # Base slew limit: the slowest clock edge at a register of the base.
+    estimate_parasitics -placement
+    set base_slew 0.0
+    foreach inst $unchanged {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$clock_pin getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} "[$inst getName]/CLK"]]
+        if {$pin ne ""} {
+            set base_slew [expr {max($base_slew, [get_property $pin slew_max])}]
+        }
+    }
+
+    proc repeater {inst} {
+        return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+    }
+    proc net_driver {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return $iterm
+            }
+        }
+        return NULL
+    }
+    # The root of a leaf: up through buffers and inverters to a gate or port.
+    proc leaf_root {net} {
+        while 1 {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![repeater [$driver getInst]]} {
+                return $net
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    # Leaves below a root through buffers and pairs of inverters, driven by a
+    # buffer. The walk is that of the base's clock tree stage (flow/cts.tcl),
+    # which stays as released, so it is not shared.
+    proc root_leaves {root} {
+        set leaves {}
+        set pending [list $root 0]
+        while {[llength $pending]} {
+            set pending [lassign $pending net inverted]
+            set has_sink 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[repeater $inst]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend pending $output [expr {$inverted ^ [string match {*INV*} [[$inst getMaster] getName]]}]
+                    }
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    set has_sink 1
+                }
+            }
+            set driver [net_driver $net]
+            if {$has_sink && !$inverted && $driver ne "NULL" && [repeater [$driver getInst]]} {
+                lappend leaves $net
+            }
+        }
+        return $leaves
+    }
+
+    set leaves_of {}
+    set added_to {}
+    set rehung 0
+    foreach inst $new_flops {
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set root [leaf_root $leaf]
+        set root_name [$root getName]
+        if {![dict exists $leaves_of $root_name]} {
+            dict set leaves_of $root_name [root_leaves $root]
+        }
+        set candidates [dict get $leaves_of $root_name]
+        if {[llength $candidates] == 0} {
+            error "no leaf below [$root getName] for [$inst getName]"
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_full ""
+        foreach candidate $candidates {
+            lassign [[[net_driver $candidate] getInst] getLocation] cx cy
+            set d [expr {abs($cx - $x) + abs($cy - $y)}]
+            set count [expr {[dict exists $added_to [$candidate getName]] ? [dict get $added_to [$candidate getName]] : 0}]
+            if {$best_full eq "" || $d < [lindex $best_full 1]} {
+                set best_full [list $candidate $d]
+            }
+            if {$count < $eco_leaf_added && ($best eq "" || $d < [lindex $best 1])} {
+                set best [list $candidate $d]
+            }
+        }
+        set chosen [lindex [expr {$best ne "" ? $best : $best_full}] 0]
+        dict incr added_to [$chosen getName]
+        if {$chosen ne $leaf} {
+            $clock_pin disconnect
+            $clock_pin connect $chosen
+            incr rehung
+        }
+    }
+
+    # Larger leaf buffers where the new sinks slow the edge, from the tree's
+    # own list of buffers.
+    estimate_parasitics -placement
+    set upsized 0
+    set leaf_slew 0.0
+    dict for {leaf_name count} $added_to {
+        set net [$block findNet $leaf_name]
+        set driver [[net_driver $net] getInst]
+        while 1 {
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} \
+                    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+                if {$pin ne ""} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            if {$worst <= $base_slew} {
+                break
+            }
+            # The next buffer of the tree's own list
+            set index [lsearch -exact $cts_buffers [[$driver getMaster] getName]]
+            if {$index < 0 || $index == [llength $cts_buffers] - 1} {
+                break
+            }
+            set larger [lindex $cts_buffers [expr {$index + 1}]]
+            $driver swapMaster [$db findMaster $larger]
+            estimate_parasitics -placement
+            incr upsized
+        }
+        set leaf_slew [expr {max($leaf_slew, $worst)}]
+    }
+    # Larger buffers are wider: legalize them with the rest locked.
+    if {$upsized} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match {clkbuf_leaf_*} [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+    }
+    set moved {}
+    set resized {}
+    foreach inst $unchanged {
+        if {[[$inst getMaster] getName] ne $master_of([$inst getName])} {
+            lappend resized $inst
+        } elseif {[$inst getLocation] ne $was([$inst getName])} {
+            lappend moved $inst
+        }
+    }
+    estimate_parasitics -placement
+    report_stage eco_2_place
+    set unrouted [unroute [nets_of [concat $new_cells $moved $resized $repair_cells]]]
     write_db $build_dir/eco_2_place.odb
 
     write_figures $report_dir/eco_2_place.rpt [list \
         "cells placed"           [llength $new_cells] \
-        "registers clocked"      $new_flops \
+        "repair cells added"     [llength $repair_cells] \
+        "cells resized"          [llength $resized] \
         "cells moved"            [llength $moved] \
+        "cells taken out"        $taken_out \
+        "setup WNS placed (ps)"  [format %.1f $setup_placed] \
+        "setup WNS repaired (ps)" [format %.1f $setup_repaired] \
+        "setup WNS, slow (ps)"   [format %.1f [worst_slack -max -corner slow]] \
+        "hold WNS, fast (ps)"    [format %.1f [worst_slack -min -corner fast]] \
+        "registers clocked"      [llength $new_flops] \
+        "registers hung anew"    $rehung \
+        "leaf buffers upsized"   $upsized \
+        "base clock slew (ps)"   [format %.1f $base_slew] \
+        "leaf clock slew (ps)"   [format %.1f $leaf_slew] \
         "wires taken off"        $unrouted]
 }
 
@@ -378,11 +614,10 @@ if {$eco_step eq "repair"} {
     if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
         set repaired 1
 
-        # Local changes only, as in the timing ECO of the base: no pin swaps,
-        # cloned gates or removed buffers.
+        # Cells of failing paths alone, with the base's buffers kept, as at
+        # placement.
         repair_design
-        repair_timing -setup -setup_margin $setup_margin \
-            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_max
 
         set unchanged {}

@@ -599,7 +599,19 @@ class Patch:
         self.inverter_of = {}
         self.banned = set()
         self.reused = []
-        self.old_inputs = {pin: net for net, (name, pin) in old.driver.items() if name == "port"}
+        # An input that meets a port buffer in the layout is read behind it,
+        # so that new logic never hangs on the port itself.
+        self.old_inputs = {}
+        self.buffered_ports = set()
+        for net, (name, pin) in old.driver.items():
+            if name != "port":
+                continue
+            loads = old.loads.get(net, [])
+            if len(loads) == 1 and loads[0][0].startswith("port_buffer") and loads[0][1] == "A":
+                self.old_inputs[pin] = old.cells[loads[0][0]][2]["Y"]
+                self.buffered_ports.add(net)
+            else:
+                self.old_inputs[pin] = net
 
     def fresh(self, kind):
         self.counter += 1
@@ -617,7 +629,8 @@ class Patch:
     def index_old(self, excluded):
         self.by_value = defaultdict(list)
         for net, value in self.old_value.items():
-            if net in excluded or net not in self.old.driver or net.startswith("1'b"):
+            if (net in excluded or net in self.buffered_ports or net not in self.old.driver
+                    or net.startswith("1'b")):
                 continue
             weight = bin(value).count("1")
             if weight < MIN_WEIGHT or weight > WIDTH - MIN_WEIGHT:
@@ -1531,9 +1544,20 @@ def compute_patch(arguments, settings, library, old, new, places, pins, die, old
         else:
             sink = ("port", out_port)
 
+        # A port without a port buffer was driven by a repair buffer, which
+        # the rebuilt end replaces with a buffer of its own, so that the port
+        # still meets a buffer and no logic.
         def end_chain(net):
             if sink[0] == "port":
-                ports_changed[out_port] = net
+                buffer = f"scan_out_buffer_{chain}"
+                output = patch.new_net()
+                master = "BUFx2_ASAP7_75t_R"
+                if port_path and old.cells[port_path[0]][0].startswith("BUF"):
+                    master = old.cells[port_path[0]][0]
+                patch.cells[buffer] = {"master": master, "pins": {"A": net, "Y": output}, "source": "scan"}
+                position[buffer] = pins.get(out_port) or places.get(members[-1]) or position.get(members[-1])
+                patch.connects += [(buffer, "A", net), (buffer, "Y", output)]
+                ports_changed[out_port] = output
             else:
                 scan_edits.append((sink[0], "A", net))
 
