@@ -15,6 +15,7 @@ SIGNOFF_DIR     ?= build/signoff/$(if $(IS_RELEASE),$(DESIGN),$(DESIGN)_$(notdir
 FINAL_ODB       ?= $(if $(IS_RELEASE),$(BUILD)/8_final.odb,$(BUILD)/final.odb)
 SCAN_CHAINS     ?= $(BUILD)/scan_chains.txt
 RELEASE_HANDOFF ?= $(if $(IS_RELEASE),,$(RELEASE_BUILD)/handoff)
+FROZEN_START    ?= $(if $(IS_RELEASE),,$(RELEASE_BUILD)/final.def)
 
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_WORK     = $(HANDOFF)/work
@@ -54,7 +55,8 @@ endef
 # The models read the sign-off run's parasitics, so that run must have read
 # this very layout. The check stops make before any model is written.
 $(HANDOFF_KEYS)/handoff_parasitics.key: FORCE
-	@$(PYTHON) scripts/check_views.py parasitics --build $(BUILD) --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR)
+	@$(PYTHON) scripts/check_views.py parasitics --build $(BUILD) --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) \
+	    $(if $(FROZEN_START),--frozen-start $(FROZEN_START))
 	$(call write_key,sha256sum $(BUILD)/final.def $(foreach corner,$(CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef))
 
 $(HANDOFF_KEYS)/handoff.key: FORCE

@@ -288,19 +288,27 @@ def overlap(a, b):
 # Parasitics
 # ------------------------------------------------------------------------------
 
-def check_parasitics(results, def_file, signoff_dir):
-    """The sign-off run extracted its parasitics from this very DEF."""
+def check_parasitics(results, def_file, signoff_dir, frozen_start=None):
+    """The sign-off run extracted its parasitics from this very DEF. An ECO's
+    sign-off also reads the routed DEF that it starts from ([frozen] start),
+    which is named by frozen_start; any other DEF fails."""
     report = os.path.join(signoff_dir, "report.json")
     try:
         with open(report) as handle:
             inputs = json.load(handle)["inputs"]
-        defs = {key: value for key, value in inputs.items() if key.endswith(".def")}
+        defs = {os.path.normpath(key): value for key, value in inputs.items() if key.endswith(".def")}
         source = sha256(def_file)
     except (OSError, KeyError, ValueError) as error:
         return results.check("sign-off parasitics", False, f"cannot read: {error}")
-    if len(defs) != 1:
-        return results.check("sign-off parasitics", False, f"{report} lists {len(defs)} DEF inputs")
-    (name, digest), = defs.items()
+    name = os.path.normpath(def_file)
+    allowed = {name} | ({os.path.normpath(frozen_start)} if frozen_start else set())
+    others = sorted(set(defs) - allowed)
+    if others or name not in defs:
+        return results.check("sign-off parasitics", False,
+                             f"{report} lists the DEF inputs {sorted(defs)}, not {name}"
+                             + (f" and the frozen start {frozen_start}" if frozen_start else "")
+                             + " alone")
+    digest = defs[name]
     ok = results.check("sign-off parasitics", digest == source,
                        f"the sign-off run read {name}, the same layout as {def_file}" if digest == source else
                        f"the sign-off run read another layout than {def_file}: run the sign-off again")
@@ -857,6 +865,7 @@ def main():
     parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}", help="folder of the sign-off run")
     parser.add_argument("--scan-chains", help="chain order of the build, default BUILD/scan_chains.txt")
     parser.add_argument("--release", help="views of the release whose pins these must keep")
+    parser.add_argument("--frozen-start", help="routed DEF that an ECO's sign-off also reads as its [frozen] start")
     parser.add_argument("--harness", help="folder of the harness top, for the harness step")
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit", help="timer command that runs a Tcl file")
     parser.add_argument("--corners", default=",".join(CORNERS))
@@ -878,7 +887,8 @@ def main():
     with open(report, "w") as log:
         results = Results(log)
         if arguments.step == "parasitics":
-            check_parasitics(results, os.path.join(arguments.build, "final.def"), arguments.signoff)
+            check_parasitics(results, os.path.join(arguments.build, "final.def"), arguments.signoff,
+                             arguments.frozen_start)
         elif arguments.step == "harness":
             check_harness(results, arguments.harness)
         elif arguments.step == "release":
