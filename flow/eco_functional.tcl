@@ -100,6 +100,7 @@ if {$eco_step eq "edit"} {
 
     set core    [$block getCoreArea]
     set touched {}
+    set port_lines {}
     set added   0
     set removed 0
     set rewired 0
@@ -148,17 +149,8 @@ if {$eco_step eq "edit"} {
                 dict set touched $net_name 1
             }
             port {
-                lassign $line - port_name net_name
-                set bterm [$block findBTerm $port_name]
-                set net   [$block findNet $net_name]
-                if {$bterm eq "NULL" || $net eq "NULL"} {
-                    error "cannot connect port $port_name to $net_name"
-                }
-                dict set touched [[$bterm getNet] getName] 1
-                $bterm disconnect
-                $bterm connect $net
-                dict set touched $net_name 1
-                incr rewired
+                # Taken once the removed cells are gone, below.
+                lappend port_lines $line
             }
             remove {
                 set inst [$block findInst [lindex $line 1]]
@@ -175,6 +167,31 @@ if {$eco_step eq "edit"} {
                 error "cannot read change '$line'"
             }
         }
+    }
+    # A port keeps its net, and with it the net's name, where the removed
+    # cells left nothing but the port on it: the new driver's pins move onto
+    # it. Otherwise the port moves to the new net.
+    foreach line $port_lines {
+        lassign $line - port_name net_name
+        set bterm [$block findBTerm $port_name]
+        set net   [$block findNet $net_name]
+        if {$bterm eq "NULL" || $net eq "NULL"} {
+            error "cannot connect port $port_name to $net_name"
+        }
+        set port_net [$bterm getNet]
+        dict set touched [$port_net getName] 1
+        if {[llength [$port_net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            odb::dbNet_destroy $net
+        } else {
+            $bterm disconnect
+            $bterm connect $net
+            dict set touched $net_name 1
+        }
+        incr rewired
     }
     global_connect
 
