@@ -1526,7 +1526,13 @@ def compute_patch(arguments, settings, library, old, new, places, pins, die, old
             continue
         in_port = f"{settings['scan_in_pattern']}[{chain}]"
         out_port = f"{settings['scan_out_pattern']}[{chain}]"
-        previous = old.netlist.net(in_port)
+        # A chain starts on the net that fed the first flop of the old chain,
+        # behind the port's buffer and hold buffers, so the port keeps its
+        # one load.
+        old_first = old_chains[chain][0]
+        previous = old.cells[old_first][2].get("SI") if old_first in old.cells else None
+        if previous is None:
+            previous = patch.old_inputs.get(in_port, old.netlist.net(in_port))
         for member in members:
             current = None if member in new_flops else connection[member].get("SI")
             if current != previous:
