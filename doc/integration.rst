@@ -154,20 +154,30 @@ latest arrival at SS and must not change before the hold time at FF. An
 output is valid no later than the latest time at SS and keeps its old value at
 least until the earliest change at FF.
 
-============================  =====  ====================  =====================  ======
-Ports                         Clock  Latest, SS            Hold or change, FF     Run
-============================  =====  ====================  =====================  ======
-``enq_*`` inputs              clk    814.2 ps arrival      88.7 ps hold           r10
-``gnt_*`` inputs              clk    1,049.9 ps arrival    77.7 ps hold           r10
-``time_gray``                 tclk   3,083.4 ps arrival    0.6 ps hold            r10
-``scan_in[0]`` to ``[22]``    clk    969.6 ps arrival      90.8 ps hold           r10
-``scan_in[23]``               tclk   3,097.3 ps arrival    4.4 ps hold            r10
-``enq_ready``                 clk    596.4 ps valid        256.3 ps change        r10
-``adv_*``                     clk    481.9 ps valid        192.7 ps change        r10
-``desc_*``                    clk    592.8 ps valid        204.1 ps change        r10
-``scan_out[0]`` to ``[22]``   clk    697.1 ps valid        221.7 ps change        r10
-``scan_out[23]``              tclk   227.0 ps valid        95.2 ps change         r10
-============================  =====  ====================  =====================  ======
+=============================  =====  =================  =================  =================  =================
+Ports                          Clock  1.1 latest, SS     1.1 hold or        1.0 latest, SS     1.0 hold or
+                                                         change, FF                            change, FF
+=============================  =====  =================  =================  =================  =================
+``enq_*`` inputs               clk    815.9 ps arrival   89.0 ps hold       814.2 ps arrival   88.7 ps hold
+``gnt_*`` inputs               clk    1,051.3 ps         80.4 ps hold       1,049.9 ps         77.7 ps hold
+                                      arrival                               arrival
+``time_gray``                  tclk   3,083.7 ps         0.8 ps hold        3,083.4 ps         0.6 ps hold
+                                      arrival                               arrival
+``scan_in[0]`` to ``[22]``     clk    977.7 ps arrival   88.6 ps hold       969.6 ps arrival   90.8 ps hold
+``scan_in[23]``                tclk   3,097.3 ps         4.3 ps hold        3,097.3 ps         4.4 ps hold
+                                      arrival                               arrival
+``enq_ready``                  clk    598.5 ps valid     257.4 ps change    596.4 ps valid     256.3 ps change
+``adv_*``                      clk    483.2 ps valid     193.8 ps change    481.9 ps valid     192.7 ps change
+``desc_*``                     clk    602.6 ps valid     209.2 ps change    592.8 ps valid     204.1 ps change
+``scan_out[0]`` to ``[22]``    clk    642.7 ps valid     213.1 ps change    697.1 ps valid     221.7 ps change
+``scan_out[23]``               tclk   226.2 ps valid     94.9 ps change     227.0 ps valid     95.2 ps change
+=============================  =====  =================  =================  =================  =================
+
+The windows of release 1.1 come from the view check of run r15, on the layout
+of commit 4b51ec4, and those of release 1.0 from run r10. A top takes the
+columns of the release that it places. Release 1.1 keeps the budgets of 1.0,
+and its windows lie within 10 ps of those of 1.0, except that the scan outputs
+of ``clk`` are valid 54.4 ps earlier.
 
 The scan rows hold in functional mode, where the chains are idle. An input's
 latest arrival is its budget plus its setup slack at the pin in the flat block,
@@ -177,7 +187,8 @@ slack, and its earliest change is its hold slack plus the 8 ps of hold
 uncertainty. Each row gives the tightest port of its group.
 
 The windows hold the budgets of the specification, which count from the mean
-clock arrival at the block's registers (205 ps after the pin at SS in run r10):
+clock arrival at the block's registers (205 ps after the pin at SS in run r10,
+208 ps in release 1.1, run r15):
 504 ps outside for the enqueue side and the time base, 728 ps for the
 advertisement and grant, and 448 ps for the descriptors.
 
@@ -234,6 +245,17 @@ TT      434          -12.45 ps, ``enq_valid`` setup      +2.15 ps, ``desc_handle
 FF      434          -8.89 ps, ``enq_valid`` setup       +2.15 ps, ``desc_data[18]`` hold     r10
 ======  ===========  ==================================  ===================================  ======
 
+The models of release 1.1 (run r15, layout of commit 4b51ec4) passed the same
+check with the same bounds:
+
+======  ===========  ==================================  ===================================  ======
+Corner  Port checks  Least (model less slack)            Most (model more slack)              Run
+======  ===========  ==================================  ===================================  ======
+SS      434          -8.51 ps, ``enq_valid`` hold        +2.24 ps, ``scan_out[12]`` hold      r15
+TT      434          -7.12 ps, ``enq_valid`` hold        +2.52 ps, ``scan_out[2]`` hold       r15
+FF      434          -6.06 ps, ``enq_valid`` hold        +2.42 ps, ``desc_data[22]`` hold     r15
+======  ===========  ==================================  ===================================  ======
+
 
 3.4 Shift models
 ================
@@ -281,6 +303,10 @@ FF      436          -5.76 ps, ``enq_valid`` hold        +2.15 ps, ``desc_data[1
 
 On the scan ports alone the models read from -2.99 ps (``scan_out[5]`` setup
 at FF) to +2.13 ps (``scan_out[11]`` hold at FF) against the flat block.
+
+The shift models of release 1.1 (run r15) read from -8.51 ps (``enq_valid``
+hold at SS) to +2.52 ps (``scan_out[2]`` hold at TT) against the flat block, in
+436 port checks at each corner, and carry every arc of the table above.
 
 
 ------------------------------------------------------------------------------

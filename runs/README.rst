@@ -26,6 +26,7 @@ r11   b1f9f6e, release       SIGNOFF PASS      +64.0 ps   0    +2.5 ps   0      
 r12   b1f9f6e, 1.1 bench     bench, 2 fail     n/a        n/a  n/a       n/a       n/a  n/a
 r13   r11 views, shift, FF   views checked     n/a        n/a  n/a       n/a       n/a  n/a
 r14   4dd8df0, 1.1 ECO       sign-off fails    -40.3 ps   <0   +15.1 ps  n/a       0    n/a
+r15   4b51ec4, 1.1 ECO       SIGNOFF PASS      +20.9 ps   0    +4.9 ps   0         0    6,644 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -53,15 +54,21 @@ The records:
 * ``r13_views_shift_hold.rst``: shift-mode models, hold at FF at a chip top
   with a repaired tree, and the identity check of an ECO build's pins.
 * ``r14_eco.rst``: the functional ECO of release 1.1, three layouts, its
-  frozen figures and its sign-off, with ``eco1_layout.png`` and
+  frozen figures and its sign-off.
+* ``r15_eco_signoff.rst``: the fourth layout of the ECO, with repair at
+  placement, the new flops spread over the clock leaves and the port fixes,
+  its frozen figures and SIGNOFF PASS, with ``eco1_layout.png`` and
   ``eco1_cells.png``.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
-commit ee6c100 recorded with ``--record``, against which later sign-off runs
-are compared. Run r10 reproduced that layout.
+commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
+those that run r15 recorded for ``pifo_eco1`` (release 1.1) on the layout of
+commit 4b51ec4. Later sign-off runs are compared against them. Run r10
+reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow
 reports them; r03s is the sign-off command's cell area without taps.
 
 The pictures ``layout.png``, ``congestion.png`` and ``clock_tree.png`` are made by
-``make pictures`` from the build of run r10.
+``make pictures`` from the build of run r10; ``eco1_layout.png`` and
+``eco1_cells.png`` are made by ``make eco-pictures`` from the build of run r15.
