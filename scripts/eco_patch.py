@@ -13,6 +13,14 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+# Sets of names are walked in the order of Python's string hash, which is
+# drawn afresh for each process unless PYTHONHASHSEED fixes it. The placement
+# of the new cells and with it the order of the rebuilt scan chains follow
+# that walk, so the script runs itself again under a fixed seed, and the same
+# inputs always give the same patch.
+if os.environ.get("PYTHONHASHSEED") != "0":
+    os.execve(sys.executable, [sys.executable] + sys.argv, dict(os.environ, PYTHONHASHSEED="0"))
+
 # Random patterns take the low lanes of a signature. The high lanes hold
 # patterns taken from differences that a check of the patch found.
 RANDOM_WIDTH = 4096
