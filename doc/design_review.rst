@@ -434,11 +434,11 @@ Q6   The rule that an append      medium    Stated once in 4.4: an     ``+test=o
                                             rule is that of release
                                             1.0.
 Q7   The link write from the      medium    Timed by the ECO's repair  sign-off ``slack``
-     returning tail read and the            and the sign-off at SS     (run r14)
-     compare of the returning               (run r14), which gives
-     next cell with the cells               the slack of these paths.
-     being written add logic to             No budget is derived in
-     one-cycle paths from the               section 18.
+     returning tail read and the            and the sign-off at SS     (r14: -40.3 ps, r15:
+     compare of the returning               (runs r14 and r15), which  met at +20.9 ps)
+     next cell with the cells               gives the slack of these
+     being written add logic to             paths. No budget is
+     one-cycle paths from the               derived in section 18.
      bank outputs, for which
      section 18 gives no budget.
 Q8   With SHIFT = 0, the array    medium    Held already, and outside  ``+test=quick``, case

@@ -12,9 +12,13 @@ south edge.
 
 The behaviour at the ports is defined in the Kirkjufell-PIFO interface
 document, and the design in the Kirkjufell-PIFO specification. Figures below
-name the run that measured them. Run r10 is the release run, one ``make
-signoff`` from a clean checkout of commit 4e3de4a, which built the layout,
-signed it off and built and checked the views.
+name the run that measured them. Run r10 is the release run of release 1.0,
+one ``make signoff`` from a clean checkout of commit 4e3de4a, which built the
+layout, signed it off and built and checked the views. Release 1.1 is a
+functional ECO on that layout, with the same pins, outline, grid and macros;
+its views were built and checked in run r15 on the layout of commit 4b51ec4.
+Where a figure of 1.1 differs, section 3 gives both and section 12 lists the
+rest.
 
 
 ------------------------------------------------------------------------------
@@ -331,6 +335,8 @@ Clock     SS, min to max     TT, min to max     FF, min to max     Run
 ========  =================  =================  =================  ==========
 ``clk``   155.7-204.8 ps     118.3-152.1 ps     96.6-122.2 ps      r10
 ``tclk``  20.6-22.5 ps       16.1-17.7 ps       13.6-15.1 ps       r10
+``clk``   157.8-205.7 ps     119.8-152.9 ps     97.8-122.9 ps      r15, 1.1
+``tclk``  20.6-22.5 ps       16.1-17.8 ps       13.6-15.1 ps       r15, 1.1
 ========  =================  =================  =================  ==========
 
 ``time_gray`` must be a Gray count on ``tclk`` that advances by one count a
@@ -555,18 +561,76 @@ outline utilization        the outline was frozen before the     53.9% at the st
                            refill change and kept                52% of the specification
 parity corrects nothing    the block has no way to correct a     the data is used as read and      r10 bench
                            word or lane that fails its check     only ``PARITY_ERRORS`` counts it
-appends in turn to eight   an append behind an old tail outside  one enqueue every 2.0 cycles      r08
-buckets                    the pipeline holds one of two link
-                           slots for about four cycles
-hot bucket inside a        its list empties and fills again      one grant every 1.91 cycles       r10 bench
-sparse backlog             below the refill engine's words       (314 grants in 600 cycles)
+appends in turn to eight   1.0 only: an append behind an old     one enqueue every 2.083 cycles    r12
+buckets                    tail outside the pipeline holds one   in 1.0; 1.5000 in 1.1             r15
+                           of two link slots for about four
+                           cycles
+hot bucket inside a        1.0 only: its list empties and fills  one grant every 1.929 cycles in   r12
+sparse backlog             again below the refill engine's       1.0; 1.3986 in 1.1                r15
+                           words
+second list below the      1.1: the quick list holds one list,   a reload of about six cycles, as  spec 19
+engine's words             a second one costs a reload           in 1.0
 =========================  ====================================  ================================  =============
 
-The RTL of release 1.1 closes the two rate rows, but release 1.1 is not signed
-off (run r14, release notes section 5), so these notes describe release 1.0.
-The last three rows and the other functional limitations of the block are
+Release 1.1 closes the two rate rows of release 1.0 (release notes, section 5).
+The last four rows and the other functional limitations of the block are
 given in the specification, section 19. The parity row rests on the bench run
 ``test=config+parity`` and the hot-bucket row on ``test=order+hot``, both in
-the sign-off of run r10. The append figure comes from a variant of the sparse
-backlog run on the RTL of run r08 and was not measured again on commit
-4e3de4a.
+the sign-off of run r10. The figures of 1.0 in the two rate rows come from
+the bench runs ``+test=appends`` and ``+test=hot`` on the RTL of release 1.0
+(run r12), and those of 1.1 from the same runs in the sign-off of run r15.
+
+
+------------------------------------------------------------------------------
+12. Release 1.1
+------------------------------------------------------------------------------
+
+The views of release 1.1 are built by ``make eco-signoff`` from the ECO
+database into ``build/eco1/handoff``, with the same files and checks as in
+section 1. The check also holds the LEF pins, the pin order, the DEF pins and
+the abstract to those of release 1.0, and all are identical (47 of 47 view
+checks, run r15). Sections 2 (pins), 5 (resets), 6 (scan ports), 8 (pitch and
+origins) and 9 (neighbours) hold for 1.1 unchanged. The figures that change
+are listed below. Each was measured on the layout of commit 4b51ec4.
+
+==============================================  ===================  ===================
+Figure                                          Release 1.1 (r15)    Release 1.0 (r10)
+==============================================  ===================  ===================
+port windows and model checks                   section 3            section 3
+insertion delay of ``clk``, SS                  157.8-205.7 ps       155.7-204.8 ps
+mean clock arrival at the registers, SS         208 ps               205 ps
+scan flops on ``clk``                           6,833                6,744
+longest scan chain                              300 flops            294 flops
+power at TT with the hot-spot workload          67.5 mW (estimate)   67.2 mW (estimate)
+static drop of the block, worst rail            1.66% (11.6 mV)      1.66% (11.6 mV)
+==============================================  ===================  ===================
+
+The drop left to the chip's grid stays 1.34% (9.4 mV) on each rail.
+
+The figures above and the windows of section 3 were measured on the layout
+that run r15 recorded. The release run r16 built another layout from the same
+commit, because the netlist patch then depended on Python's string hash
+(release notes, section 5.3). The views of that build passed all 47 checks.
+Its port windows differ from those of section 3 by up to 8.1 ps
+(``desc_*`` valid earlier). On the tighter side they differ by 3.9 ps
+(``scan_out[0]`` to ``[22]`` valid at 646.6 ps), by 3.0 ps (``scan_in[0]`` to
+``[22]`` due by 974.7 ps) and by at most 1.0 ps elsewhere. A top that places
+the views of a build of release 1.1 takes the windows of that build. They are
+found as in section 3.2 from its view check (``handoff/work/ports_flat_*.txt``).
+
+At a top of two copies 11.76 um apart (section 8.2), built from the 1.1 views
+by ``make handoff-hold BUILD=build/eco1``, the top's tree was built at SS and
+its hold repaired at FF with the top's own buffers. Before repair, the worst
+hold slack at FF was +8.2 ps, under the 10 ps margin of the repair, which
+added 107 hold buffers on the top's nets. Each corner was then timed in a
+session of its own:
+
+::
+
+    FF  hold WNS  +16.2 ps   (+53.9 ps into the blocks, +29.6 ps out of them)
+    FF  setup WNS +746.3 ps
+    SS  setup WNS +449.7 ps, hold WNS +49.8 ps
+
+The views of 1.0 at the same top needed no hold buffer (run r13), and their
+hold at FF was +16.1 ps, +38.4 ps out of the blocks. The outputs of 1.1 leave
+8.8 ps less hold margin at the next block.

@@ -2,7 +2,8 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Release 1.0 of the ``pifo`` block is commit b1f9f6e. It holds the RTL with
+Release 1.1 of the ``pifo`` block is commit 1ba2729, a functional ECO on
+release 1.0 (section 5). Release 1.0 is commit b1f9f6e. It holds the RTL with
 ``FRONT_BANKS`` = 4, the testbench, the constraints by mode, the flow from
 synthesis to a routed GDS, the sign-off configuration under the locked limits
 and the scripts that build the hand-off views.
@@ -100,8 +101,10 @@ The items below were closed after the whole sign-off run r04.
 4. Open items and limitations
 ------------------------------------------------------------------------------
 
-Nothing stands in ``signoff/pending``. The known limitations are listed below
-with their figures and causes, as the specification gives them (section 19).
+Nothing stood in ``signoff/pending`` at release 1.0. The first two items below
+were entered there as project rows after run r12, and release 1.1 closes them
+(section 5). The known limitations are listed below with their figures and
+causes, as the specification gives them (section 19).
 
 * Appends that each link behind an old tail outside the pipeline hold one of
   two link slots for about four cycles, so such appends alone are accepted at
@@ -123,48 +126,170 @@ with their figures and causes, as the specification gives them (section 19).
 
 
 ------------------------------------------------------------------------------
-5. Release 1.1, not released
+5. Release 1.1
 ------------------------------------------------------------------------------
 
-Release 1.1 is a functional ECO on the routed database of release 1.0, made to
-close the two rate misses of section 4, which run r12 measured again on the RTL
-of release 1.0 with the bench runs of specification sections 18.13 and 18.14.
-Its RTL and test changes are the patch ``eco/pifo_1.1.patch``, and ``make eco``
-builds it (``eco/README.rst``). It is not released, because its whole sign-off
-(run r14, on commit 4dd8df0) did not pass. The sign-off configuration is
-``signoff/pifo_eco1.toml``, with the locked limits and the layout of 1.0 frozen
-in its ports, pins, pin order and outline.
+Release 1.1 of the ``pifo`` block is commit 1ba2729. It is a functional ECO on
+the routed database of release 1.0, and it closes the two rate misses of
+section 4.
 
-The change writes an old-tail link from the returning tail read and frees the
-link slot in the same cycle, lets a refill read take a word written to its cell
-in that cycle, and adds a quick list to the refill engine, which reads a list
-that becomes occupied below the engine's words without a reload
-(specification, sections 4.4 and 8.7). It adds 89 flops (section 18.9). The
-design review of the change is section 5 of the design review.
+5.1 Reason
+==========
 
-The figures of run r14 are listed below.
+Release 1.0 misses the required rate of one enqueue and one grant every 1.5
+cycles in two patterns. Run r12 measured both again on its RTL with the bench
+runs of specification sections 18.13 and 18.14:
 
-==============================  ===================  ======================
-Figure                          Specification        Run r14
-==============================  ===================  ======================
+* appends behind old tails outside the pipeline are accepted at one every
+  2.083 cycles;
+* with a hot bucket inside a sparse backlog, the port gets one grant every
+  1.929 cycles.
+
+Uniformly spread ranks at minimum frames are the first case, so such a port
+ran at 75% of its rate.
+
+The change writes an old-tail link from the returning tail read, and frees the
+link slot in the same cycle. A refill read takes a word written to its cell in
+that cycle. The refill engine gets a quick list, which reads a list that
+becomes occupied below the engine's words without a reload (specification,
+sections 4.4 and 8.7). The change adds 89 flops (section 18.9), and the chains
+on ``clk`` hold 293 to 300 flops. The design review of the change is section 5
+of the design review.
+
+5.2 How it is built
+===================
+
+The RTL, testbench and test changes are the patch ``eco/pifo_1.1.patch``. The
+sources, scripts and database of 1.0 stay as they were, and ``make final``
+still builds the 1.0 database byte for byte. ``make eco`` applies the patch to
+a copy and synthesizes it with the script, libraries and cell list of 1.0. It
+patches the cones of the changed compare points into the routed netlist of 1.0,
+proving every reused net, and places the new cells by timing-driven
+incremental placement with the cells of 1.0 locked. It then repairs at
+placement on the cells of failing paths alone, hangs the new flops on the
+nearest clock leaves, routes the changed nets incrementally and repairs on the
+routed wires (``eco/README.rst``). The patched netlist and the final netlist
+are both proved equal to the patched RTL. ``signoff/pifo_eco1.toml`` signs
+it off under the locked limits, with ports, pins, pin order and outline frozen
+to the routed DEF of 1.0, and with the four rate goals of 1.1.
+
+5.3 Release run
+===============
+
+One ``make signoff`` from a clean checkout of commit 1ba2729, with an empty
+build folder and an empty ``HOME`` (run r16), rebuilt release 1.0 and the ECO.
+It ran the whole sign-off command on both configurations, the project's own
+checks on both final netlists, and the hand-off views of both with their
+checks. It gave SIGNOFF PASS for ``pifo`` and for ``pifo_eco1``.
+The run took 1 hour 45 minutes and passed every part: the
+sign-off of both configurations, the own checks of both netlists, and the
+views of both (43 and 47 view checks). Release 1.0 came out byte for byte as released.
+
+The ECO's layout in r16 is not the one that run r15 recorded. Its netlist
+patch placed the new flops' starting points slightly differently, and its
+scan chains took another order, because the patch script walked sets of names
+in the order of Python's string hash, which each process draws afresh. Each
+build of commit 1ba2729 therefore gives its own layout. The layout of r16
+passed every check, and its recorded figures lay within the record check's
+bands. The script is fixed after the release (section 5.6).
+
+The figures of release 1.1 are listed below, from the sign-off of run r16.
+Figures on paths through the memories rest on their typical-only views and
+are estimates.
+
+==============================  ===================  =========================
+Figure                          Specification        Release 1.1 (run r16)
+==============================  ===================  =========================
 Appends enqueue / grant         <= 1.5 cycles        1.5000 / 1.5000
 Hot bucket enqueue / grant      <= 1.5 cycles        1.0909 / 1.3986
 Workload enqueue / grant        <= 1.5 cycles        1.0306 / 1.3345
 Sparse enqueue / grant          <= 1.5 cycles        1.2295 / 1.5000
-Setup slack, func, SS           >= 0                 -40.3 ps (fail)
-Clock slew, TT                  <= 60 ps             65.9 ps (fail)
-Port buffers                    every port           3 ports without (fail)
-Equivalence, final netlist      proved               proved
-Frozen ports, pins, outline     kept                 kept
-Own checks of the netlist       pass                 scan, reset and cell
-                                                     audit pass
-Cells added / removed           (reported)           12,879 / 12,286
-==============================  ===================  ======================
+Refill, one-element buckets     >= 0.667 a cycle     0.977
+Enqueue to advertisement        <= 6 cycles          4 cycles
+Setup slack, func / shift, SS   >= 0                 +24.8 ps / +830 ps
+Hold slack, func / shift, FF    >= 0                 +15.0 ps / +2.6 ps
+Clock slew, TT                  <= 60 ps             36.1 ps
+Port skew, func, SS             <= 56.0 ps           11.9 ps
+Power, TT, workload             n/a                  67.5 mW (estimate)
+Static drop, VDD / VSS          <= 3% per rail       1.66% / 0.73%
+Router and DRC markers          0                    0 and 0
+Lines / branches covered        >= 90%               99.8% / 99.1%
+Mutants caught                  26 of 30, 14 of 20   28 of 30, 18 of 20
+Standard cells                  about 49,000         55,688 (54,144 in 1.0)
+SLVT share                      <= 32%               7.04%
+Scan chain length               <= 300 flops         300
+Die                             1.6:1 at 52%         192.24 x 120.15 um, as 1.0
+==============================  ===================  =========================
 
-Closed in the RTL of 1.1, and shown by its bench runs: the append rate and the
-hot-bucket rate. Open: the setup miss of the incremental layout and three ports
-without a buffer (``signoff/pending``, run r14), and therefore the release
-itself. The hand-off views of 1.1 were not built. The view scripts now write
-shift-mode models and hold a 1.1 build's pins, LEF and pin order to those of
-1.0, and the harness times hold at FF with the top's tree built and repaired
-(run r13, on the views of release 1.0).
+The workload's enqueue interval is worse than 1.0145 in release 1.0, for the
+cause that the specification states in section 19. Its grant interval is
+better than 1.3375.
+
+5.4 Frozen figures
+==================
+
+From the ECO's own step reports of run r15 (``runs/r15_eco_signoff.rst``), on
+the layout that run r15 recorded. The build of r16 differs from it in the
+starting points of the new flops and the order of the chains.
+
+=======================================  ==================
+Figure                                   Value
+=======================================  ==================
+compare points changed                   3,085 of 7,866
+registers added                          89
+cells added by the patch                 12,096
+cells removed                            12,286
+cells added by repair                    1,582 at placement, 291 hold
+                                         buffers on routed wires
+cells not in release 1.0                 13,843
+cells of 1.0 resized                     24 at placement
+cells of 1.0 moved                       0
+nets routed by the incremental route     19,142
+ports, pins, pin order, outline          unchanged (sign-off ``frozen``)
+=======================================  ==================
+
+Setup after the ECO is +20.9 ps (r15) and +24.8 ps (r16) at SS in sign-off,
+against +64.0 ps in release 1.0. The new logic sits in the room that the removed bucket logic left, around
+the locked cells of 1.0. The critical path is the refill issue path from a
+bank output to the bank addresses, which the quick list lengthens.
+
+5.5 Hand-off views
+==================
+
+``make eco-signoff`` (part of ``make signoff``) builds the views of section 2
+from the ECO database into ``build/eco1/handoff`` and checks them as for 1.0.
+The check also holds the pins of the LEF, the pin order, the DEF pins and the
+abstract to those of release 1.0, and all four are identical (47 of 47 view
+checks in runs r15 and r16). The views carry shift-mode models per corner
+(``pifo_shift_SS.lib`` and so on, integration notes section 3.4). The
+integration notes give the port windows and model checks of 1.1 beside those
+of 1.0 (section 3) and the rest of what changed (section 12). At a top of two
+copies with its tree built and hold repaired at FF, the 1.1 views read
++16.2 ps of hold at FF, +53.9 ps into the blocks and +29.6 ps out of them
+(``make handoff-hold``, run r15).
+
+5.6 Closed and open
+===================
+
+Closed by release 1.1: the append rate and the hot-bucket rate of section 4,
+both as goals of the 1.1 sign-off. ``signoff/pending`` is empty.
+
+Fixed after the release: the patch script runs itself under
+``PYTHONHASHSEED=0`` (commit c1c19a0), so that each build gives the same
+patch and layout. The ECO built with it was signed off in the working build
+(run r17, ``runs/r16_release_1_1.rst``), and its figures are the rows of
+``pifo_eco1`` in ``runs/signoff.csv``. No clean-checkout run of that commit
+was made, and it is not a release.
+
+Open, and unchanged from section 4: parity corrects nothing, the two
+surviving mutants of the held-word mask, the cell count above the estimate of
+49,000 (higher by the ECO's cells), and the estimates on paths through the
+memories. New in 1.1: the limitations of the quick list in specification
+section 19. When a second list becomes occupied below the engine's words while
+the quick list is held, the engine reloads as 1.0 did. The workload's enqueue
+interval rises to 1.0306. The sign-off's RTL comparison proves 6,839 of
+6,851 registers' next states and rests on random runs for the other 12. The
+project's equivalence run proves the whole final netlist. The views of the
+release carry the port windows of run r15 in their boundary note. Those of the
+release build (r16) differ by up to 3.9 ps on the tighter side (integration
+notes, section 12).

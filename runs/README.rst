@@ -27,6 +27,8 @@ r12   b1f9f6e, 1.1 bench     bench, 2 fail     n/a        n/a  n/a       n/a    
 r13   r11 views, shift, FF   views checked     n/a        n/a  n/a       n/a       n/a  n/a
 r14   4dd8df0, 1.1 ECO       sign-off fails    -40.3 ps   <0   +15.1 ps  n/a       0    n/a
 r15   4b51ec4, 1.1 ECO       SIGNOFF PASS      +20.9 ps   0    +4.9 ps   0         0    6,644 um2
+r16   1ba2729, release run   SIGNOFF PASS x2   +24.8 ps   0    +2.6 ps   0         0    6,643 um2
+r17   c1c19a0, 1.1 ECO       SIGNOFF PASS      +18.3 ps   0    +6.7 ps   0         0    6,643 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -59,11 +61,16 @@ The records:
   placement, the new flops spread over the clock leaves and the port fixes,
   its frozen figures and SIGNOFF PASS, with ``eco1_layout.png`` and
   ``eco1_cells.png``.
+* ``r16_release_1_1.rst``: the release run of release 1.1 from a clean
+  checkout of commit 1ba2729 (both configurations SIGNOFF PASS), the patch's
+  dependence on the string hash that it found, and run r17, the ECO built
+  again with the fixed seed.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
-those that run r15 recorded for ``pifo_eco1`` (release 1.1) on the layout of
-commit 4b51ec4. Later sign-off runs are compared against them. Run r10
+those that run r17 recorded for ``pifo_eco1`` (release 1.1) on the layout of
+commit c1c19a0, which replaced the rows that run r15 had recorded and against
+which the release run r16 passed. Later sign-off runs are compared against them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow

@@ -30,16 +30,16 @@ pifo_eco1,bench_refill_grant_interval,1.5
 pifo_eco1,bench_refill_interval,1.5025
 pifo_eco1,bench_sparse_enqueue_interval,1.2295
 pifo_eco1,bench_sparse_grant_interval,1.5
-pifo_eco1,cell_area_um2,6643.96
+pifo_eco1,cell_area_um2,6642.91
 pifo_eco1,core_area_um2,21766.8
 pifo_eco1,die_area_um2,23097.6
 pifo_eco1,excepted_endpoints,81
 pifo_eco1,exceptions,15
-pifo_eco1,hold_slack_ns,0.004863
+pifo_eco1,hold_slack_ns,0.006652
 pifo_eco1,max_delays_ns,1.1198
 pifo_eco1,period_ns,1.1198
-pifo_eco1,power_mw,67.5409
-pifo_eco1,setup_slack_ns,0.020897
+pifo_eco1,power_mw,67.5419
+pifo_eco1,setup_slack_ns,0.018259
 pifo_eco1,synth_cells,50300
 pifo_eco1,timed_endpoints,29381
-pifo_eco1,wire_length_um,446374
+pifo_eco1,wire_length_um,446574
