@@ -90,5 +90,5 @@ with a clock slew of 35.0 ps at TT, and its figures replaced the rows of
 c1c19a0 or later was made. Its layout differs from that of release 1.1 in the
 same way that r16 differs from r15.
 The project's scan, reset and cell-audit checks passed on its final netlist
-(55,703 standard cells, SLVT 7.11%). Its layout measurement and hand-off views
-were not checked before this record was written.
+(55,703 standard cells, SLVT 7.11%), and its hand-off views passed 47 of 47
+checks. Its layout measurement was not run.
