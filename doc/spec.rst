@@ -497,6 +497,18 @@ checks in one cycle add several. The data is used as read, because the block
 has no way to correct it. The interface document (section 5.5) gives the
 register and the error injection that tests the check.
 
+The engine writes a head back only into a lane whose list it has followed
+(section 4.4), so an injected error in the head lane of a list that it has not
+read stays in ``u_heads`` until the word is loaded. The quick list is no
+exception. In the run ``+test=parity`` the front array is full, so no refill is
+wanted, and one element in bucket 400 keeps the engine on word 100. A write of
+``PARITY_INJECT`` = 2 and an enqueue of rank 200 then make a quick list in word
+50 with both its lanes inverted. An enqueue of rank 240, 32 cycles later, makes
+a list below the held words. The engine gives the quick list up without a
+write, loads word 50 from the table and counts the head lane, so
+``PARITY_ERRORS`` reads exactly 1 before and after the drain. The tail lane is
+never read.
+
 
 8.7 Old-tail links
 ==================
@@ -689,6 +701,13 @@ cells below and leaves the kit otherwise unchanged:
 SLVT is at most 32% of the standard-cell instances other than fill, tap and
 decap. Synthesis maps to RVT and LVT only, and only timing repair may use SLVT.
 Clock buffers and gates are RVT or LVT.
+
+The requirements bar four-input NAND and NOR and say nothing of five-input
+ones, so the list is cut as written and keeps ``NAND5xp2`` and ``NOR5xp2`` in
+every Vt. Synthesis and repair use them. The final netlist of release 1.0
+holds 210 of them (63 in SLVT, run r10) and that of release 1.1.1 holds 240
+(65 in SLVT, run r19). Whether they should be barred as well is for the owner
+of the list to decide.
 
 
 ------------------------------------------------------------------------------
@@ -954,7 +973,8 @@ lowest occupied words and had to catch up after each one drained. The engine
 now settles a one-element list when it issues the read and keeps two words
 ahead, so a switch of word costs nothing while the search keeps up. The
 top-level run ``+test=sparse`` (section 18.12) measures the same case at the
-ports.
+ports, and ``+test=switch`` (section 18.15) times refill bursts across words
+to the cycle.
 
 18.8 Aging sweep rate
 =====================
@@ -1127,6 +1147,35 @@ engine dropped its words and reloaded from the hot word each time the hot list
 filled again, about six cycles a return. The quick list of section 4.4 reads
 the hot list in the cycle after the append that refills it, and the run gives
 one enqueue every 1.0909 cycles and one grant every 1.3986 (run r14).
+
+
+18.15 Refill bursts across table words
+======================================
+
+The run ``+test=switch`` measures the refill rate at the ports where every
+refill ends a table word. ``BASE`` and ``SHIFT`` stay at 0, and every eligible
+time has passed when it is enqueued.
+
+1. With no grants, enqueues of ranks 0 to 31 fill the front array. One element
+   of rank 4w + (w mod 4) then follows for each word w from 8 to 127, each
+   sent three cycles after the one before was accepted, so the pointer stage
+   is idle between the appends. Every list holds one element and has never
+   held two.
+2. When ``BUCKET_COUNT`` reads 120, ``THRESHOLD`` is written to 1 and the array
+   is granted down to one entry, which wants no refill.
+3. A write of ``THRESHOLD`` = 24 then wants 23 refills, one from each of 23
+   words in turn, and ``FRONT_COUNT`` is read in each of the 40 cycles after
+   the write. The array is granted down to one entry again, with ``THRESHOLD``
+   at 1, before the next burst. Five bursts take words 8 to 122.
+
+Each head read settles its list when it is issued, and the engine leaves the
+word in the same cycle for the ahead slot behind it (section 4.4), so a burst
+is refilled at one element a cycle and a switch of word costs no cycle. The
+read sent 4 cycles after the write is the first to count a refilled entry, and
+the read sent 26 cycles after it is the first to return 24, in every burst
+(run r18). The run fails a burst in which no read sent up to 26 cycles after
+the write returns 24, so a single cycle lost at any of the 115 word switches
+or list ends fails it.
 
 
 ------------------------------------------------------------------------------

@@ -56,7 +56,7 @@
       "+test=grants+sparse",
       "+test=fill+banks",
       "+test=order+hot+quick",
-      "+test=refill+burst",
+      "+test=refill+burst+switch",
       "+test=config+parity",
       "+test=reset_core",
       "+test=reset_timer",

@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 87c9a8e..0d71a98 100644
+index 87c9a8e..a49c51c 100644
 --- a/design.json
 +++ b/design.json
-@@ -52,10 +52,10 @@
+@@ -52,11 +52,11 @@
      "seconds": 4,
      "plusargs": [
        "+test=workload",
@@ -11,10 +11,12 @@ index 87c9a8e..0d71a98 100644
        "+test=grants+sparse",
        "+test=fill+banks",
 -      "+test=order+hot",
+-      "+test=refill+burst",
 +      "+test=order+hot+quick",
-       "+test=refill+burst",
++      "+test=refill+burst+switch",
        "+test=config+parity",
        "+test=reset_core",
+       "+test=reset_timer",
 diff --git a/rtl/pifo_bucket.sv b/rtl/pifo_bucket.sv
 index b6fb4f3..e8aabff 100644
 --- a/rtl/pifo_bucket.sv
@@ -384,8 +386,33 @@ index b6fb4f3..e8aabff 100644
      logic [7:0]  fetch_back;
      logic [7:0]  sweep_back;
  
+diff --git a/tb/pifo_model.sv b/tb/pifo_model.sv
+index 0587e84..0416ba3 100644
+--- a/tb/pifo_model.sv
++++ b/tb/pifo_model.sv
+@@ -153,6 +153,10 @@ package pifo_model_pkg;
+     longint    reply_value[bit [7:0]];
+     longint    reply_accept[bit [7:0]];
+     longint    reply_cycle[bit [7:0]];
++    // Every reply in order, for runs that read one register in every cycle
++    bit [7:0]  log_addr[$];
++    longint    log_accept[$];
++    longint    log_value[$];
+ 
+     // Parity registers
+     bit        parity_dirty;
+@@ -811,6 +815,9 @@ package pifo_model_pkg;
+       reply_value[r.addr] = value;
+       reply_accept[r.addr] = r.accept_cycle;
+       reply_cycle[r.addr] = cycle;
++      log_addr.push_back(r.addr);
++      log_accept.push_back(r.accept_cycle);
++      log_value.push_back(value);
+     endfunction
+ 
+     function int replies_pending();
 diff --git a/tb/pifo_tb.sv b/tb/pifo_tb.sv
-index b452b5c..2f8e1e1 100644
+index b452b5c..0b10709 100644
 --- a/tb/pifo_tb.sv
 +++ b/tb/pifo_tb.sv
 @@ -148,6 +148,7 @@ module pifo_tb;
@@ -419,7 +446,78 @@ index b452b5c..2f8e1e1 100644
        default: begin
          case (rnd_profile)
            0: rank = 16'(rnd(65536));
-@@ -1853,60 +1860,90 @@ module pifo_tb;
+@@ -1733,6 +1740,32 @@ module pifo_tb;
+     end
+   endtask
+ 
++  // Three appends on a full front array, the second with its pointer lanes
++  // inverted, each given time to settle. The count must read exactly 1 after
++  // the third and again after the drain.
++  task automatic pointer_injection(bit [15:0] first, bit [15:0] injected, bit [15:0] last);
++    fill_front();
++    push_element(first, -20);
++    wait_sent();
++    cycles(SETTLE_CYCLES);
++    write_and_wait(REG_PARITY_INJECT, 16'd2);
++    push_element(injected, -20);
++    wait_sent();
++    cycles(SETTLE_CYCLES);
++    read_and_wait(REG_PARITY_INJECT);
++    expect_value(REG_PARITY_INJECT, 0);
++    push_element(last, -20);
++    wait_sent();
++    cycles(SETTLE_CYCLES);
++    read_and_wait(REG_PARITY_ERRORS);
++    expect_value(REG_PARITY_ERRORS, 1);
++    drain();
++    cycles(QUIET_CYCLES);
++    read_and_wait(REG_PARITY_ERRORS);
++    expect_value(REG_PARITY_ERRORS, 1);
++    write_and_wait(REG_PARITY_ERRORS, 16'd0);
++  endtask
++
+   task automatic run_parity();
+     item_t x;
+     item_t y;
+@@ -1804,26 +1837,17 @@ module pifo_tb;
+ 
+     // A tail alone. An append to an occupied bucket writes only its tail,
+     // which the next append there reads and rewrites, so it counts once.
+-    fill_front();
+-    push_element(16'd100, -20);
+-    wait_sent();
+-    cycles(SETTLE_CYCLES);
+-    write_and_wait(REG_PARITY_INJECT, 16'd2);
+-    push_element(16'd100, -20);
+-    wait_sent();
+-    cycles(SETTLE_CYCLES);
+-    read_and_wait(REG_PARITY_INJECT);
+-    expect_value(REG_PARITY_INJECT, 0);
+-    push_element(16'd100, -20);
+-    wait_sent();
+-    cycles(SETTLE_CYCLES);
+-    read_and_wait(REG_PARITY_ERRORS);
+-    expect_value(REG_PARITY_ERRORS, 1);
+-    drain();
+-    cycles(QUIET_CYCLES);
+-    read_and_wait(REG_PARITY_ERRORS);
+-    expect_value(REG_PARITY_ERRORS, 1);
+-    write_and_wait(REG_PARITY_ERRORS, 16'd0);
++    pointer_injection(16'd100, 16'd100, 16'd100);
++
++    // The head of a quick list (specification, section 8.6). The front array
++    // is full, so no refill is wanted, and the engine holds the word of
++    // bucket 400. The append of rank 200 makes the quick list, in word 50,
++    // with its head and tail lanes inverted. The append of rank 240 then
++    // shows a list below the held words, so the engine gives the quick list
++    // up without writing its head, which it has not followed, and loads
++    // word 50 from the table, whose check counts the head lane once. No
++    // append reads the tail.
++    pointer_injection(16'd400, 16'd200, 16'd240);
+ 
+     // More bad words than the count holds, each refilled once
+     fill_front();
+@@ -1853,60 +1877,90 @@ module pifo_tb;
    endtask
  
    // ---------------------------------------------------------------------------
@@ -535,7 +633,7 @@ index b452b5c..2f8e1e1 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1951,35 +1988,24 @@ module pifo_tb;
+@@ -1951,35 +2005,24 @@ module pifo_tb;
    // ---------------------------------------------------------------------------
    // The sparse workload with its hot bucket (241) inside the backlog, so that
    // the hot list empties and fills again below the words that the refill
@@ -580,10 +678,77 @@ index b452b5c..2f8e1e1 100644
      drain();
    endtask
  
-@@ -1987,6 +2013,283 @@ module pifo_tb;
+@@ -1987,6 +2030,350 @@ module pifo_tb;
      for (int offset = 0; offset < 4; offset++) refill_burst(offset);
    endtask
  
++  // ---------------------------------------------------------------------------
++  // Run: switch
++  // ---------------------------------------------------------------------------
++  // Specification, section 18.15. One element in each table word from
++  // DEPTH / 4 up, each appended while the pointer stage is otherwise idle,
++  // so that no list has held two elements. With THRESHOLD at 1 the front
++  // array is granted down to one entry, and a THRESHOLD write of DEPTH - 8
++  // then asks for 23 refills, one from each of 23 words in turn. FRONT_COUNT
++  // is read in every cycle after the write, and the first read that returns
++  // DEPTH - 8 must be sent at most SWITCH_LIMIT cycles after it. Five such
++  // bursts take the lists of words 8 to 122.
++
++  localparam int SWITCH_BURSTS = 5;
++  localparam int SWITCH_READS  = 40;
++  localparam int SWITCH_LIMIT  = 26;
++
++  task automatic refill_switch_burst(int burst);
++    int first;
++    int seen;
++    int rose;
++    longint write_at;
++    first = model.log_addr.size();
++    push_write(REG_THRESHOLD, 16'(model.depth - 8));
++    for (int k = 0; k < SWITCH_READS; k++) push_read(REG_FRONT_COUNT);
++    wait_replies();
++    write_at = model.reply_accept[REG_THRESHOLD];
++    seen = -1;
++    rose = -1;
++    for (int i = first; i < model.log_addr.size() && seen < 0; i++) begin
++      if (model.log_addr[i] == REG_FRONT_COUNT && model.log_value[i] > 1 && rose < 0)
++        rose = int'(model.log_accept[i] - write_at);
++      if (model.log_addr[i] == REG_FRONT_COUNT && model.log_value[i] >= model.depth - 8)
++        seen = int'(model.log_accept[i] - write_at);
++    end
++    if (seen < 0)
++      model.fail($sformatf("burst %0d: FRONT_COUNT below %0d in every read up to %0d cycles after the THRESHOLD write",
++                           burst, model.depth - 8, SWITCH_READS));
++    else if (seen > SWITCH_LIMIT)
++      model.fail($sformatf("burst %0d: FRONT_COUNT reached %0d in the read sent %0d cycles after the THRESHOLD write, the specification's limit is %0d",
++                           burst, model.depth - 8, seen, SWITCH_LIMIT));
++    model.note($sformatf("burst %0d: FRONT_COUNT above 1 in the read sent %0d cycles and %0d in the read sent %0d cycles after the THRESHOLD write",
++                         burst, rose, model.depth - 8, seen));
++  endtask
++
++  task automatic run_switch();
++    int backlog;
++    fill_front();
++    backlog = 0;
++    for (int w = model.depth / 4; w < 128; w++) begin
++      push_element(16'(4 * w + w % 4), -20);
++      wait_sent();
++      cycles(3);
++      backlog++;
++    end
++    wait_bucket_count(backlog);
++    write_and_wait(REG_THRESHOLD, 16'd1);
++    grant_exactly(model.depth - 1);
++    cycles(20);
++    for (int burst = 0; burst < SWITCH_BURSTS; burst++) begin
++      refill_switch_burst(burst);
++      write_and_wait(REG_THRESHOLD, 16'd1);
++      grant_exactly(model.depth - 9);
++      cycles(20);
++    end
++    write_and_wait(REG_THRESHOLD, 16'(model.reset_threshold()));
++  endtask
++
 +  // ---------------------------------------------------------------------------
 +  // Run: quick
 +  // ---------------------------------------------------------------------------
@@ -864,16 +1029,16 @@ index b452b5c..2f8e1e1 100644
    // ---------------------------------------------------------------------------
    // Run: banks
    // ---------------------------------------------------------------------------
-@@ -2115,7 +2418,7 @@ module pifo_tb;
+@@ -2115,7 +2502,7 @@ module pifo_tb;
    function automatic bit known_test(string name);
      return name inside {"workload", "latency", "grants", "fill", "order", "refill", "config", "reset_core",
                          "reset_timer", "reset_both", "aging", "random", "parity", "sparse", "burst", "banks",
 -                        "aging_busy", "hot"};
-+                        "aging_busy", "hot", "appends", "quick"};
++                        "aging_busy", "hot", "appends", "quick", "switch"};
    endfunction
  
    task automatic run_part(string name);
-@@ -2136,8 +2439,10 @@ module pifo_tb;
+@@ -2136,8 +2523,11 @@ module pifo_tb;
        "sparse":      run_sparse();
        "burst":       run_burst();
        "hot":         run_hot();
@@ -881,6 +1046,7 @@ index b452b5c..2f8e1e1 100644
        "banks":       run_banks();
        "aging_busy":  run_aging_busy();
 +      "quick":       run_quick();
++      "switch":      run_switch();
        default: ;
      endcase
    endtask
