@@ -10,6 +10,10 @@ ECO_KEYS    = $(ECO_BUILD)/keys
 ECO_LOGS    = $(ECO_BUILD)/logs
 ECO_SOURCES = rtl tb tests design.json
 
+# The release that the ECO build makes, whose columns of the boundary note's
+# window table its hand-off views are held to
+ECO_RELEASE = 1.1.1
+
 # A make of the ECO build itself takes the patched RTL, so its synthesis,
 # reference and checks never read the 1.0 sources.
 ifeq ($(BUILD),$(ECO_BUILD))
@@ -160,8 +164,13 @@ $(ECO_BUILD)/settings/finish.tcl: FORCE
 	$(call settings_section,Design|Kit|Floorplan|Finish)
 
 # The base database is named by its full path, which no rule of the base
-# build matches, so the ECO never starts a build of the base.
+# build matches, so the ECO never rebuilds a base that exists. From a clean
+# checkout, where it is missing, the base flow builds it first.
 ECO_BASE_DB = $(abspath $(ECO_BASE)/8_final.odb)
+
+$(ECO_BASE_DB):
+	@echo "no routed database of release 1.0 in $(ECO_BASE): building it first"
+	@$(MAKE) --no-print-directory BUILD=$(ECO_BASE) finish
 
 $(ECO_KEYS)/edit.key: $(ECO_BUILD)/settings/edit.tcl $(ECO_BASE_DB) $(ECO_PATCH_DIR)/changes.txt FORCE
 	$(call eco_stage_key,flow/eco_functional.tcl $^,eco)
@@ -176,7 +185,7 @@ $(ECO_KEYS)/repair.key: $(ECO_BUILD)/settings/route.tcl $(ECO_BUILD)/eco_3_route
 	$(call eco_stage_key,flow/eco_functional.tcl flow/load_timing.tcl $^,route)
 
 $(ECO_KEYS)/finish.key: $(ECO_BUILD)/settings/finish.tcl $(ECO_BUILD)/7_eco.odb FORCE
-	$(call eco_stage_key,flow/finish.tcl $^,finish)
+	$(call eco_stage_key,flow/finish.tcl scripts/gds_dates.py $^,finish)
 
 $(ECO_BUILD)/eco_1_edit.odb $(ECO_BUILD)/patched.v &: $(ECO_KEYS)/edit.key
 	$(call eco_step,edit,eco_1_edit)

@@ -74,3 +74,7 @@ exec klayout -zz \
     -rd layer_map= \
     -r $flow_home/util/def2stream.py > $gds_dir/merge.log 2>@ stderr
 puts [exec grep -c {WARNING.*GDS_ALLOW_EMPTY} $gds_dir/merge.log]
+
+# The merge writes the time of writing into the library and every structure
+# header. Zero dates make every build of one layout give the same bytes.
+exec python3 scripts/gds_dates.py $build_dir/final.gds >@ stdout 2>@ stderr

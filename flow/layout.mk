@@ -96,7 +96,7 @@ $(LAYOUT_KEYS)/eco.key: $(BUILD)/settings/eco.tcl $(BUILD)/6_route.odb $(LAYOUT_
 	$(call stage_key,flow/eco.tcl flow/load_timing.tcl $^,eco)
 
 $(LAYOUT_KEYS)/finish.key: $(BUILD)/settings/finish.tcl $(BUILD)/7_eco.odb FORCE
-	$(call stage_key,flow/finish.tcl $^,finish)
+	$(call stage_key,flow/finish.tcl scripts/gds_dates.py $^,finish)
 
 # ------------------------------------------------------------------------------
 # Stages
