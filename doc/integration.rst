@@ -14,11 +14,12 @@ The behaviour at the ports is defined in the Kirkjufell-PIFO interface
 document, and the design in the Kirkjufell-PIFO specification. Figures below
 name the run that measured them. Run r10 is the release run of release 1.0,
 one ``make signoff`` from a clean checkout of commit 4e3de4a, which built the
-layout, signed it off and built and checked the views. Release 1.1 is a
-functional ECO on that layout, with the same pins, outline, grid and macros;
-its views were built and checked in run r15 on the layout of commit 4b51ec4.
-Where a figure of 1.1 differs, section 3 gives both and section 12 lists the
-rest.
+layout, signed it off and built and checked the views. Release 1.1.1 is a
+functional ECO on that layout, with the same pins, outline, grid and macros.
+Its layout and views come out the same from every clean build, and replace
+those of release 1.1, which could not be rebuilt. They were built and checked
+in run r19, the release run of 1.1.1. Where a figure of 1.1.1 differs, section
+3 gives both and section 12 lists the rest.
 
 
 ------------------------------------------------------------------------------
@@ -159,29 +160,33 @@ output is valid no later than the latest time at SS and keeps its old value at
 least until the earliest change at FF.
 
 =============================  =====  =================  =================  =================  =================
-Ports                          Clock  1.1 latest, SS     1.1 hold or        1.0 latest, SS     1.0 hold or
+Ports                          Clock  1.1.1 latest, SS   1.1.1 hold or      1.0 latest, SS     1.0 hold or
                                                          change, FF                            change, FF
 =============================  =====  =================  =================  =================  =================
-``enq_*`` inputs               clk    815.9 ps arrival   89.0 ps hold       814.2 ps arrival   88.7 ps hold
-``gnt_*`` inputs               clk    1,051.3 ps         80.4 ps hold       1,049.9 ps         77.7 ps hold
+``enq_*`` inputs               clk    815.5 ps arrival   88.8 ps hold       814.2 ps arrival   88.7 ps hold
+``gnt_*`` inputs               clk    1,050.9 ps         80.2 ps hold       1,049.9 ps         77.7 ps hold
                                       arrival                               arrival
-``time_gray``                  tclk   3,083.7 ps         0.8 ps hold        3,083.4 ps         0.6 ps hold
+``time_gray``                  tclk   3,083.8 ps         0.7 ps hold        3,083.4 ps         0.6 ps hold
                                       arrival                               arrival
-``scan_in[0]`` to ``[22]``     clk    977.7 ps arrival   88.6 ps hold       969.6 ps arrival   90.8 ps hold
-``scan_in[23]``                tclk   3,097.3 ps         4.3 ps hold        3,097.3 ps         4.4 ps hold
+``scan_in[0]`` to ``[22]``     clk    969.6 ps arrival   88.6 ps hold       969.6 ps arrival   90.8 ps hold
+``scan_in[23]``                tclk   3,097.7 ps         4.5 ps hold        3,097.3 ps         4.4 ps hold
                                       arrival                               arrival
-``enq_ready``                  clk    598.5 ps valid     257.4 ps change    596.4 ps valid     256.3 ps change
-``adv_*``                      clk    483.2 ps valid     193.8 ps change    481.9 ps valid     192.7 ps change
-``desc_*``                     clk    602.6 ps valid     209.2 ps change    592.8 ps valid     204.1 ps change
-``scan_out[0]`` to ``[22]``    clk    642.7 ps valid     213.1 ps change    697.1 ps valid     221.7 ps change
-``scan_out[23]``               tclk   226.2 ps valid     94.9 ps change     227.0 ps valid     95.2 ps change
+``enq_ready``                  clk    598.0 ps valid     257.1 ps change    596.4 ps valid     256.3 ps change
+``adv_*``                      clk    482.6 ps valid     193.6 ps change    481.9 ps valid     192.7 ps change
+``desc_*``                     clk    596.4 ps valid     208.5 ps change    592.8 ps valid     204.1 ps change
+``scan_out[0]`` to ``[22]``    clk    635.9 ps valid     209.2 ps change    697.1 ps valid     221.7 ps change
+``scan_out[23]``               tclk   225.2 ps valid     94.5 ps change     227.0 ps valid     95.2 ps change
 =============================  =====  =================  =================  =================  =================
 
-The windows of release 1.1 come from the view check of run r15, on the layout
-of commit 4b51ec4, and those of release 1.0 from run r10. A top takes the
-columns of the release that it places. Release 1.1 keeps the budgets of 1.0,
-and its windows lie within 10 ps of those of 1.0, except that the scan outputs
-of ``clk`` are valid 54.4 ps earlier.
+The windows of release 1.1.1 come from the view check of run r19, and those
+of release 1.0 from run r10. A top takes the columns of the release that it
+places. The view check of each build holds the columns of its own release in
+the copy of this section among its views (``pifo_boundary.txt``) to its flat
+block, within 0.06 ps, and fails on any other figure. ``scripts/check_views.py
+windows`` prints the rows of a build from its view check. Release 1.1.1 keeps
+the budgets of 1.0, and its windows lie within 4 ps of those of 1.0, except
+that the scan outputs of ``clk`` are valid 61.2 ps earlier and change 12.5 ps
+earlier.
 
 The scan rows hold in functional mode, where the chains are idle. An input's
 latest arrival is its budget plus its setup slack at the pin in the flat block,
@@ -192,7 +197,7 @@ uncertainty. Each row gives the tightest port of its group.
 
 The windows hold the budgets of the specification, which count from the mean
 clock arrival at the block's registers (205 ps after the pin at SS in run r10,
-208 ps in release 1.1, run r15):
+208 ps in release 1.1.1, run r19):
 504 ps outside for the enqueue side and the time base, 728 ps for the
 advertisement and grant, and 448 ps for the descriptors.
 
@@ -249,15 +254,15 @@ TT      434          -12.45 ps, ``enq_valid`` setup      +2.15 ps, ``desc_handle
 FF      434          -8.89 ps, ``enq_valid`` setup       +2.15 ps, ``desc_data[18]`` hold     r10
 ======  ===========  ==================================  ===================================  ======
 
-The models of release 1.1 (run r15, layout of commit 4b51ec4) passed the same
-check with the same bounds:
+The models of release 1.1.1 (run r19) passed the same check with the same
+bounds:
 
 ======  ===========  ==================================  ===================================  ======
 Corner  Port checks  Least (model less slack)            Most (model more slack)              Run
 ======  ===========  ==================================  ===================================  ======
-SS      434          -8.51 ps, ``enq_valid`` hold        +2.24 ps, ``scan_out[12]`` hold      r15
-TT      434          -7.12 ps, ``enq_valid`` hold        +2.52 ps, ``scan_out[2]`` hold       r15
-FF      434          -6.06 ps, ``enq_valid`` hold        +2.42 ps, ``desc_data[22]`` hold     r15
+SS      434          -8.42 ps, ``enq_valid`` hold        +2.08 ps, ``scan_out[12]`` hold      r19
+TT      434          -7.00 ps, ``enq_valid`` hold        +2.42 ps, ``desc_handle[0]`` hold    r19
+FF      434          -5.96 ps, ``enq_valid`` hold        +2.36 ps, ``desc_data[18]`` hold     r19
 ======  ===========  ==================================  ===================================  ======
 
 
@@ -308,9 +313,9 @@ FF      436          -5.76 ps, ``enq_valid`` hold        +2.15 ps, ``desc_data[1
 On the scan ports alone the models read from -2.99 ps (``scan_out[5]`` setup
 at FF) to +2.13 ps (``scan_out[11]`` hold at FF) against the flat block.
 
-The shift models of release 1.1 (run r15) read from -8.51 ps (``enq_valid``
-hold at SS) to +2.52 ps (``scan_out[2]`` hold at TT) against the flat block, in
-436 port checks at each corner, and carry every arc of the table above.
+The shift models of release 1.1.1 (run r19) read from -8.42 ps (``enq_valid``
+hold at SS) to +2.42 ps (``desc_handle[0]`` hold at TT) against the flat block,
+in 436 port checks at each corner, and carry every arc of the table above.
 
 
 ------------------------------------------------------------------------------
@@ -335,8 +340,8 @@ Clock     SS, min to max     TT, min to max     FF, min to max     Run
 ========  =================  =================  =================  ==========
 ``clk``   155.7-204.8 ps     118.3-152.1 ps     96.6-122.2 ps      r10
 ``tclk``  20.6-22.5 ps       16.1-17.7 ps       13.6-15.1 ps       r10
-``clk``   157.8-205.7 ps     119.8-152.9 ps     97.8-122.9 ps      r15, 1.1
-``tclk``  20.6-22.5 ps       16.1-17.8 ps       13.6-15.1 ps       r15, 1.1
+``clk``   156.8-205.4 ps     119.6-152.7 ps     97.7-122.7 ps      r19, 1.1.1
+``tclk``  20.6-22.5 ps       16.1-17.8 ps       13.6-15.1 ps       r19, 1.1.1
 ========  =================  =================  =================  ==========
 
 ``time_gray`` must be a Gray count on ``tclk`` that advances by one count a
@@ -562,42 +567,48 @@ outline utilization        the outline was frozen before the     53.9% at the st
 parity corrects nothing    the block has no way to correct a     the data is used as read and      r10 bench
                            word or lane that fails its check     only ``PARITY_ERRORS`` counts it
 appends in turn to eight   1.0 only: an append behind an old     one enqueue every 2.083 cycles    r12
-buckets                    tail outside the pipeline holds one   in 1.0; 1.5000 in 1.1             r15
+buckets                    tail outside the pipeline holds one   in 1.0; 1.5000 in 1.1.1           r19
                            of two link slots for about four
                            cycles
 hot bucket inside a        1.0 only: its list empties and fills  one grant every 1.929 cycles in   r12
-sparse backlog             again below the refill engine's       1.0; 1.3986 in 1.1                r15
+sparse backlog             again below the refill engine's       1.0; 1.3986 in 1.1.1              r19
                            words
-second list below the      1.1: the quick list holds one list,   a reload of about six cycles, as  spec 19
-engine's words             a second one costs a reload           in 1.0
+second list below the      1.1.1: the quick list holds one       a reload of about six cycles, as  spec 19
+engine's words             list, a second one costs a reload     in 1.0
+five-input NAND and NOR    the approved list bars four-input     240 ``NAND5xp2`` and ``NOR5xp2``  r19
+on the approved list       NAND and NOR and is silent on five    in 1.1.1 (65 in SLVT), 210 in
+                           inputs, so the list as written keeps  1.0 (63 in SLVT, r10)
+                           them
 =========================  ====================================  ================================  =============
 
-Release 1.1 closes the two rate rows of release 1.0 (release notes, section 5).
-The last four rows and the other functional limitations of the block are
-given in the specification, section 19. The parity row rests on the bench run
+Release 1.1 closed the two rate rows of release 1.0 (release notes, section
+5), and 1.1.1 keeps its RTL. The last row is stated in the specification,
+section 14, for the owner of the approved list to decide. The four rows above
+it and the other functional limitations of the block are given in the
+specification, section 19. The parity row rests on the bench run
 ``test=config+parity`` and the hot-bucket row on ``test=order+hot``, both in
 the sign-off of run r10. The figures of 1.0 in the two rate rows come from
 the bench runs ``+test=appends`` and ``+test=hot`` on the RTL of release 1.0
-(run r12), and those of 1.1 from the same runs in the sign-off of run r15.
+(run r12), and those of 1.1.1 from the same runs in the sign-off of run r19.
 
 
 ------------------------------------------------------------------------------
-12. Release 1.1
+12. Release 1.1.1
 ------------------------------------------------------------------------------
 
-The views of release 1.1 are built by ``make eco-signoff`` from the ECO
+The views of release 1.1.1 are built by ``make eco-signoff`` from the ECO
 database into ``build/eco1/handoff``, with the same files and checks as in
 section 1. The check also holds the LEF pins, the pin order, the DEF pins and
-the abstract to those of release 1.0, and all are identical (47 of 47 view
-checks, run r15). Sections 2 (pins), 5 (resets), 6 (scan ports), 8 (pitch and
-origins) and 9 (neighbours) hold for 1.1 unchanged. The figures that change
-are listed below. Each was measured on the layout of commit 4b51ec4.
+the abstract to those of release 1.0, and all are identical (48 of 48 view
+checks, run r19). Sections 2 (pins), 5 (resets), 6 (scan ports), 8 (pitch and
+origins) and 9 (neighbours) hold for 1.1.1 unchanged. The figures that change
+are listed below.
 
 ==============================================  ===================  ===================
-Figure                                          Release 1.1 (r15)    Release 1.0 (r10)
+Figure                                          Release 1.1.1 (r19)  Release 1.0 (r10)
 ==============================================  ===================  ===================
 port windows and model checks                   section 3            section 3
-insertion delay of ``clk``, SS                  157.8-205.7 ps       155.7-204.8 ps
+insertion delay of ``clk``, SS                  156.8-205.4 ps       155.7-204.8 ps
 mean clock arrival at the registers, SS         208 ps               205 ps
 scan flops on ``clk``                           6,833                6,744
 longest scan chain                              300 flops            294 flops
@@ -607,30 +618,26 @@ static drop of the block, worst rail            1.66% (11.6 mV)      1.66% (11.6
 
 The drop left to the chip's grid stays 1.34% (9.4 mV) on each rail.
 
-The figures above and the windows of section 3 were measured on the layout
-that run r15 recorded. The release run r16 built another layout from the same
-commit, because the netlist patch then depended on Python's string hash
-(release notes, section 5.3). The views of that build passed all 47 checks.
-Its port windows differ from those of section 3 by up to 8.1 ps
-(``desc_*`` valid earlier). On the tighter side they differ by 3.9 ps
-(``scan_out[0]`` to ``[22]`` valid at 646.6 ps), by 3.0 ps (``scan_in[0]`` to
-``[22]`` due by 974.7 ps) and by at most 1.0 ps elsewhere. A top that places
-the views of a build of release 1.1 takes the windows of that build. They are
-found as in section 3.2 from its view check (``handoff/work/ports_flat_*.txt``).
+The views of release 1.1 (run r15) carried the windows of one build, and a
+rebuild of the same commit gave another layout (release notes, section 5.3).
+Those views are withdrawn. The layout of 1.1.1 is the same from every clean
+build (release notes, section 6), so the windows of section 3 hold for any
+build of it, and its view check fails where they do not.
 
-At a top of two copies 11.76 um apart (section 8.2), built from the 1.1 views
-by ``make handoff-hold BUILD=build/eco1``, the top's tree was built at SS and
-its hold repaired at FF with the top's own buffers. Before repair, the worst
-hold slack at FF was +8.2 ps, under the 10 ps margin of the repair, which
-added 107 hold buffers on the top's nets. Each corner was then timed in a
-session of its own:
+At a top of two copies 11.76 um apart (section 8.2), built from the 1.1.1
+views by ``make handoff-hold BUILD=build/eco1``, the top's tree was built at SS
+and its hold repaired at FF with the top's own buffers. Before repair, the
+worst hold slack at FF was +4.0 ps, under the 10 ps margin of the repair,
+which added 107 hold buffers on the top's nets. Each corner was then timed in
+a session of its own:
 
 ::
 
-    FF  hold WNS  +16.2 ps   (+53.9 ps into the blocks, +29.6 ps out of them)
-    FF  setup WNS +746.3 ps
-    SS  setup WNS +449.7 ps, hold WNS +49.8 ps
+    FF  hold WNS  +16.2 ps   (+53.8 ps into the blocks, +29.8 ps out of them)
+    FF  setup WNS +745.8 ps
+    SS  setup WNS +449.9 ps, hold WNS +49.9 ps
 
 The views of 1.0 at the same top needed no hold buffer (run r13), and their
-hold at FF was +16.1 ps, +38.4 ps out of the blocks. The outputs of 1.1 leave
-8.8 ps less hold margin at the next block.
+hold at FF was +16.1 ps, +38.4 ps out of the blocks. The outputs of 1.1.1
+leave 8.6 ps less hold margin at the next block. The harness ran on the views
+of run r17, whose files are byte-identical to those of run r19.

@@ -16,6 +16,9 @@ FINAL_ODB       ?= $(if $(IS_RELEASE),$(BUILD)/8_final.odb,$(BUILD)/final.odb)
 SCAN_CHAINS     ?= $(BUILD)/scan_chains.txt
 RELEASE_HANDOFF ?= $(if $(IS_RELEASE),,$(RELEASE_BUILD)/handoff)
 FROZEN_START    ?= $(if $(IS_RELEASE),,$(RELEASE_BUILD)/final.def)
+# The release whose columns of the boundary note's window table describe this
+# build: 1.0 for build/pifo, the ECO's release for any other build.
+RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(ECO_RELEASE))
 
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_WORK     = $(HANDOFF)/work
@@ -145,7 +148,8 @@ $(HANDOFF)/checks/views.pass: $(HANDOFF_ALL) scripts/check_views.py scripts/chec
 	@rm -f $@
 	@start=$$(date +%s); \
 	$(PYTHON) scripts/check_views.py views --build $(BUILD) --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) \
-	    --scan-chains $(SCAN_CHAINS) --timer "$(TIMER)" $(if $(RELEASE_HANDOFF),--release $(RELEASE_HANDOFF)) && \
+	    --scan-chains $(SCAN_CHAINS) --timer "$(TIMER)" $(if $(RELEASE_HANDOFF),--release $(RELEASE_HANDOFF)) \
+	    --release-name "$(RELEASE_NAME)" && \
 	echo "checks $$(( $$(date +%s) - start )) s" >> $(HANDOFF_LOGS)/times.txt
 	@touch $@
 

@@ -719,6 +719,166 @@ def check_timing(results, handoff, mode, corner, failure):
 
 
 # ------------------------------------------------------------------------------
+# Port windows of the boundary note
+# ------------------------------------------------------------------------------
+
+# The rows of the note's window table, each the tightest port of its group.
+WINDOW_ROWS = (
+    ("``enq_*`` inputs", "input", lambda p: p.startswith("enq_")),
+    ("``gnt_*`` inputs", "input", lambda p: p.startswith("gnt_")),
+    ("``time_gray``", "input", lambda p: p.startswith("time_gray")),
+    ("``scan_in[0]`` to ``[22]``", "input", lambda p: p.startswith("scan_in[") and p != f"scan_in[{TIMER_CHAIN}]"),
+    (f"``scan_in[{TIMER_CHAIN}]``", "input", lambda p: p == f"scan_in[{TIMER_CHAIN}]"),
+    ("``enq_ready``", "output", lambda p: p == "enq_ready"),
+    ("``adv_*``", "output", lambda p: p.startswith("adv_")),
+    ("``desc_*``", "output", lambda p: p.startswith("desc_")),
+    ("``scan_out[0]`` to ``[22]``", "output",
+     lambda p: p.startswith("scan_out[") and p != f"scan_out[{TIMER_CHAIN}]"),
+    (f"``scan_out[{TIMER_CHAIN}]``", "output", lambda p: p == f"scan_out[{TIMER_CHAIN}]"),
+)
+# The note gives each window to 0.1 ps, from slacks rounded to 0.01 ps.
+WINDOW_TOLERANCE_PS = 0.06
+
+
+def read_port_budgets(sdc_path):
+    """Clock periods and uncertainties, and each port's clock and -max delay,
+    from the constraints as the timer wrote them back."""
+    with open(sdc_path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    clocks = {}
+    for name, period in re.findall(r"^create_clock -name (\S+) -period ([0-9.]+)", text, re.M):
+        clocks[name] = {"period": float(period)}
+    for kind, value, name in re.findall(r"^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$", text, re.M):
+        clocks.setdefault(name, {})[kind] = float(value)
+    budgets = {}
+    for direction, value, clock, ports in re.findall(
+            r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -max .*?"
+            r"\[get_ports \{([^}]*)\}\]", text, re.M):
+        for port in ports.split():
+            budgets[port] = (direction, clock, float(value))
+    for name, clock in clocks.items():
+        if set(clock) != {"period", "setup", "hold"}:
+            raise ValueError(f"clock {name} lacks a period or an uncertainty in {sdc_path}")
+    if not budgets:
+        raise ValueError(f"no -max port delay in {sdc_path}")
+    return clocks, budgets
+
+
+def port_windows(handoff):
+    """Latest arrival or valid time at SS and hold time or earliest change at
+    FF of each row, in ps from the clock edge at the block's pin."""
+    work = os.path.join(handoff, "work")
+    clocks, budgets = read_port_budgets(os.path.join(work, "ports_flat_SS.txt.sdc"))
+    slow = read_slacks(os.path.join(work, "ports_flat_SS.txt"))
+    fast = read_slacks(os.path.join(work, "ports_flat_FF.txt"))
+    windows = {}
+    for label, direction, member in WINDOW_ROWS:
+        ports = [p for p in budgets if member(p) and budgets[p][0] == direction]
+        if not ports:
+            raise ValueError(f"no constrained port for the row {label}")
+        clock_names = sorted({budgets[p][1] for p in ports})
+        if len(clock_names) != 1:
+            raise ValueError(f"row {label} mixes clocks {clock_names}")
+        clock = clocks[clock_names[0]]
+        latest, early = [], []
+        for port in ports:
+            if port not in slow or port not in fast:
+                raise ValueError(f"{port} missing from the flat port slacks")
+            setup, hold = slow[port][1], fast[port][2]
+            if not (math.isfinite(setup) and math.isfinite(hold)):
+                raise ValueError(f"{port} has no finite setup slack at SS or hold slack at FF")
+            if direction == "input":
+                latest.append(budgets[port][2] + setup)
+                early.append(-hold)
+            else:
+                latest.append(clock["period"] - clock["setup"] - budgets[port][2] - setup)
+                early.append(hold + clock["hold"])
+        if direction == "input":
+            windows[label] = (min(latest), max(early), clock_names[0])
+        else:
+            windows[label] = (max(latest), min(early), clock_names[0])
+    return windows
+
+
+def read_window_table(path, release_name):
+    """The rows of the note's window table in the two columns of a release."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    rules = [i for i, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
+    for first, second, third in zip(rules, rules[1:], rules[2:]):
+        spans = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[first])]
+
+        def cells(line):
+            padded = line.ljust(spans[-1][1] + 40)
+            bounds = [start for start, _ in spans] + [len(padded)]
+            return [padded[bounds[k]:bounds[k + 1]].strip() for k in range(len(spans))]
+
+        header = [""] * len(spans)
+        for line in lines[first + 1:second]:
+            header = [f"{a} {b}".strip() for a, b in zip(header, cells(line))]
+        wanted = (f"{release_name} latest, SS", f"{release_name} hold or change, FF")
+        if not all(name in header for name in wanted):
+            continue
+        columns = [header.index(name) for name in wanted]
+        rows = []
+        for line in lines[second + 1:third]:
+            row = cells(line)
+            if row[0] or not rows:
+                rows.append(row)
+            else:
+                rows[-1] = [f"{a} {b}".strip() for a, b in zip(rows[-1], row)]
+        table = {}
+        for row in rows:
+            values = []
+            for column in columns:
+                match = re.fullmatch(r"(-?[0-9,]+\.[0-9]) ps (?:arrival|hold|valid|change)", row[column])
+                if not match:
+                    raise ValueError(f"unparsed cell '{row[column]}' in the row {row[0]}")
+                values.append(float(match.group(1).replace(",", "")))
+            table[row[0]] = (values[0], values[1], row[1])
+        return table
+    raise ValueError(f"no window table with the columns of release {release_name} in {path}")
+
+
+def check_boundary(results, handoff, release_name):
+    """The note's windows of this release against the flat block's slacks."""
+    note = os.path.join(handoff, f"{DESIGN}_boundary.txt")
+    if not release_name:
+        return results.check("boundary windows", False, "no release named for the note's columns")
+    try:
+        table = read_window_table(note, release_name)
+        windows = port_windows(handoff)
+    except (OSError, ValueError, KeyError) as error:
+        return results.check("boundary windows", False, str(error))
+    faults = []
+    for label, (latest, early, clock) in windows.items():
+        if label not in table:
+            faults.append(f"no row {label}")
+            continue
+        noted = table[label]
+        for name, have, want in (("latest", noted[0], latest), ("early", noted[1], early)):
+            if abs(have - want) > WINDOW_TOLERANCE_PS:
+                faults.append(f"{label} {name} {have:.1f} ps in the note, {want:.2f} ps in the build")
+        if noted[2] != clock:
+            faults.append(f"{label} on {noted[2]} in the note, {clock} in the constraints")
+    faults += [f"row {label} in the note has no port group" for label in table if label not in windows]
+    return results.check("boundary windows", not faults,
+                         f"{len(windows)} rows of release {release_name} in {note} equal to the flat block "
+                         f"within {WINDOW_TOLERANCE_PS} ps" if not faults
+                         else f"{len(faults)} faults, such as {sample(faults)}")
+
+
+def print_windows(handoff, release_name):
+    """The rows of the note's window table for this build, to copy into the
+    integration notes."""
+    windows = port_windows(handoff)
+    print(f"# port windows of {handoff} for release {release_name}, ps")
+    print(f"{'row':<32} {'clock':<5} {'latest, SS':>12} {'hold or change, FF':>20}")
+    for label, (latest, early, clock) in windows.items():
+        print(f"{label:<32} {clock:<5} {latest:>12,.1f} {early:>20,.1f}")
+
+
+# ------------------------------------------------------------------------------
 # Pins against release 1.0
 # ------------------------------------------------------------------------------
 
@@ -859,12 +1019,13 @@ def check_harness(results, harness):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the pifo block against each other.")
-    parser.add_argument("step", choices=("parasitics", "views", "release", "harness"))
+    parser.add_argument("step", choices=("parasitics", "views", "release", "harness", "boundary", "windows"))
     parser.add_argument("--build", default="build/pifo")
     parser.add_argument("--handoff", help="default BUILD/handoff")
     parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}", help="folder of the sign-off run")
     parser.add_argument("--scan-chains", help="chain order of the build, default BUILD/scan_chains.txt")
     parser.add_argument("--release", help="views of the release whose pins these must keep")
+    parser.add_argument("--release-name", help="release whose columns of the boundary note describe this build")
     parser.add_argument("--frozen-start", help="routed DEF that an ECO's sign-off also reads as its [frozen] start")
     parser.add_argument("--harness", help="folder of the harness top, for the harness step")
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit", help="timer command that runs a Tcl file")
@@ -876,6 +1037,13 @@ def main():
     handoff = arguments.handoff or os.path.join(arguments.build, "handoff")
     scan_chains = arguments.scan_chains or os.path.join(arguments.build, "scan_chains.txt")
 
+    if arguments.step == "windows":
+        try:
+            print_windows(handoff, arguments.release_name or "unnamed")
+        except (OSError, ValueError, KeyError) as error:
+            print(f"FAIL  windows {error}")
+            return 1
+        return 0
     if arguments.step == "harness":
         if not arguments.harness:
             parser.error("the harness step needs --harness")
@@ -891,6 +1059,8 @@ def main():
                              arguments.frozen_start)
         elif arguments.step == "harness":
             check_harness(results, arguments.harness)
+        elif arguments.step == "boundary":
+            check_boundary(results, handoff, arguments.release_name)
         elif arguments.step == "release":
             if not arguments.release:
                 results.check("release pins", False, "no --release folder given")
@@ -916,6 +1086,7 @@ def main():
                                                                 arguments.timer, wrapper), cases)
                     for (mode, corner), failure in zip(cases, list(failures)):
                         check_timing(results, handoff, mode, corner, failure)
+                check_boundary(results, handoff, arguments.release_name)
         verdict = f"{'FAIL' if results.failed else 'PASS'}  {results.failed} of {results.failed + results.passed} checks failed"
         results.note(verdict)
     return 1 if results.failed else 0
