@@ -29,6 +29,7 @@ r14   4dd8df0, 1.1 ECO       sign-off fails    -40.3 ps   <0   +15.1 ps  n/a    
 r15   4b51ec4, 1.1 ECO       SIGNOFF PASS      +20.9 ps   0    +4.9 ps   0         0    6,644 um2
 r16   1ba2729, release run   SIGNOFF PASS x2   +24.8 ps   0    +2.6 ps   0         0    6,643 um2
 r17   c1c19a0, 1.1 ECO       SIGNOFF PASS      +18.3 ps   0    +6.7 ps   0         0    6,643 um2
+r18   ba1c21a, two builds    DEF identical     n/a        n/a  n/a       n/a       n/a  n/a
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -65,6 +66,9 @@ The records:
   checkout of commit 1ba2729 (both configurations SIGNOFF PASS), the patch's
   dependence on the string hash that it found, and run r17, the ECO built
   again with the fixed seed.
+* ``r18_mutants_repeat.rst``: tests that kill the four surviving mutants of
+  the 1.1 draws, the view check of the boundary note's windows, and two clean
+  builds of the ECO that give the same DEF, netlist and database.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and

@@ -101,7 +101,10 @@ check, the equivalence of the placed netlist with the RTL, and the sign-off
 command's early check on the placed DEF, then the same function checks of
 release 1.1 on the patched sources (lock, design, bench, coverage and
 mutants of `signoff/pifo_eco1.toml`). It ends with a count of passed and
-failed steps.
+failed steps. CI runs it from `.ci/run` on a clean checkout with an empty
+`HOME`. It took 1,372 s (22.9 minutes) in the CI run of commit ba1c21a and
+1,075 s (17.9 minutes) in that of the landing before it, against an aim of 20
+minutes, so it can run over the aim.
 
 `make final` builds the routed database, DEF, netlist and GDS from the
 committed files. `make signoff` rebuilds everything, runs the whole sign-off,
