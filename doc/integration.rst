@@ -16,10 +16,11 @@ name the run that measured them. Run r10 is the release run of release 1.0,
 one ``make signoff`` from a clean checkout of commit 4e3de4a, which built the
 layout, signed it off and built and checked the views. Release 1.1.1 is a
 functional ECO on that layout, with the same pins, outline, grid and macros.
-Its layout and views come out the same from every clean build, and replace
-those of release 1.1, which could not be rebuilt. They were built and checked
-in run r19, the release run of 1.1.1. Where a figure of 1.1.1 differs, section
-3 gives both and section 12 lists the rest.
+Its layout and views come out the same from every clean build, but for the
+date line of the SPEF files, and replace those of release 1.1, which could not
+be rebuilt. They were built and checked in run r19, the release run of 1.1.1.
+Where a figure of 1.1.1 differs, section 3 gives both and section 12 lists the
+rest.
 
 
 ------------------------------------------------------------------------------
@@ -66,9 +67,11 @@ every pin shape of the DEF, and every pin must stand on the edge that the
 specification names. It also checks the obstructions, the supplies of the
 second netlist, the area and leakage of the models, and that the copied files
 equal their sources. The models are read back into the timer and compared with
-the flat block at every port (section 3.3). The check also stops the build
-when the sign-off run extracted its parasitics from another layout than the
-one in the build folder.
+the flat block at every port (section 3.3). It computes the port windows of
+section 3.2 from the flat block and requires the columns of the build's
+release in ``pifo_boundary.txt`` to equal them within 0.06 ps. The check also
+stops the build when the sign-off run extracted its parasitics from another
+layout than the one in the build folder.
 
 The views of an ECO build are also held to those of release 1.0
 (``make handoff BUILD=build/eco1``, which reads ``build/eco1/final.odb`` and
@@ -640,4 +643,4 @@ a session of its own:
 The views of 1.0 at the same top needed no hold buffer (run r13), and their
 hold at FF was +16.1 ps, +38.4 ps out of the blocks. The outputs of 1.1.1
 leave 8.6 ps less hold margin at the next block. The harness ran on the views
-of run r17, whose files are byte-identical to those of run r19.
+of run r17, whose LEF and models are byte-identical to those of run r19.

@@ -2,8 +2,10 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Release 1.1 of the ``pifo`` block is commit 1ba2729, a functional ECO on
-release 1.0 (section 5). Release 1.0 is commit b1f9f6e. It holds the RTL with
+Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is the release
+to take (section 6). It holds the RTL of release 1.1, commit 1ba2729, a
+functional ECO on release 1.0 (section 5), and replaces its layout and views.
+Release 1.0 is commit b1f9f6e. It holds the RTL with
 ``FRONT_BANKS`` = 4, the testbench, the constraints by mode, the flow from
 synthesis to a routed GDS, the sign-off configuration under the locked limits
 and the scripts that build the hand-off views.
@@ -131,7 +133,9 @@ causes, as the specification gives them (section 19).
 
 Release 1.1 of the ``pifo`` block is commit 1ba2729. It is a functional ECO on
 the routed database of release 1.0, and it closes the two rate misses of
-section 4.
+section 4. Release 1.1.1 keeps its RTL and replaces its layout and views
+(section 6), so the integration notes now give the figures of 1.1.1 where this
+section names theirs.
 
 5.1 Reason
 ==========
@@ -293,3 +297,141 @@ project's equivalence run proves the whole final netlist. The views of the
 release carry the port windows of run r15 in their boundary note. Those of the
 release build (r16) differ by up to 3.9 ps on the tighter side (integration
 notes, section 12).
+
+
+------------------------------------------------------------------------------
+6. Release 1.1.1
+------------------------------------------------------------------------------
+
+Release 1.1.1 of the ``pifo`` block is commit a454ab1. It holds the RTL of
+release 1.1 and replaces the layout and views of 1.1. It is the release to
+take.
+
+6.1 Reason
+==========
+
+The layout of release 1.1 cannot be rebuilt. Its netlist patch walked sets of
+names in the order of Python's string hash, so each build of commit 1ba2729
+gave its own layout, and runs r15 and r16 differ (section 5.3). The views of
+1.1 carried the port windows of run r15 in their boundary note, which a
+rebuild missed by up to 3.9 ps on the tighter side. The sign-off of 1.1 also
+named four surviving mutants, two of them new in 1.1, which no test killed.
+
+6.2 What changed
+================
+
+* The patch script runs under a fixed string hash (commit c1c19a0), and the
+  finish step writes the GDS with zero dates (commit 70f1b56). Two clean
+  builds of one commit now give the same DEF, netlist, database and GDS byte
+  for byte (section 6.4). ``make eco`` builds the layout of 1.0 first when it
+  is missing.
+* The view check holds the port windows of the boundary note to the build
+  that it describes (commit 34efd0e). The integration notes give the windows
+  of 1.1.1 from its release run.
+* The 1.1 bench gains the run part ``switch`` and a parity sequence on the
+  head of a quick list (commit 963163f), which kill the four survivors. The
+  specification states what they check (sections 8.6 and 18.15, run r18).
+* The specification states that the approved list keeps ``NAND5xp2`` and
+  ``NOR5xp2`` (section 14).
+
+6.3 Release run
+===============
+
+One ``make signoff`` from a clean checkout of commit a454ab1, with an empty
+build folder and an empty ``HOME`` (run r19), rebuilt release 1.0 and the ECO.
+It ran the whole sign-off command on both configurations, the own checks on
+both final netlists, and the hand-off views of both with their checks. It gave
+SIGNOFF PASS for ``pifo`` (record 22 of 22) and for ``pifo_eco1`` (record 26
+of 26), every own check passed, and the views passed 44 and 48 checks. It
+took 1 hour 38 minutes of wall time.
+
+The figures of release 1.1.1 are listed below, from the sign-off of run r19.
+Figures on paths through the memories rest on their typical-only views and
+are estimates.
+
+==============================  ===================  =========================
+Figure                          Specification        Release 1.1.1 (run r19)
+==============================  ===================  =========================
+Appends enqueue / grant         <= 1.5 cycles        1.5000 / 1.5000
+Hot bucket enqueue / grant      <= 1.5 cycles        1.0909 / 1.3986
+Workload enqueue / grant        <= 1.5 cycles        1.0306 / 1.3345
+Sparse enqueue / grant          <= 1.5 cycles        1.2295 / 1.5000
+Refill, one-element buckets     >= 0.667 a cycle     0.977
+Refill burst across words       <= 26 cycles         26 cycles (section 18.15)
+Enqueue to advertisement        <= 6 cycles          4 cycles
+Setup slack, func / shift, SS   >= 0                 +18.3 ps / +830 ps
+Hold slack, func / shift, FF    >= 0                 +15.0 ps / +6.7 ps
+Clock slew, TT                  <= 60 ps             35.0 ps
+Port skew, func, SS             <= 56.0 ps           12.6 ps
+Power, TT, workload             n/a                  67.5 mW (estimate)
+Static drop, VDD / VSS          <= 3% per rail       1.66% / 0.73%
+Router and DRC markers          0                    0 and 0
+Lines / branches covered        >= 90%               99.8% / 99.1%
+Mutants caught                  26 of 30, 14 of 20   30 of 30, 20 of 20
+Standard cells                  about 49,000         55,703 (54,144 in 1.0)
+SLVT share                      <= 32%               7.11%
+Scan chain length               <= 300 flops         300
+Die                             1.6:1 at 52%         192.24 x 120.15 um, as 1.0
+==============================  ===================  =========================
+
+These equal the figures of run r17, which recorded them for ``pifo_eco1`` in
+``runs/signoff.csv``. Against release 1.0 the sign-off counts 13,845 cells
+added, 12,286 removed, 23 resized and 4 moved, and the ports, pins, pin order
+and outline did not change (sign-off ``frozen``).
+
+6.4 Two clean builds
+====================
+
+Beside the release run, a second clean checkout of commit a454ab1 ran ``make
+eco`` alone, which built the layout of 1.0 first and then the ECO (22
+minutes). Both builds gave the same files byte for byte:
+
+=======================  ====================================================================
+File                     sha256, release run and second build
+=======================  ====================================================================
+ECO ``final.def``        ``4a762be67e149dcfd3e8d2aa0d11ea530bf1f0d9a22fd6bb15130db6be2160e2``
+ECO ``final.v``          ``37a9299c54125413bdae724a7152ad3074da46f1d8647faebc77d8655a74e9d5``
+ECO ``final.gds``        ``21214aaf3ec0effa373394045e5719d7db53395763f2af2c303a8bb87d01cd67``
+ECO ``8_final.odb``      ``4675f7109b2ccc6731b7011194540933983c851073141a47b123e6710c062707``
+1.0 ``final.def``        ``54924d24bbc3390c15654e5228bf06fdf0c2f284546ea5a98acd1aa731da0ad1``
+1.0 ``final.gds``        ``e4bd428ad04dc25a047777e4534ad813fcff87550d3ca88c86ed460e1cb6bd48``
+=======================  ====================================================================
+
+The DEF, netlist and database are also those of the two clean builds of
+commit ba1c21a and of the working build of run r17 (run r18).
+
+6.5 Hand-off views
+==================
+
+The views of 1.1.1 are built by ``make eco-signoff`` into
+``build/eco1/handoff`` and checked as those of 1.1 were, and their boundary
+note carries the port windows of the 1.1.1 build, which the check holds to the
+flat block (48 of 48 checks in run r19). The LEF pins, pin order, DEF pins and
+abstract are identical to those of release 1.0. The integration notes give the
+windows and model checks of 1.1.1 beside those of 1.0 (section 3) and the rest
+of what changed (section 12). At a top of two copies with its tree built and
+hold repaired at FF, the 1.1.1 views read +16.2 ps of hold at FF, +53.8 ps
+into the blocks and +29.8 ps out of them (``make handoff-hold``, on the views
+of run r17, whose LEF and models equal those of r19 byte for byte).
+
+6.6 Closed and open
+===================
+
+Closed by release 1.1.1: the layout that could not be rebuilt, the boundary
+note that described another build, and the four surviving mutants of the 1.1
+draws, each killed by a test of a figure that the specification states.
+``signoff/pending`` is empty.
+
+Open, and unchanged from section 5.6: parity corrects nothing, the two
+surviving mutants of the held-word mask in the draw of release 1.0, whose
+bench stays as released, the cell count above the estimate of 49,000, the
+estimates on paths through the memories, and the reload that a second list
+below the engine's words costs. The sign-off's RTL comparison of 1.1.1 proves
+all but 14 of 21,542 compare points and rests on random runs for those. The
+project's equivalence run proves the whole final netlist. The approved list
+keeps ``NAND5xp2`` and ``NOR5xp2`` (240 in the final netlist, 65 of them in
+SLVT), which the requirements do not bar (specification, section 14). The
+CI run of ``make ci`` has taken 22.9 minutes, over its aim of 20 (README).
+The three SPEF views carry the time of the sign-off's extraction in their
+``*DATE`` line, so they differ in that line between two builds. Every other
+view file, and the DEF, netlist and GDS, is the same from every build.

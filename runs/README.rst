@@ -30,6 +30,7 @@ r15   4b51ec4, 1.1 ECO       SIGNOFF PASS      +20.9 ps   0    +4.9 ps   0      
 r16   1ba2729, release run   SIGNOFF PASS x2   +24.8 ps   0    +2.6 ps   0         0    6,643 um2
 r17   c1c19a0, 1.1 ECO       SIGNOFF PASS      +18.3 ps   0    +6.7 ps   0         0    6,643 um2
 r18   ba1c21a, two builds    DEF identical     n/a        n/a  n/a       n/a       n/a  n/a
+r19   a454ab1, release run   SIGNOFF PASS x2   +18.3 ps   0    +6.7 ps   0         0    6,643 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -69,12 +70,17 @@ The records:
 * ``r18_mutants_repeat.rst``: tests that kill the four surviving mutants of
   the 1.1 draws, the view check of the boundary note's windows, and two clean
   builds of the ECO that give the same DEF, netlist and database.
+* ``r19_release_1_1_1.rst``: the release run of release 1.1.1 from a clean
+  checkout of commit a454ab1 (both configurations SIGNOFF PASS), and a second
+  clean build with the same DEF, netlist, database and GDS, with
+  ``eco111_layout.png`` and ``eco111_cells.png``.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
 those that run r17 recorded for ``pifo_eco1`` (release 1.1) on the layout of
 commit c1c19a0, which replaced the rows that run r15 had recorded and against
-which the release run r16 passed. Later sign-off runs are compared against them. Run r10
+which the release runs r16 and r19 passed. Later sign-off runs are compared
+against them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow
@@ -82,4 +88,6 @@ reports them; r03s is the sign-off command's cell area without taps.
 
 The pictures ``layout.png``, ``congestion.png`` and ``clock_tree.png`` are made by
 ``make pictures`` from the build of run r10; ``eco1_layout.png`` and
-``eco1_cells.png`` are made by ``make eco-pictures`` from the build of run r15.
+``eco1_cells.png`` are made by ``make eco-pictures`` from the build of run r15,
+and ``eco111_layout.png`` and ``eco111_cells.png`` from the working build of
+run r17, whose DEF and database equal those of release 1.1.1 (run r19).

@@ -9,84 +9,96 @@ transmit scheduler and sends each granted handle to the buffer manager. It is
 one flat block (`pifo`) on ASAP7 at 893 MHz under the yield-approved cell list,
 with ten SRAM macros.
 
-![Routed layout of release 1.1](runs/eco1_layout.png)
+![Routed layout of release 1.1.1](runs/eco111_layout.png)
 
-Release 1.1 is commit 1ba2729, a functional ECO on the routed database of
-release 1.0 that closes the two rate misses of 1.0 (appends behind old tails,
-and a hot bucket inside a sparse backlog). One `make signoff` from a clean
-checkout of it (run r16) gave **SIGNOFF PASS** for both sign-off
+Release 1.1.1 is commit a454ab1, and it is the release to take. It holds the
+RTL of release 1.1, a functional ECO on the routed database of release 1.0
+that closes the two rate misses of 1.0 (appends behind old tails, and a hot
+bucket inside a sparse backlog). Its DEF, netlist, GDS and hand-off views
+come out the same, byte for byte, from every clean build, but for the date line
+of the SPEF views, and replace those of release 1.1 (commit 1ba2729), whose
+layout could not be rebuilt. One `make signoff` from a
+clean checkout of it (run r19) gave **SIGNOFF PASS** for both sign-off
 configurations under the locked limits, `signoff/pifo.toml` (1.0) and
-`signoff/pifo_eco1.toml` (1.1, with the ports, pins, pin order and outline of
-1.0 frozen and its four rate goals met). The own checks and the hand-off views of both releases passed in
-the same run. The release notes are in
-`doc/release.rst` (section 5 for 1.1), and the ECO's build steps in
-`eco/README.rst`. A fault found by that run is fixed after the release: the
-netlist patch depended on Python's string hash, so each build of 1.1 gave its
-own layout (r15 and r16 differ, and both pass). Commit c1c19a0 fixes the seed.
-Its build was signed off in the working build (run r17) but not yet from a
-clean checkout.
+`signoff/pifo_eco1.toml` (1.1.1, with the ports, pins, pin order and outline
+of 1.0 frozen and its four rate goals met). The own checks and the hand-off
+views of both releases passed in the same run, and a second clean build of
+the ECO gave the same DEF, netlist and GDS. The release notes are in
+`doc/release.rst` (section 6 for 1.1.1, section 5 for 1.1), and the ECO's build
+steps in `eco/README.rst`.
 
 Release 1.0 is commit b1f9f6e. One `make signoff` from a clean checkout of it
 (run r11) gave **SIGNOFF PASS** in both modes at SS, TT and FF under the locked
 limits, the project's own checks passed, and the hand-off views were built and
 checked. The RTL was frozen at commit 5af9a11 and changed once since, for the
 refill engine and parity (commit ee6c100), within the frozen outline of
-192.24 x 120.15 um (die_area_um2 = 23,097.6). Release 1.1 keeps that outline.
+192.24 x 120.15 um (die_area_um2 = 23,097.6). Releases 1.1 and 1.1.1 keep that
+outline.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured in
 each release and the run that measured it. Runs are described in `runs/`.
-Release 1.1 figures come from its release run r16 on commit 1ba2729, and
-release 1.0 figures from run r11 on commit b1f9f6e.
+Release 1.1.1 figures come from its release run r19 on commit a454ab1, and
+release 1.0 figures from run r11 on commit b1f9f6e. Release 1.1 (run r16) is
+replaced by 1.1.1, and its figures are in the release notes, section 5.
 
-| Target | Specification | Release 1.1 (r16, commit 1ba2729) | Release 1.0 (r11, commit b1f9f6e) |
+| Target | Specification | Release 1.1.1 (r19, commit a454ab1) | Release 1.0 (r11, commit b1f9f6e) |
 |---|---|---|---|
-| Setup slack at SS with OCV, func / shift | >= 0 | +24.8 ps / +830 ps | +64.0 ps / +830 ps |
-| Hold slack at FF, func / shift | >= 0 | +15.0 ps / +2.6 ps | +11.4 ps / +2.5 ps |
+| Setup slack at SS with OCV, func / shift | >= 0 | +18.3 ps / +830 ps | +64.0 ps / +830 ps |
+| Hold slack at FF, func / shift | >= 0 | +15.0 ps / +6.7 ps | +11.4 ps / +2.5 ps |
 | Enqueue / grant interval, appends behind old tails | at most 1.5 cycles each | 1.5000 / 1.5000 (`test=appends`) | 2.0833 / 1.5000 (r12, missed) |
 | Enqueue / grant interval, hot bucket in a sparse backlog | at most 1.5 cycles each | 1.0909 / 1.3986 (`test=hot`) | 1.5385 / 1.9293 (r12, missed) |
 | Enqueue / grant interval, hot-spot workload | at most 1.5 cycles each | 1.0306 / 1.3345 | 1.0145 / 1.3375 |
 | Enqueue / grant interval, sparse backlog | at most 1.5 cycles each | 1.2295 / 1.5000 | 1.4286 / 1.5000 |
-| Refill rate, one-element buckets in separate words | at least 0.667 a cycle | 0.977 (r16, `make eco-checks`) | 0.977 (`make refill-rates`) |
+| Refill rate, one-element buckets in separate words | at least 0.667 a cycle | 0.977 (r19, `make eco-checks`) | 0.977 (`make refill-rates`) |
+| Refill bursts of 23 across table words | 24 entries read at most 26 cycles after the write | 26 cycles in each of five bursts (`test=switch`) | not in the 1.0 bench |
 | Grant to handle out | at most 3 cycles | 2 cycles | 2 cycles |
 | Enqueue to advertisement | at most 6 cycles | 4 cycles | 4 cycles |
-| Clock slew at TT | at most 60 ps | 36.1 ps | 28.0 ps (r10) |
+| Clock slew at TT | at most 60 ps | 35.0 ps | 28.0 ps (r10) |
 | Static drop per rail | at most 3% | 1.66% (11.6 mV) | 1.66% (11.6 mV) |
 | Power, TT, workload | (reported) | 67.5 mW (estimate) | 67.2 mW, 53.3 mW of it in memories (estimate) |
-| Cells | about 49,000 | 55,688 standard cells (13,830 not in 1.0) | 54,144 placed (FRONT_BANKS = 4, the lowest accepted) |
-| SLVT share | at most 32% | 7.04% | 3.17% |
+| Cells | about 49,000 | 55,703 standard cells (13,845 not in 1.0) | 54,144 placed (FRONT_BANKS = 4, the lowest accepted) |
+| SLVT share | at most 32% | 7.11% | 3.17% |
 | Excluded cells | none | none | none |
 | Scan chains | at most 300 flops | 293 to 300 (clk), 18 (tclk) | 293 to 294 (clk), 18 (tclk) |
 | Outline | 1.6:1 at 52% | as 1.0, frozen, 59.3% utilization | 192.24 x 120.15 um, 51.9% at freeze, 53.9% with the final RTL |
 | Ports, pins, pin order | as 1.0 | identical (sign-off `frozen`, view check) | released |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 | Coverage, lines / branches | at least 90% | 99.8% / 99.1% | 99.8% / 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r19) | DEF, netlist and database identical (r07, r19), GDS with zero dates identical (r19) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
 level, so flat timing across a hierarchy does not apply. The rate of 1.0 in
 the first two rows was measured on its RTL by the bench runs of 1.1 (run r12);
-the sign-off of 1.0 does not run them. The 1.1 mutant draw is its own, from the
-changed units.
+the sign-off of 1.0 does not run them. The mutant draws of 1.1.1 are their own,
+from the changed units. The 26 cycles of the burst row are the design's own
+figure, which the specification states in section 18.15. The GDS of 1.0 as
+released (r11) carries the dates of its build. Built from this repository it
+now has zero dates and is the same from every build.
 
 ## Status
 
 Closed: the full-size RTL and its self-checking testbench, the constraints by
-mode, the flow from synthesis to a routed GDS that repeats byte for byte, the
-refill rate with one-element buckets in separate table words, parity checking
-with error injection, the hand-off views with their checks and shift-mode
-models, the required rate in every pattern of the specification (release
-1.1), and the whole sign-off of both releases with SIGNOFF PASS.
+mode, the flow from synthesis to a routed GDS that repeats byte for byte for
+both releases, the refill rate with one-element buckets in separate table
+words, parity checking with error injection, the hand-off views with their
+checks, shift-mode models and port windows held to the build, the required
+rate in every pattern of the specification (since release 1.1), every mutant
+of the 1.1.1 draws, and the whole sign-off of both releases with SIGNOFF PASS.
 `signoff/pending` is empty.
 
 Open: the placed cell count is above the estimate of 49,000 (54,144 in 1.0,
-55,688 in 1.1). Parity detects and corrects nothing. Two mutants of the held
-word mask survive in 1.0. In 1.1, a second list that becomes occupied below the
-engine's words while the quick list is held still costs a reload
-(specification, section 19). These are listed in the release notes.
+55,703 in 1.1.1). Parity detects and corrects nothing. Two mutants of the held
+word mask survive in the draw of 1.0, whose bench stays as released. In 1.1.1,
+a second list that becomes occupied below the engine's words while the quick
+list is held still costs a reload (specification, section 19). The approved
+list keeps the five-input NAND and NOR, which the requirements do not bar
+(specification, section 14). `make ci` has taken longer than its aim of 20
+minutes. These are listed in the release notes.
 
 ## Building and testing
 
@@ -99,7 +111,7 @@ through global placement with its own stops on unmatched constraints,
 unconstrained endpoints and cells off the approved list, the floorplan and scan
 check, the equivalence of the placed netlist with the RTL, and the sign-off
 command's early check on the placed DEF, then the same function checks of
-release 1.1 on the patched sources (lock, design, bench, coverage and
+release 1.1.1 on the patched sources (lock, design, bench, coverage and
 mutants of `signoff/pifo_eco1.toml`). It ends with a count of passed and
 failed steps. CI runs it from `.ci/run` on a clean checkout with an empty
 `HOME`. It took 1,372 s (22.9 minutes) in the CI run of commit ba1c21a and
@@ -114,13 +126,14 @@ audit, the layout measurement and the refill-rate bench) and builds the
 hand-off views (`make handoff`: GDS, netlists, LEF abstract, Liberty per
 corner, SPEF, SDC and pin order, checked against each other). `make pictures`
 draws the routed layout, the global-route congestion and the clock tree.
-`make signoff` then runs `make eco-signoff`: it builds release 1.1 by the
-functional ECO on the routed 1.0 database (`make eco`, which also proves the
-patched and the final netlist equal to the patched RTL), runs the whole
-sign-off on `signoff/pifo_eco1.toml`, the own checks of the 1.1 netlist
-(`make eco-checks`) and builds and checks the 1.1 hand-off views in
+`make signoff` then runs `make eco-signoff`: it builds release 1.1.1 by the
+functional ECO on the routed 1.0 database (`make eco`, which builds the 1.0
+layout first where it is missing and proves the patched and the final netlist
+equal to the patched RTL), runs the whole sign-off on
+`signoff/pifo_eco1.toml`, the own checks of the 1.1.1 netlist
+(`make eco-checks`) and builds and checks the 1.1.1 hand-off views in
 `build/eco1/handoff`, held to the pins, LEF and pin order of 1.0.
-`make handoff-hold` (with `BUILD=build/eco1` for 1.1) times two copies at a
+`make handoff-hold` (with `BUILD=build/eco1` for 1.1.1) times two copies at a
 top with the top's tree built and hold repaired at FF.
 Results go to `build/`, which is not committed.
 
@@ -145,7 +158,7 @@ Results go to `build/`, which is not committed.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and picture scripts |
 | `scripts/` | cell-list cut, floorplan check, cell audit, layout measurement, view checks, CI steps |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configurations of 1.0 and 1.1 and the locked limits; a pending list when an item stands open |
-| `eco/` | the functional ECO of release 1.1: its patch, make include and design description |
+| `signoff/` | sign-off configurations of 1.0 and 1.1.1 and the locked limits; a pending list when an item stands open |
+| `eco/` | the functional ECO of release 1.1.1: its patch, make include and design description |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table and records |
