@@ -116,7 +116,8 @@ mutants of `signoff/pifo_eco1.toml`). It ends with a count of passed and
 failed steps. CI runs it from `.ci/run` on a clean checkout with an empty
 `HOME`. It took 1,372 s (22.9 minutes) in the CI run of commit ba1c21a and
 1,075 s (17.9 minutes) in that of the landing before it, against an aim of 20
-minutes, so it can run over the aim.
+minutes, so it can run over the aim. `.ci/run` on a clean clone of commit
+ffa57bb took 1,000 s on the development machine (7 of 7 steps passed).
 
 `make final` builds the routed database, DEF, netlist and GDS from the
 committed files. `make signoff` rebuilds everything, runs the whole sign-off,
