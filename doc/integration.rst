@@ -192,7 +192,8 @@ windows`` prints the rows of a build from its view check. Release 1.1.1 keeps
 the budgets of 1.0, and its windows lie within 4 ps of those of 1.0, except
 that the scan outputs of ``clk`` are valid 61.2 ps earlier and change 12.5 ps
 earlier. The windows of release 2.0 come from the view check of its working
-build in run r20 (section 13).
+build in run r20 (section 13). The release run r21 wrote the same boundary
+note byte for byte, and its view check held it to the flat block.
 
 The scan rows hold in functional mode, where the chains are idle. An input's
 latest arrival is its budget plus its setup slack at the pin in the flat block,
@@ -680,7 +681,11 @@ chains of section 6.
 The figures of 2.0 in this section and in section 3 come from the view check
 of the working build of run r20 (trial A7, ``build/compact_a7``), whose DEF,
 netlist, database and GDS equal those of ``build/compact`` byte for byte, and
-from its whole sign-off. Its views passed all 45 checks. Its models are
+from its whole sign-off. Its views passed all 45 checks. The release run r21
+(commit 6788d62, from a clean checkout) gave the same LEF, netlists, pin order,
+models, SDC, scan chains, boundary note and GDS byte for byte, and SPEF views
+that differ only in their ``*DATE`` line; its views passed all 45 checks
+again. Its models are
 written without the layout timer's delay for gate inputs that switch together
 (section 3.3), which the sign-off timer does not add. With that delay the
 models at SS read 25.49 ps less setup slack on ``enq_valid`` than the flat
@@ -716,8 +721,24 @@ apart, the gap of a 192 um pitch (``make handoff-hold HOLD_GAP=13.152`` on the
 working build of run r20). After its tree was built at SS and its hold
 repaired at FF with 107 top buffers, the top read +16.3 ps of hold at FF,
 +40.2 ps into the blocks and +22.2 ps out of them, and +461.5 ps of setup at
-SS. The harness of section 8.1, which routes the pair, has not run on the 2.0
-views.
+SS. The harness of section 8.1 ran on the same views with the pair 13.152 um
+apart (``make handoff-harness HARNESS_GAP=13.152`` on the working build of run
+r20, whose LEF and models the release run r21 gave again). No pin shapes of
+the two blocks stand closer than their spacing across the gap, and the router
+connected the pair's 505 nets through it with no marker. The figures at SS are
+listed below. As in section 8.1, the top tree built by the tree builder's
+defaults and not repaired misses hold: its worst path is the harness flop of
+the east block's ``adv_valid``, and the west block's input flops see their
+clock pins over the slew limit. The repaired tree of section 8.2 holds.
+
+=========================  =========  =========  ========  ===========  =======
+Clocks                     Setup WNS  Hold WNS   Markers   Pin clashes  Run
+=========================  =========  =========  ========  ===========  =======
+ideal                      +538.0 ps  +50.7 ps   n/a       0            r21
+top tree, not repaired     +359.9 ps  -47.8 ps   n/a       0            r21
+same, on global routes     +187.0 ps  -175.6 ps  0         0            r21
+=========================  =========  =========  ========  ===========  =======
+
 
 The LEF abstract has the new size, pins and straps, and obstructs the layers
 as in section 8. The models' area is the die area, 19,991.6 um2, and their

@@ -2,9 +2,13 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is the release
-to take (section 6). It holds the RTL of release 1.1, commit 1ba2729, a
-functional ECO on release 1.0 (section 5), and replaces its layout and views.
+Release 2.0 of the ``pifo`` block is commit 6788d62 (section 7). It holds the
+RTL and function of release 1.1.1, laid out anew from synthesis in a die of
+19,991.6 um2, and is the release to take for a chip that places the block in
+that outline. Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is
+the release to take for a chip that keeps the outline and pins of 1.0
+(section 6). It holds the RTL of release 1.1, commit 1ba2729, a functional ECO
+on release 1.0 (section 5), and replaces its layout and views.
 Release 1.0 is commit b1f9f6e. It holds the RTL with
 ``FRONT_BANKS`` = 4, the testbench, the constraints by mode, the flow from
 synthesis to a routed GDS, the sign-off configuration under the locked limits
@@ -444,10 +448,12 @@ view file, and the DEF, netlist and GDS, is the same from every build.
 Release 2.0 of the ``pifo`` block is the compact derivative of release 1.1.1
 (specification, section 20). It holds the RTL and function of 1.1.1 and is laid
 out anew from synthesis in a die of 178.848 x 111.78 um (19,991.6 um2), 13.4%
-smaller than that of 1.0 and 1.1.1. Releases 1.0 and 1.1.1 stay as released.
-Release 2.0 is not yet made. Its working build passed the whole sign-off, its
-own checks and all 45 checks of its views. Its release run is still to be
-made.
+smaller than that of 1.0 and 1.1.1. Release 2.0 is commit 6788d62, whose
+release run from a clean checkout (run r21) gave SIGNOFF PASS for ``pifo``,
+``pifo_eco1`` and ``pifo_compact``. It is the release to take for a chip that
+places the block in the new outline. Releases 1.0 and 1.1.1 stay as released,
+and 1.1.1 remains the release for a chip that keeps the outline and pins of
+1.0.
 
 7.1 Reason
 ==========
@@ -491,7 +497,75 @@ functional mode, 55,003 standard cells, 68.6% utilization, SLVT 6.86%, a
 static drop of 1.35% and 67.3 mW at TT (an estimate). Two builds of it in
 different folders gave the same DEF, netlist, database and GDS.
 
-7.5 Hand-off views
+7.5 Release run
+===============
+
+One ``make signoff`` from a clean checkout of commit 6788d62, with an empty
+build folder and an empty ``HOME`` (run r21), rebuilt release 1.0, the ECO of
+release 1.1.1 and the derivative of release 2.0 from synthesis. It ran the
+whole sign-off command on the three configurations, the own checks on the
+three final netlists, and the hand-off views of all three with their checks.
+It gave SIGNOFF PASS for ``pifo`` (record 22 of 22), ``pifo_eco1`` (record 26
+of 26) and ``pifo_compact`` (record 27 of 27, goals 11 of 11), every own check
+passed, and the views passed 44, 48 and 45 checks. It took 2 hours 25 minutes
+of wall time. The sign-off's ``lock`` item reads not applicable in a checkout
+outside the working folder. At the same commit in the working repository it
+passed for all three configurations.
+
+The figures of release 2.0 are listed below, from the sign-off of run r21,
+whose record item held them equal to those that the working build of run r20
+recorded. Figures on paths through the memories rest on their typical-only
+views and are estimates.
+
+==============================  ===================  =========================
+Figure                          Specification        Release 2.0 (run r21)
+==============================  ===================  =========================
+Die area                        <= 20,000 um2        19,991.6 um2
+Die aspect                      1.595 to 1.605       1.6000 (178.848 x 111.78 um)
+Utilization of the core         (reported)           68.61%
+Standard-cell area              (reported)           6,613.9 um2
+Appends enqueue / grant         <= 1.5 cycles        1.5000 / 1.5000
+Hot bucket enqueue / grant      <= 1.5 cycles        1.0909 / 1.3986
+Workload enqueue / grant        <= 1.5 cycles        1.0306 / 1.3345
+Sparse enqueue / grant          <= 1.5 cycles        1.2295 / 1.5000
+Refill, one-element buckets     >= 0.667 a cycle     0.977
+Enqueue to advertisement        <= 6 cycles          4 cycles
+Setup slack, func / shift, SS   >= 0                 +46.9 ps / +881 ps
+Hold slack, func / shift, FF    >= 0                 +10.4 ps / +6.2 ps
+Clock slew, TT                  <= 60 ps             25.8 ps
+Port skew, func, SS             <= 56.0 ps           13.9 ps
+Power, TT, workload             n/a                  67.3 mW, 1.33 mW leakage
+                                                     (estimate)
+Static drop, VDD / VSS          <= 3% per rail       1.35% / 0.71%
+Router and DRC markers          0                    0 and 0
+Lines / branches covered        >= 90%               99.8% / 99.1%
+Mutants caught                  26 of 30, 14 of 20   30 of 30, 20 of 20
+Standard cells                  about 49,000         55,003
+SLVT share                      <= 32%               6.86%
+Scan chain length               <= 300 flops         298
+==============================  ===================  =========================
+
+7.6 Two clean builds
+====================
+
+Beside the release run, a second clean checkout of commit 6788d62 ran ``make
+compact`` alone (396 s). Both builds gave the same files byte for byte, and
+the same as the working build of run r20 and its clean build of commit
+1239f41:
+
+=======================  ====================================================================
+File                     sha256, release run and second build
+=======================  ====================================================================
+2.0 ``final.def``        ``642a9c1c9beed2cbd1baa6158abda6d878b56bbf5d5b6fb3710b0cabfd222963``
+2.0 ``final.v``          ``54eb47716404ac3bf2d1825a87186206174fbf09cd086f96b105df77dfa956ca``
+2.0 ``8_final.odb``      ``ab4a7b3d0963e5cdb89bb0b5231a188f9b59600cd2ffed8d7abf7e05b5f29205``
+2.0 ``final.gds``        ``7b7e62409b3ae1a2ecbcc40e2947054b268183abce5d8eed2f3be0385fc58746``
+=======================  ====================================================================
+
+The release run also gave the DEF, netlist, database and GDS of 1.0 and 1.1.1
+of run r19 (section 6.4), byte for byte.
+
+7.7 Hand-off views
 ==================
 
 The views of 2.0 are built into ``build/compact/handoff`` and checked as those
@@ -501,15 +575,34 @@ timer's delay for gate inputs that switch together, which the sign-off timer
 does not add. With it, the models at SS read 25.49 ps less setup slack on
 ``enq_valid`` than the flat block, against the bound of 25 ps, and the view
 check failed. Without it the models read within 3.09 ps of the block, and the
-views of the working build pass all 45 checks.
+views of the working build pass all 45 checks. The release run
+wrote the same LEF, netlists, pin order, models, SDC, scan chains, boundary
+note and GDS as the working build, byte for byte, and SPEF views that differ
+in their ``*DATE`` line alone, and its views passed all 45 checks again.
 
-7.6 Open
+At a top of two copies 13.152 um apart, the gap of a 192 um pitch, the hold
+check of integration notes section 8.2 read +16.3 ps of hold at FF after 107
+top buffers (run r20). The routed harness of section 8.1 connected the pair's
+505 nets through the gap with no router marker and no pin shapes closer than
+their spacing, and read +538.0 ps of setup and +50.7 ps of hold at SS with
+ideal clocks (run r21). With the tree builder's default tree, not repaired, it
+misses hold by 47.8 ps, as that of 1.0 did by 31.4 ps (run r10): a top
+repairs its tree as in section 8.2.
+
+7.8 Open
 ========
 
-* The release run from a clean checkout, which signs off 1.0, 1.1.1 and 2.0,
-  and the second clean build of 2.0, are still to run.
-* The routed harness of section 8.1 of the integration notes has not run on
-  the 2.0 views. The hold check of section 8.2 passed on them (+16.3 ps at FF
-  after 107 top buffers).
+* Channel 3 carries 298 nets, 20 more than a pair's 278 in 1.0, and the
+  busiest mouth of 2.0 (channel 2) reads 71% global-route usage against 68%
+  in 1.0 (run r20, specification section 20). The layout routed with no
+  router or DRC marker.
 * Open from 1.1.1 and unchanged: parity corrects nothing, the cell count above
-  the estimate of 49,000, and the estimates on paths through the memories.
+  the estimate of 49,000 (55,003 in 2.0), and the estimates on paths through
+  the memories. The three SPEF views carry the time of the sign-off's
+  extraction in their ``*DATE`` line, so they differ in that line between two
+  builds.
+* The sign-off's RTL comparison of 2.0 rests on 20,000 random cycles for 12 of
+  21,542 compare points and proves the rest. The project's equivalence run
+  proves the whole final netlist equal to the patched RTL.
+* ``signoff/pending`` is empty: no item of ``pifo``, ``pifo_eco1`` or
+  ``pifo_compact`` is listed open.

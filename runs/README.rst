@@ -32,6 +32,7 @@ r17   c1c19a0, 1.1 ECO       SIGNOFF PASS      +18.3 ps   0    +6.7 ps   0      
 r18   ba1c21a, two builds    DEF identical     n/a        n/a  n/a       n/a       n/a  n/a
 r19   a454ab1, release run   SIGNOFF PASS x2   +18.3 ps   0    +6.7 ps   0         0    6,643 um2
 r20   05ae02d, 2.0 trials    SIGNOFF PASS      +46.9 ps   0    +6.2 ps   0         0    6,614 um2
+r21   6788d62, release run   SIGNOFF PASS x3   +46.9 ps   0    +6.2 ps   0         0    6,614 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -75,13 +76,22 @@ The records:
   checkout of commit a454ab1 (both configurations SIGNOFF PASS), and a second
   clean build with the same DEF, netlist, database and GDS, with
   ``eco111_layout.png`` and ``eco111_cells.png``.
+* ``r20_compact_trials.rst``: the derivative of release 2.0, its floorplan
+  trials A1 to A7 and B1 to B3 at placement and global route, the whole
+  sign-off of trial A7, its views and model fix, a clean build and a rehearsal
+  of the release run, with ``compact_trials.png`` and ``compact_layout.png``.
+* ``r21_release_2_0.rst``: the release run of release 2.0 from a clean
+  checkout of commit 6788d62 (``pifo``, ``pifo_eco1`` and ``pifo_compact``
+  SIGNOFF PASS), a second clean build of 2.0 with the same DEF, netlist,
+  database and GDS, and the routed harness on the 2.0 views.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
 those that run r17 recorded for ``pifo_eco1`` (release 1.1) on the layout of
 commit c1c19a0, which replaced the rows that run r15 had recorded and against
-which the release runs r16 and r19 passed. Later sign-off runs are compared
-against them. Run r10
+which the release runs r16 and r19 passed, and those that the sign-off of
+trial A7 in run r20 recorded for ``pifo_compact`` (release 2.0), against which
+the release run r21 passed. Later sign-off runs are compared against them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow
@@ -95,4 +105,5 @@ and ``eco111_layout.png`` and ``eco111_cells.png`` from the working build of
 run r17, whose DEF and database equal those of release 1.1.1 (run r19).
 ``compact_trials.png`` shows the placements and congestion maps of trials A5
 and B3 of run r20, from their working builds, and ``compact_layout.png`` the
-routed layout of trial A7, made by ``make pictures`` in ``build/compact``.
+routed layout of trial A7, made by ``make pictures`` in ``build/compact``, whose
+DEF equals that of release 2.0 (run r21).

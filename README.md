@@ -18,13 +18,17 @@ with the pin order of 1.0 on every edge. The switch carries 128 blocks, so it
 saves 0.40 mm2 a chip. Its layout is the row arrangement of the specification,
 section 20, chosen in the floorplan trials of run r20. The whole sign-off of
 `signoff/pifo_compact.toml` gave **SIGNOFF PASS** on the working build of run
-r20 (trial A7), and its own checks and all 45 checks of its hand-off views
-passed. Its release run, one `make signoff` from a clean checkout that signs
-off all three releases, is still to be made, so 2.0 is not yet released. The
-derivative is built by `make compact` and signed off by
-`make compact-signoff`.
+r20 (trial A7). Release 2.0 is commit 6788d62: one `make signoff` from a clean
+checkout of it (run r21) gave **SIGNOFF PASS** for `pifo` (1.0), `pifo_eco1`
+(1.1.1) and `pifo_compact` (2.0), the own checks and the hand-off views of all
+three passed (44, 48 and 45 view checks), and a second clean build of 2.0
+gave the same DEF, netlist, database and GDS byte for byte. It is the release
+to take for a chip that places the block in the new outline. The derivative
+is built by `make compact` and signed off by `make compact-signoff`; its
+release notes are in `doc/release.rst`, section 7.
 
-Release 1.1.1 is commit a454ab1, and it is the release to take. It holds the
+Release 1.1.1 is commit a454ab1, and it is the release to take for a chip
+that keeps the outline and pins of 1.0. It holds the
 RTL of release 1.1, a functional ECO on the routed database of release 1.0
 that closes the two rate misses of 1.0 (appends behind old tails, and a hot
 bucket inside a sparse backlog). Its DEF, netlist, GDS and hand-off views
@@ -54,14 +58,15 @@ outline.
 
 The table gives each target of the specification with the figure measured in
 each release and the run that measured it. Runs are described in `runs/`.
-Release 2.0 figures come from the whole sign-off and own checks of the
-working build of run r20 (trial A7, commit 05ae02d), whose DEF, netlist,
-database and GDS a second build in another folder repeated byte for byte.
+Release 2.0 figures come from its release run r21 on commit 6788d62, whose
+sign-off held them equal to those that the working build of run r20 (trial
+A7, commit 05ae02d) recorded, and whose DEF, netlist, database and GDS equal
+those of that build and of a second clean build byte for byte.
 Release 1.1.1 figures come from its release run r19 on commit a454ab1, and
 release 1.0 figures from run r11 on commit b1f9f6e. Release 1.1 (run r16) is
 replaced by 1.1.1, and its figures are in the release notes, section 5.
 
-| Target | Specification | Release 2.0 (r20, A7) | Release 1.1.1 (r19, commit a454ab1) | Release 1.0 (r11, commit b1f9f6e) |
+| Target | Specification | Release 2.0 (r21, commit 6788d62) | Release 1.1.1 (r19, commit a454ab1) | Release 1.0 (r11, commit b1f9f6e) |
 |---|---|---|---|---|
 | Die area | at most 20,000 um2 for 2.0 | 19,991.6 um2, 178.848 x 111.78 um, 1.6000 | 23,097.6 um2 | 23,097.6 um2, 192.24 x 120.15 um |
 | Utilization of the core | (reported) | 68.6% | 59.3% | 51.9% at freeze, 53.9% with the final RTL |
@@ -89,7 +94,7 @@ replaced by 1.1.1, and its figures are in the release notes, section 5.
 | Coverage, lines / branches | at least 90% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.0% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent |
-| Two clean builds | the same files | a clean `make compact` of 1239f41 equals the working build (r20); release run to be made | DEF, netlist, database and GDS identical (r19) | DEF, netlist and database identical (r07, r19), GDS with zero dates identical (r19) |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r21, and the working build of r20) | DEF, netlist, database and GDS identical (r19) | DEF, netlist and database identical (r07, r19), GDS with zero dates identical (r19) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
@@ -110,20 +115,21 @@ words, parity checking with error injection, the hand-off views with their
 checks, shift-mode models and port windows held to the build, the required
 rate in every pattern of the specification (since release 1.1), every mutant
 of the 1.1.1 draws, the whole sign-off of both releases with SIGNOFF PASS, and
-the compact derivative 2.0 in an outline of 19,991.6 um2, whose whole
-sign-off, own checks and views passed on its working build (run r20).
+the compact derivative 2.0 in an outline of 19,991.6 um2, released from a
+clean checkout with its whole sign-off, own checks and views passing and two
+clean builds alike (run r21).
 `signoff/pending` is empty.
 
 Open: the placed cell count is above the estimate of 49,000 (54,144 in 1.0,
-55,703 in 1.1.1). Parity detects and corrects nothing. Two mutants of the held
-word mask survive in the draw of 1.0, whose bench stays as released. In 1.1.1,
+55,703 in 1.1.1, 55,003 in 2.0). Parity detects and corrects nothing. Two mutants of the held
+word mask survive in the draw of 1.0, whose bench stays as released. In 1.1.1 and 2.0,
 a second list that becomes occupied below the engine's words while the quick
 list is held still costs a reload (specification, section 19). The approved
 list keeps the five-input NAND and NOR, which the requirements do not bar
 (specification, section 14). `make ci` has taken longer than its aim of 20
-minutes. These are listed in the release notes. Release 2.0 is not yet made:
-its release run from a clean checkout, with a second clean build of its
-layout, is still to run.
+minutes. In 2.0, channel 3 carries 298 nets, 20 more than a channel of
+1.0, and the busiest channel mouth reads 71% global-route usage against 68%
+(run r20). These are listed in the release notes.
 
 ## Building and testing
 
@@ -143,6 +149,7 @@ sources (lock, design, bench, coverage and mutants of
 runs it from `.ci/run` on a clean checkout with an empty `HOME`. It took
 1,197 s (20.0 minutes) in the CI run of commit 4b40c3c and 1,372 s in that of
 commit ba1c21a, against an aim of 20 minutes, so it can run over the aim.
+With the derivative, the CI run of commit 6788d62 took 1,050 s.
 `.ci/run` on clean clones of commits 00328b6 and 002417d, with the
 derivative, took 1,181 s and 1,208 s on the development machine (11 of 11
 steps passed each time), with a sign-off running beside them.
