@@ -192,8 +192,7 @@ windows`` prints the rows of a build from its view check. Release 1.1.1 keeps
 the budgets of 1.0, and its windows lie within 4 ps of those of 1.0, except
 that the scan outputs of ``clk`` are valid 61.2 ps earlier and change 12.5 ps
 earlier. The windows of release 2.0 come from the view check of its working
-build in run r20 (section 13). The release run r21 wrote the same boundary
-note byte for byte, and its view check held it to the flat block.
+build in run r20 (section 13).
 
 The scan rows hold in functional mode, where the chains are idle. An input's
 latest arrival is its budget plus its setup slack at the pin in the flat block,
