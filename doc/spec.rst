@@ -1399,3 +1399,228 @@ the slack of the worst path that no repair touched.
 Release 2.0 is trial A7 of run r20: arrangement A with the port buffers placed
 clear of the macros, the placement repair above, the pin order and places of
 1.0 and the time base and resets over channel 3.
+
+
+------------------------------------------------------------------------------
+21. Spare cells
+------------------------------------------------------------------------------
+
+Release 2.0 has no spare cells, so a fix after tape-out would need new base
+masks for all 128 blocks of a chip. Release 2.1 is release 2.0 laid out again
+with spare cells in its base, so that a later fix changes only metal and via
+layers. Its RTL, function, outline, pins, pin order and LEF abstract are those
+of 2.0, and every target of section 20 holds for it.
+
+21.1 Mix
+========
+
+Each island of gates holds the cells below, all LVT from the approved list,
+and each island of flops holds a tie-low cell and one flop. LVT keeps a fix
+fast on a path near the worst slack and keeps the spares out of the SLVT
+share. The flops are LVT as well, since SLVT flops are barred.
+
+===========  ==========================  =====  ================================================
+Kind         Cell                        Each   Reason
+===========  ==========================  =====  ================================================
+``nand_a``,  ``NAND2xp5_ASAP7_75t_L``    2      any function, with inverters; the fastest gate
+``nand_b``                                      of the list with two inputs
+``nor_a``,   ``NOR2xp67_ASAP7_75t_L``    2      OR and clear terms; ``NOR2xp33`` is barred
+``nor_b``
+``inv_s``    ``INVx1_ASAP7_75t_L``       1      polarity at a light load
+``inv_l``    ``INVx3_ASAP7_75t_L``       1      polarity or a repeater at a heavy load
+``buf_s``    ``BUFx2_ASAP7_75t_L``       1      a delay for hold, or a split of a light net
+``buf_l``    ``BUFx4_ASAP7_75t_L``       1      a repeater on a long or heavy net
+``aoi``      ``AOI22xp5_ASAP7_75t_L``    1      a two-way select or an enable in one level
+``oai``      ``OAI22xp5_ASAP7_75t_L``    1      the same with the other polarity
+``xor``      ``XOR2xp5_ASAP7_75t_L``     1      a compare, a parity or an inversion under control
+``tie_hi``   ``TIEHIx1_ASAP7_75t_L``     1      a constant 1 for a fix that forces a term
+``tie_lo``   ``TIELOx1_ASAP7_75t_L``     1      holds every spare input of the island
+``ff``       ``SDFHx1_ASAP7_75t_L``      1      a register for a fix that needs a cycle, in an
+                                                island of its own
+===========  ==========================  =====  ================================================
+
+A spare flop is a scan flop on an ordinary leaf of the ``clk`` tree, with its
+data input tied low. It is not ``dont_touch``, because the tree builder takes
+no ``dont_touch`` sink, and its clock is not tied, because an unclocked
+register stops the placement stage's check and the sign-off's ``constrained``
+check. The location stitcher puts it into a ``clk`` chain like any other flop
+(section 13), so a fix that uses one keeps full scan and the shift simulation
+covers it. It has no reset, as no scan flop of the list has one. It loads 0 at
+every ``clk`` edge in functional mode, so it is known from the first edge
+after power-up. Every spare flop is on ``clk``. The timer domain (the 18
+flops of ``tclk`` in chain 23) has no register spare, because a flop moved
+onto ``tclk`` would stand in a ``clk`` chain and break its shift, so a fix
+there uses spare gates alone.
+
+21.2 Reach
+==========
+
+The worst path of release 2.1 runs from the read data of bank 7 to the
+address of bank 0 through the bucket unit's multiplexer in the channels, at
++37.7 ps at SS. The next are the bitmap's ``later_word`` paths from the
+bucket unit's ahead words (+45.5 ps) and the ingress stage's bucket paths
+(+46.1 ps). These figures are from the sign-off of run r24. A fix on such a
+path puts a spare into it, with wire from the path to the spare and back,
+and the spare then drives the load that the path's gate drove. The table
+below gives the delay that this adds at SS, without the sign-off's derate of
+5%, for a ``NAND2xp5`` spare driven by a ``BUFx2`` and driving an ``INVx1``
+and the extra load given, with the layout's wire estimate of 0.173 fF/um. The
+last column gives the delay that a spare flop's output wire adds to the path
+that it launches (``scripts/spare_delay.tcl``).
+
+==========  =========  =========  =========  =========  =========  =========
+Wire each   Wire load  Gate,      Gate,      Gate,      Gate,      Flop
+side, um    fF         +0 fF, ps  +2 fF, ps  +5 fF, ps  +10 fF,    output,
+                                                        ps         ps
+==========  =========  =========  =========  =========  =========  =========
+0           0.00       12.6       22.7       38.6       65.6       0.0
+4           0.69       21.1       30.9       46.7       73.4       6.6
+8           1.39       29.6       39.2       54.7       81.3       12.3
+10          1.73       33.7       43.3       58.7       85.3       15.0
+12          2.08       37.8       47.3       62.8       89.2       17.6
+16          2.77       45.9       55.2       70.7       97.0       22.1
+20          3.47       53.9       63.0       78.4       104.6      26.1
+24          4.16       61.8       70.8       86.1       112.2      30.2
+==========  =========  =========  =========  =========  =========  =========
+
+The metal-only ECO stage times the extracted result at SS and stops on a
+negative slack, so a fix may spend the path's slack down to zero. With the
+derate, a spare gate that drives one gate input adds 1.05 x (12.6 + 2.1 r) ps
+for a spare r um away, which fits the worst path's 37.7 ps for r up to
+11.1 um. Every cell of the core must therefore have a spare of each gate kind
+within 11.0 um (Manhattan distance). At the 10.3 um that the layout reaches,
+such a fix leaves +1.7 ps on the worst path. A spare flop replaces a register
+that would stand at the logic that it feeds, so only its output wire counts.
+At 24 um it adds 31.7 ps with the derate and leaves +6.0 ps, so every cell
+must have a spare flop within 24 um.
+
+On the worst path and on those within about 10 ps of it, the fixes below
+cannot close as a metal-only change:
+
+* a spare that drives a net's whole load of 2 fF or more, such as the bank
+  address pins or a net of several gates (49.7 ps at 12 um with 2 fF). There
+  the spare is put ahead of the net's driver, where it drives one input, or
+  the spare ``buf_l`` drives the load;
+* a fix of two levels in series (a NAND and an inverter for an AND, say),
+  which adds about 8 ps more;
+* any fix whose spares stand further than the reach.
+
+Hold is no concern for a gate, since a spare only adds delay. A spare flop
+launches new paths, whose hold the sign-off checks as for any register.
+
+21.3 Count and places
+=====================
+
+The islands stand on grids whose centres lie half a step from every core
+edge, so that no point of the core is further than half a step in each
+direction from the nearest centre. A kind then stands within half the two
+steps and its own offset in the island. An island of gates is cut into two
+rows of at most 2.0 um (1.944 and 1.674 um), so that no kind stands more than
+about 1.0 um across and 0.3 um along the rows from the island's centre. The
+grid of gates has a step of at most 10.26 um, which gives 18 columns of
+9.696 um and 11 rows of 9.769 um over the core of 174.528 x 107.46 um, and
+puts a spare of each gate kind within about 4.85 + 4.88 + 1.0 + 0.3 = 11.0 um
+of every point, at the reach of 11 um. The grid of flops has a step of at
+most 21.6 um, which gives 9 columns of 19.392 um and 5 rows of 21.492 um, and
+puts a flop within about 9.70 + 10.75 + 0.5 = 21.0 um, inside 24 um.
+
+An island stands only where it clears every macro by 2.16 um, which leaves
+the macro pins their access and hold buffers, and never in a channel. Where
+its grid place meets a macro, a tap or another island, the island moves to
+the nearest free place within half a step, and is left out where there is
+none. A first plan with a grid of 10.8 um, the islands in one row and the
+first column 5.4 um into the core reached 13.1 to 14.6 um at the west edge and
+in the channels (run r22), which led to the grids above.
+
+Each channel holds four islands of gates at 1/8, 3/8, 5/8 and 7/8 of its
+height and two flops at 1/4 and 3/4, in its middle. The gates stand 10.5 um
+apart along the channel, so no point is further than 5.25 um along it and
+6.1 um across from a kind, 11.35 um at the channel's corners, where few cells
+stand. The layout measures 10.3 um at most over the whole core. The islands leave 4.1 um on each
+side for the banks' pin buffers and hold buffers, and the highest stands
+5.25 um below the mouth, where the port buffers and the busiest routing are.
+
+The table below compares the figures derived here with those of the layout.
+
+===============================  ==================  ==========================
+Figure                           Derived             Layout (run r24)
+===============================  ==================  ==========================
+grid of gates                    18 x 11, 9.7 x 9.8  18 x 11, 9.696 x 9.769 um
+grid of flops                    9 x 5, 19.4 x 21.5  9 x 5, 19.392 x 21.492 um
+islands of gates, grid           about 115           118
+islands of flops, grid           about 26            27
+islands in the channels          16 and 8            16 and 8
+spare cells                      1,812               1,812
+spare flops                      35                  35
+cell area of the spares          145.2 um2           145.2 um2
+share of the cell area of 2.0    2.2%                2.2%
+placeable density, target 0.66   0.620               0.616
+densest 10.8 um bin, placed      0.795 + 0.015       0.690 (2.0: 0.795)
+reach of the gate kinds          11.0 um             9.99 to 10.29 um
+reach of the flops               21.0 um             20.68 um
+===============================  ==================  ==========================
+
+The grid counts take the share of the core that is placeable (10,863 of
+18,755 um2, section 20.3). An island of gates is 0.977 um2 and one of a flop
+0.408 um2, so together they take at most 1.5% of a grid cell of the gates,
+and the densest bin of 2.0 after placement (0.795) would rise by at most
+0.015. The placeable density stays below the placement target of 0.66. The
+spares take 2.2% of the cell area, within the 2 to 3% of a first estimate.
+
+21.4 Connections
+================
+
+Every signal input of an island's spares is tied to the output of the
+island's ``TIELOx1`` (net ``spare_<island>_tie``), so that a metal-only
+change can cut an input free and join it to a new net without removing a
+cell. Spare gate outputs are open. The gates, the tie cells and the tie nets
+are ``dont_touch``, so that no repair or sizing takes or removes them, and the
+ECO stage clears the flag on the spares that it uses. Every spare is placed
+and fixed before global placement, so that legalization, the clock tree,
+hold repair and the router work around it. The spare flops' clock pins join
+the ``clk`` net and their scan enables join ``scan_en`` before the trees of
+both are built. The kinds, island contents, grid and channel places are
+settings of the derivative (``flow/settings_compact.tcl``, section Spares),
+and ``flow/spares.tcl`` places them by query.
+
+21.5 Scan and reset
+===================
+
+The 35 spare flops join the 6,833 flops on ``clk``, so the 23 chains of
+``clk`` hold 298 or 299 flops, within the limit of 300, and 32 places of the
+67 of release 2.0 stay free. The ``tclk`` chain is unchanged at 18 flops. A
+spare flop has no reset. It loads the tie's 0 at each ``clk`` edge in
+functional mode, so its output is known one edge after power-up, with reset
+asserted or not. The four-state reset check watches the block's control
+outputs, which no spare flop reaches, so it does not observe the spare flops
+themselves. A fix that uses a spare flop where a reset value matters must gate
+its data input with a reset term from the spares.
+
+21.6 What the checks see
+========================
+
+The table below lists how each check of the project treats the spares.
+
+===============================  ==============================================
+Check                            Spares
+===============================  ==============================================
+floorplan check                  count by kind, islands, fixed, dont_touch,
+                                 inputs on the island's tie, outputs open,
+                                 flops on ``clk``, ``scan_en`` and in a chain
+reach check                      largest distance from a logic cell or register
+                                 to the nearest spare of each kind, at most
+                                 11 um for gates and 24 um for flops
+cell audit                       approved cells, counted in the SLVT share
+                                 (all LVT)
+scan shift                       the spare flops shift in their chains
+four-state reset check           unchanged: no spare flop reaches a control
+                                 output
+equivalence proof                the spare flops are registers that drive only
+                                 scan paths, compared in functional mode with
+                                 ``scan_en`` held low
+layout measurement               counted in the cell area and utilization
+sign-off power                   41 uW at TT in the workload, 1.3 uW of it
+                                 leakage and the rest the flops' clock pins
+                                 (run r24; about 0.8 uW of leakage from the
+                                 Liberty averages over input states)
+===============================  ==============================================

@@ -42,7 +42,7 @@ $(BUILD)/settings/scan.tcl: FORCE
 	$(call settings_section,Design|Kit|Scan)
 
 $(BUILD)/settings/place.tcl: FORCE
-	$(call settings_section,Design|Kit|Scan|Placement and timing)
+	$(call settings_section,Design|Kit|Scan|Placement and timing|Spares)
 
 $(BUILD)/settings/cts.tcl: FORCE
 	$(call settings_section,Design|Kit|Placement and timing|Clock tree)
@@ -82,7 +82,7 @@ $(LAYOUT_KEYS)/scan.key: $(BUILD)/settings/scan.tcl $(BUILD)/2_pdn.odb FORCE
 	$(call stage_key,flow/scan_swap.tcl $^,scan)
 
 $(LAYOUT_KEYS)/place.key: $(BUILD)/settings/place.tcl $(BUILD)/3_scan.odb $(LAYOUT_SDC) FORCE
-	$(call stage_key,flow/place.tcl flow/scan_stitch.tcl $^,place)
+	$(call stage_key,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $^,place)
 
 $(LAYOUT_KEYS)/picture.key: $(BUILD)/placed.def FORCE
 	$(call stage_key,flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $^,picture)
@@ -100,7 +100,7 @@ $(LAYOUT_KEYS)/route.key: $(BUILD)/settings/route.tcl $(BUILD)/6_1_global_route.
 	$(call stage_key,flow/route.tcl flow/load_timing.tcl $^,route)
 
 $(LAYOUT_KEYS)/eco.key: $(BUILD)/settings/eco.tcl $(BUILD)/6_route.odb $(LAYOUT_SDC) FORCE
-	$(call stage_key,flow/eco.tcl flow/load_timing.tcl $^,eco)
+	$(call stage_key,flow/eco.tcl flow/load_timing.tcl constraints/pifo_shift.sdc $^,eco)
 
 $(LAYOUT_KEYS)/finish.key: $(BUILD)/settings/finish.tcl $(BUILD)/7_eco.odb FORCE
 	$(call stage_key,flow/finish.tcl scripts/gds_dates.py $^,finish)

@@ -50,6 +50,9 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 # ------------------------------------------------------------------------------
 
 set stage_start [clock seconds]
+if {[info exists spare_kinds] && [llength $spare_kinds]} {
+    source flow/spares.tcl
+}
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
@@ -281,6 +284,22 @@ foreach unit [lsort [array names unit_cells]] {
 close $design_report
 report_design_area >> $report_dir/4_place.rpt
 report_cell_usage -verbose > $report_dir/4_place_cells.rpt
+
+# Spares and their dont_touch flags, which the DEF does not carry
+if {[info exists spare_kinds] && [llength $spare_kinds]} {
+    set spare_report [open $report_dir/4_place_spares.rpt w]
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            puts $spare_report [format "cell  %-28s %d" [$inst getName] [$inst isDoNotTouch]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_*_tie [$net getName]]} {
+            puts $spare_report [format "net   %-28s %d" [$net getName] [$net isDoNotTouch]]
+        }
+    }
+    close $spare_report
+}
 
 # Static drop at the slow corner, fed on every M9 strap
 set_pdnsim_net_voltage -net $supply_net -voltage [setting SUPPLY_VOLTAGE 0.63]

@@ -66,6 +66,66 @@ set place_util_max     0.72
 set place_setup_margin 35.0
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Spare cells for metal-only fixes, as specification section 21 derives them.
+# Each kind names one approved master. An island holds its tie-low cell and
+# then its kinds in the order given. The tie-low cell holds every input of the
+# island's spares; the tie-high cell is itself a spare.
+set spare_kinds {
+    ff      SDFHx1_ASAP7_75t_L
+    nand_a  NAND2xp5_ASAP7_75t_L
+    nand_b  NAND2xp5_ASAP7_75t_L
+    nor_a   NOR2xp67_ASAP7_75t_L
+    nor_b   NOR2xp67_ASAP7_75t_L
+    inv_s   INVx1_ASAP7_75t_L
+    inv_l   INVx3_ASAP7_75t_L
+    buf_s   BUFx2_ASAP7_75t_L
+    buf_l   BUFx4_ASAP7_75t_L
+    aoi     AOI22xp5_ASAP7_75t_L
+    oai     OAI22xp5_ASAP7_75t_L
+    xor     XOR2xp5_ASAP7_75t_L
+    tie_hi  TIEHIx1_ASAP7_75t_L
+    tie_lo  TIELOx1_ASAP7_75t_L
+}
+set spare_tie          tie_lo
+set spare_flop         ff
+set spare_gates        {nand_a nand_b nor_a nor_b inv_s inv_l buf_s buf_l aoi oai xor tie_hi}
+
+# Islands of gates stand on a grid of about spare_pitch that fills the core,
+# with its centres half a pitch from every core edge, and islands of one flop
+# on a grid of about spare_flop_pitch. An island is cut into rows of at most
+# spare_row_width and keeps spare_clearance from every macro and channel. Where a grid place meets a macro, the island moves to the nearest
+# free place within half a pitch.
+set spare_pitch        10.260
+set spare_flop_pitch   21.600
+set spare_row_width    2.000
+set spare_clearance    2.160
+
+# Channel islands: in the middle of each channel, gates at these fractions of
+# its height and flops between them
+set spare_channel_places      {0.125 0.375 0.625 0.875}
+set spare_channel_flop_places {0.25 0.75}
+
+# ------------------------------------------------------------------------------
+# Spare reach
+# ------------------------------------------------------------------------------
+
+# Reach that section 21.2 allows, in um: the largest Manhattan distance from a
+# logic cell or register to the nearest spare of a kind. No stage reads it.
+set spare_reach_gate   11.0
+set spare_reach_flop   24.0
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The hold of the reset pins in shift mode is repaired on the routed block. In
+# 2.0 it met by 6.2 ps with no repair (run r21).
+set eco_shift_constraints constraints/pifo_shift.sdc
+
+# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
