@@ -20,13 +20,16 @@ compact: eco-sources
 	@$(COMPACT_MAKE) final
 	@$(COMPACT_MAKE) equivalence NETLIST=$(COMPACT_BUILD)/final.v
 
-# The own checks of the final netlist. The refill-rate bench runs in the
-# patched sources, whose RTL the derivative carries.
+# The own checks of the final netlist and the reach of its spares. The
+# refill-rate bench runs in the patched sources, whose RTL the derivative
+# carries.
 compact-checks: compact
 	@status=0; \
 	$(COMPACT_MAKE) CHECK_STAGE=final RESET_STAGES="synth placed final" \
 	    MEASURE_SPEF_DIR=$(COMPACT_SIGNOFF)/parasitics \
 	    scan-check reset-check cell-audit layout-measure || status=1; \
+	$(PYTHON) scripts/spare_reach.py --build $(COMPACT_BUILD) --settings flow/settings_compact.tcl \
+	    --report $(COMPACT_BUILD)/checks/spare_reach.txt || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -I $(CURDIR) -f $(CURDIR)/tools/tools.mk -f tests/checks.mk \
 	    refill-rates CHECKS=$(CURDIR)/$(COMPACT_BUILD)/checks PLATFORM_DIR=$(PLATFORM_DIR) || status=1; \
 	exit $$status

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -22,6 +23,13 @@ SETTINGS = [
     "scan_in_pattern", "scan_out_pattern", "async_ports",
 ]
 
+# Read only where a build's settings name spares
+SPARE_SETTINGS = [
+    "spare_kinds", "spare_tie", "spare_flop", "spare_gates",
+    "spare_pitch", "spare_flop_pitch", "spare_row_width", "spare_clearance",
+    "spare_channel_places", "spare_channel_flop_places", "site_width", "row_height", "report_dir",
+]
+
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYER = "M9"
 ASPECT_TOLERANCE = 0.005
@@ -32,10 +40,13 @@ UTILIZATION_TOLERANCE = 0.02
 # Inputs
 # ------------------------------------------------------------------------------
 
-def read_settings(build, layout_settings):
-    """Evaluate flow/settings.tcl and a build's own settings in tclsh, one value a line."""
+def read_settings(build, layout_settings, names=SETTINGS, optional=()):
+    """Evaluate flow/settings.tcl and a build's own settings in tclsh, one value a line.
+    A name in optional is left out when no settings file sets it."""
     script = "source flow/settings.tcl\n" + "".join(
-        f'puts "{name}\\t[string map {{"\\n" " "}} [set {name}]]"\n' for name in SETTINGS)
+        f'puts "{name}\\t[string map {{"\\n" " "}} [set {name}]]"\n' for name in names) + "".join(
+        f'if {{[info exists {name}]}} {{puts "{name}\\t[string map {{"\\n" " "}} [set {name}]]"}}\n'
+        for name in optional)
     env = dict(os.environ, BUILD=build)
     if layout_settings:
         env["LAYOUT_SETTINGS"] = layout_settings
@@ -91,6 +102,7 @@ def read_def(path):
         text = handle.read()
     layout = {}
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    layout["units"] = units
     die = [int(v) / units for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     layout["die"] = die
@@ -132,8 +144,11 @@ def read_def(path):
         terminals = []
         layers = set()
         k = 2
+        # Terminals come before the first "+", and routed points after it
+        wired = False
         while k < len(words):
-            if words[k] == "(" and k + 3 < len(words) and words[k + 3] == ")":
+            wired = wired or words[k] == "+"
+            if not wired and words[k] == "(" and k + 3 < len(words) and words[k + 3] == ")":
                 terminals.append((words[k + 1], words[k + 2]))
                 k += 4
                 continue
@@ -621,6 +636,351 @@ def check_scan(results, settings, layout, masters):
 
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"^spare_([gf]\d\d_\d\d|[cd]\d+_\d+)_(.+)$")
+CHANNEL_REACH = 1.0
+
+
+def read_spare_report(path):
+    """dont_touch flags of the spare cells and nets, as the place stage wrote them."""
+    flags = {"cell": {}, "net": {}}
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3 or words[0] not in flags or words[2] not in ("0", "1"):
+                raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'")
+            flags[words[0]][words[1]] = words[2] == "1"
+    return flags
+
+
+def trace_to_port(netlist, net):
+    """Port that drives a net through repeaters alone, the repeaters and the inversions."""
+    path = []
+    inversions = 0
+    for _ in range(64):
+        source = netlist.driver(net) if net else None
+        if source is None:
+            return None, path, inversions, "no driver"
+        if source[0] == "PIN":
+            return source[1], path, inversions, ""
+        cell = source[0]
+        if not netlist.is_repeater(cell):
+            return None, path, inversions, f"{cell} ({netlist.master(cell)})"
+        path.append(cell)
+        inversions += netlist.master(cell).startswith(("INV", "CKINV"))
+        net = netlist.net_of.get((cell, "A"))
+    return None, path, inversions, "a loop"
+
+
+def cut_rows(kinds, widths, row_width):
+    """Kinds cut into rows of at most row_width, in their order."""
+    rows = [[]]
+    used = 0
+    for kind in kinds:
+        if rows[-1] and used + widths[kind] > row_width:
+            rows.append([])
+            used = 0
+        rows[-1].append(kind)
+        used += widths[kind]
+    return rows
+
+
+def tcl_round(value):
+    return math.floor(value + 0.5)
+
+
+def inside(box, area):
+    return box[0] >= area[0] and box[1] >= area[1] and box[2] <= area[2] and box[3] <= area[3]
+
+
+def check_spares(results, settings, layout, masters, core, spare_report):
+    components = layout["components"]
+    netlist = Netlist(layout, masters)
+    words = settings["spare_kinds"].split()
+    kind_master = dict(zip(words[0::2], words[1::2]))
+    tie = settings["spare_tie"]
+    flop = settings["spare_flop"]
+    gates = settings["spare_gates"].split()
+
+    # Geometry in database units
+    units = layout["units"]
+
+    def dbu(value):
+        return round(float(value) * units)
+
+    def um(value):
+        return f"{value / units:.3f}"
+
+    site = dbu(settings["site_width"])
+    row_height = dbu(settings["row_height"])
+    row_width = dbu(settings["spare_row_width"])
+    clearance = dbu(settings["spare_clearance"])
+    pitches = {"g": dbu(settings["spare_pitch"]), "f": dbu(settings["spare_flop_pitch"])}
+    fractions = {"c": [float(v) for v in settings["spare_channel_places"].split()],
+                 "d": [float(v) for v in settings["spare_channel_flop_places"].split()]}
+    values = [dbu(v) for v in settings["channels"].split()]
+    channels = [values[k:k + 4] for k in range(0, len(values) - 3, 4)]
+    core_box = [dbu(v) for v in core]
+
+    # Kinds and masters
+    faults = [f"{k} has no master" for k in [tie, flop] + gates if k not in kind_master]
+    faults += [f"{k}: no LEF holds {m}" for k, m in kind_master.items() if m not in masters]
+    if len(words) % 2 or faults:
+        results.check("spare kinds", False, f"{faults[:3] or 'cannot read spare_kinds'}")
+        return
+    results.check("spare kinds", True, f"{len(gates)} gates, {flop} and {tie}, "
+                  f"{len(set(kind_master.values()))} masters")
+    widths = {kind: dbu(masters[master]["size"][0]) for kind, master in kind_master.items()}
+
+    def kinds_of(island):
+        return [tie] + (gates if island[0] in "gc" else [flop])
+
+    # Cells by island
+    islands = defaultdict(dict)
+    strays = []
+    for name in components:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in kind_master:
+            strays.append(name)
+            continue
+        islands[match.group(1)][match.group(2)] = name
+
+    faults = [f"{n} is no spare of the settings" for n in strays]
+    for island, cells in sorted(islands.items()):
+        wanted = kinds_of(island)
+        missing = [k for k in wanted if k not in cells]
+        extra = [k for k in cells if k not in wanted]
+        other = [n for k, n in cells.items() if components[n]["master"] != kind_master[k]]
+        if missing or extra or other:
+            faults.append(f"{island}: missing {missing}, extra {extra}, other masters {other}")
+    if not islands:
+        results.check("spare cells", False, "no spare in the layout")
+        return
+    flops = [cells[flop] for cells in islands.values() if flop in cells]
+    cell_count = sum(len(cells) for cells in islands.values())
+    by_type = " ".join(f"{sum(1 for i in islands if i[0] == p)} {p}" for p in "gfcd")
+    results.check("spare cells", not faults,
+                  f"{len(islands)} islands ({by_type}), {cell_count} cells, {len(flops)} flops"
+                  if not faults else f"{len(faults)} faults, such as {faults[:2]}")
+
+    def cell_box(name):
+        return [dbu(v) for v in box_of(components[name], masters)]
+
+    boxes = {}
+    for island, cells in islands.items():
+        corners = [cell_box(n) for n in cells.values()]
+        boxes[island] = [min(b[0] for b in corners), min(b[1] for b in corners),
+                         max(b[2] for b in corners), max(b[3] for b in corners)]
+    keepouts = [[b[0] - clearance, b[1] - clearance, b[2] + clearance, b[3] + clearance]
+                for c in components.values() if masters[c["master"]]["class"].startswith("BLOCK")
+                for b in [[dbu(v) for v in box_of(c, masters)]]]
+
+    def wanted_corner(centre, island):
+        rows = cut_rows(kinds_of(island), widths, row_width)
+        wide = max(sum(widths[k] for k in row) for row in rows)
+        x = core_box[0] + (centre[0] - wide // 2 - core_box[0]) // site * site
+        y = core_box[1] + (centre[1] - len(rows) * row_height // 2 - core_box[1]) // row_height * row_height
+        return x, y
+
+    # A grid place left out fails only where its centre has a clearance of open
+    # core around it, since an island of 2 um fits there without a search.
+    def open_core(point):
+        grown = [[b[0] - clearance, b[1] - clearance, b[2] + clearance, b[3] + clearance]
+                 for b in keepouts + channels]
+        in_core = core_box[0] <= point[0] <= core_box[2] and core_box[1] <= point[1] <= core_box[3]
+        return in_core and not any(b[0] < point[0] < b[2] and b[1] < point[1] < b[3] for b in grown)
+
+    # Grid islands
+    for prefix in "gf":
+        width = core_box[2] - core_box[0]
+        height = core_box[3] - core_box[1]
+        columns = math.ceil(width / pitches[prefix])
+        rows = math.ceil(height / pitches[prefix])
+        step_x = width / columns
+        step_y = height / rows
+        reach_x = tcl_round(step_x / 2)
+        reach_y = tcl_round(step_y / 2)
+        faults = []
+        placed = 0
+        left_out = 0
+        for column in range(columns):
+            for row in range(rows):
+                island = f"{prefix}{column:02d}_{row:02d}"
+                centre = [tcl_round(core_box[0] + (column + 0.5) * step_x),
+                          tcl_round(core_box[1] + (row + 0.5) * step_y)]
+                if island not in islands:
+                    left_out += 1
+                    if open_core(centre):
+                        faults.append(f"{island} left out, its centre {um(centre[0])} {um(centre[1])} in open core")
+                    continue
+                placed += 1
+                box = boxes[island]
+                x, y = wanted_corner(centre, island)
+                if abs(box[0] - x) > reach_x or abs(box[1] - y) > reach_y:
+                    faults.append(f"{island} at {um(box[0])} {um(box[1])}, beyond half a step from "
+                                  f"{um(x)} {um(y)}")
+                elif not inside(box, core_box):
+                    faults.append(f"{island} outside the core")
+                elif any(overlap(box, k) for k in keepouts):
+                    faults.append(f"{island} within {um(clearance)} um of a macro")
+                elif any(overlap(box, [c[0] - clearance, c[1] - clearance, c[2] + clearance, c[3] + clearance])
+                         for c in channels):
+                    faults.append(f"{island} within {um(clearance)} um of a channel")
+        faults += [f"{i} off the {columns} x {rows} grid" for i in sorted(islands)
+                   if i[0] == prefix and (int(i[1:3]) >= columns or int(i[4:6]) >= rows)]
+        results.check(f"spare grid {prefix}", not faults,
+                      f"{placed} islands on {columns} x {rows} at {step_x / units:.3f} x {step_y / units:.3f} um, "
+                      f"{left_out} places left out at macros and channels"
+                      if not faults else f"{len(faults)} faults, such as {faults[:2]}")
+
+    # Channel islands
+    faults = []
+    wanted = {f"{p}{n}_{k}" for p in "cd" for n in range(len(channels)) for k in range(len(fractions[p]))}
+    present = {i for i in islands if i[0] in "cd"}
+    faults += [f"{i} missing" for i in sorted(wanted - present)]
+    faults += [f"{i} unknown" for i in sorted(present - wanted)]
+    reach_x = dbu(CHANNEL_REACH)
+    for island in sorted(present & wanted):
+        number, place = (int(v) for v in island[1:].split("_"))
+        channel = channels[number]
+        centre = [(channel[0] + channel[2]) // 2,
+                  tcl_round(channel[1] + fractions[island[0]][place] * (channel[3] - channel[1]))]
+        x, y = wanted_corner(centre, island)
+        box = boxes[island]
+        if not inside(box, channel):
+            faults.append(f"{island} outside its channel")
+        elif abs(box[0] - x) > reach_x or abs(box[1] - y) > row_height:
+            faults.append(f"{island} at {um(box[0])} {um(box[1])}, wanted near {um(x)} {um(y)}")
+        elif any(overlap(box, k) for k in keepouts):
+            faults.append(f"{island} within {um(clearance)} um of a macro")
+    results.check("spare channels", not faults,
+                  f"{len(present)} islands in {len(channels)} channels, within {CHANNEL_REACH} um and "
+                  f"one row of their places" if not faults else f"{len(faults)} faults, such as {faults[:2]}")
+
+    # Rows of each island
+    faults = []
+    for island, cells in sorted(islands.items()):
+        wanted = cut_rows(kinds_of(island), widths, row_width)
+        by_row = defaultdict(list)
+        for kind, name in cells.items():
+            box = cell_box(name)
+            by_row[box[1]].append((box[0], box[2], kind))
+        ys = sorted(by_row)
+        spans = [sorted(by_row[y]) for y in ys]
+        kinds = [[kind for _, _, kind in span] for span in spans]
+        if kinds != wanted:
+            faults.append(f"{island} in rows {kinds}")
+        elif any(b - a != row_height for a, b in zip(ys, ys[1:])):
+            faults.append(f"{island} in rows at {[um(y) for y in ys]}")
+        elif len({span[0][0] for span in spans}) > 1:
+            faults.append(f"{island} with rows starting at {sorted({um(span[0][0]) for span in spans})}")
+        elif any(a[1] != b[0] for span in spans for a, b in zip(span, span[1:])):
+            faults.append(f"{island} with a gap in a row")
+    results.check("spare rows", not faults,
+                  f"every island abutted in rows of at most {um(row_width)} um, kinds in the order of the settings"
+                  if not faults else f"{len(faults)} faults, such as {faults[:2]}")
+
+    names = [n for cells in islands.values() for n in cells.values()]
+    loose = [n for n in names if components[n]["status"] != "FIXED"]
+    results.check("spares fixed", not loose,
+                  f"{len(names)} cells FIXED" if not loose else f"{len(loose)} not FIXED, such as {loose[:2]}")
+
+    # dont_touch from the place stage's report
+    try:
+        flags = read_spare_report(spare_report)
+        faults = []
+        for island, cells in islands.items():
+            for kind, name in cells.items():
+                flag = flags["cell"].get(name)
+                if flag is None:
+                    faults.append(f"{name} not in the report")
+                elif flag != (kind != flop):
+                    faults.append(f"{name} dont_touch {int(flag)}")
+            if not flags["net"].get(f"spare_{island}_tie"):
+                faults.append(f"net spare_{island}_tie not dont_touch")
+        faults += [f"{n} in the report only" for n in flags["cell"] if n not in components]
+        detail = f"gates, ties and tie nets dont_touch, {len(flops)} flops free ({spare_report})" \
+            if not faults else f"{len(faults)} faults, such as {faults[:2]}"
+    except (OSError, ValueError) as error:
+        faults, detail = [error], str(error)
+    results.check("spare dont_touch", not faults, detail)
+
+    # Tie nets and open outputs
+    faults = []
+    open_faults = []
+    for island, cells in sorted(islands.items()):
+        net = f"spare_{island}_tie"
+        terminals = netlist.terminals.get(net)
+        if terminals is None:
+            faults.append(f"{island} has no net {net}")
+            continue
+        drivers = [t for t in terminals if netlist.is_output(*t)]
+        if [d[0] for d in drivers] != [cells.get(tie)]:
+            faults.append(f"{net} driven by {drivers}")
+        wanted = {(cells[k], p) for k in gates if k in cells
+                  for p, d in masters[components[cells[k]]["master"]]["pins"].items() if d == "INPUT"}
+        if flop in cells:
+            wanted.add((cells[flop], "D"))
+        loads = {t for t in terminals if not netlist.is_output(*t)}
+        if loads != wanted:
+            faults.append(f"{net}: {len(wanted - loads)} inputs off it, {len(loads - wanted)} foreign loads, "
+                          f"such as {sorted(wanted ^ loads)[:2]}")
+        for kind in gates:
+            name = cells.get(kind)
+            if name is None:
+                continue
+            for pin, direction in masters[components[name]["master"]]["pins"].items():
+                used = netlist.net_of.get((name, pin))
+                if direction == "OUTPUT" and used and len(netlist.terminals[used]) > 1:
+                    open_faults.append(f"{name} {pin} on {used}")
+    results.check("spare ties", not faults,
+                  f"every gate input and flop D on its island's tie net, driven by its {tie}"
+                  if not faults else f"{len(faults)} faults, such as {faults[:2]}")
+    results.check("spare outputs", not open_faults,
+                  "every gate output open" if not open_faults
+                  else f"{len(open_faults)} connected, such as {open_faults[:2]}")
+
+    # Flop clock, scan enable and chains
+    clock_faults = []
+    enable_faults = []
+    depth = 0
+    for name in flops:
+        port, path, inversions, stop = trace_to_port(netlist, netlist.net_of.get((name, "CLK")))
+        if port != settings["scan_clock"] or inversions % 2:
+            clock_faults.append(f"{name} CLK from {port or stop}, {inversions} inversions")
+        depth = max(depth, len(path))
+        port, path, inversions, stop = trace_to_port(netlist, netlist.net_of.get((name, "SE")))
+        if port != settings["scan_enable_port"] or inversions % 2:
+            enable_faults.append(f"{name} SE from {port or stop}, {inversions} inversions")
+    results.check("spare flop clock", not clock_faults,
+                  f"{len(flops)} flops on {settings['scan_clock']}, up to {depth} tree buffers from the port"
+                  if not clock_faults else f"{len(clock_faults)} faults, such as {clock_faults[:2]}")
+    results.check("spare flop enable", not enable_faults,
+                  f"{len(flops)} flops on the {settings['scan_enable_port']} tree"
+                  if not enable_faults else f"{len(enable_faults)} faults, such as {enable_faults[:2]}")
+
+    try:
+        chained = {}
+        with open(settings["scan_chain_file"]) as chain_file:
+            for line in chain_file:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    chained[words[-1]] = (int(words[0]), words[2])
+        outside = [n for n in flops if n not in chained or chained[n][1] != settings["scan_clock"]]
+        detail = f"{len(flops)} flops in {len({chained[n][0] for n in flops})} {settings['scan_clock']} chains" \
+            if not outside else f"{len(outside)} not in a {settings['scan_clock']} chain, such as {outside[:2]}"
+    except (OSError, ValueError, IndexError) as error:
+        outside, detail = [error], str(error)
+    results.check("spare flop chains", not outside, detail)
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -630,9 +990,11 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF, default BUILD/placed.def")
     parser.add_argument("--settings", default=os.environ.get("LAYOUT_SETTINGS", ""),
                         help="the build's own settings, read after flow/settings.tcl")
+    parser.add_argument("--spare-report", help="dont_touch flags of the spares, default "
+                        "REPORT_DIR/4_place_spares.rpt")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.build, arguments.settings)
+    settings = read_settings(arguments.build, arguments.settings, SETTINGS, SPARE_SETTINGS)
     def_file = arguments.def_file or os.path.join(arguments.build, "placed.def")
     lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
     try:
@@ -653,6 +1015,12 @@ def main():
         check_keepouts(results, layout, masters, macros)
     check_pins(results, settings, layout)
     check_scan(results, settings, layout, masters)
+    if settings.get("spare_kinds", "").split():
+        spare_report = arguments.spare_report or os.path.join(settings["report_dir"], "4_place_spares.rpt")
+        try:
+            check_spares(results, settings, layout, masters, core, spare_report)
+        except (ValueError, KeyError, IndexError) as error:
+            results.check("spare settings", False, f"cannot read: {error!r}")
 
     print(f"{'FAIL' if results.failed else 'PASS'}  {results.failed} of the checks failed")
     return 1 if results.failed else 0

@@ -56,9 +56,11 @@ step equivalence make equivalence BUILD=$BUILD NETLIST=$BUILD/placed.v
 # Constraints and taps on the placed design
 step early      signoff run signoff/pifo.toml --early $BUILD/placed.def --out $SIGNOFF_OUT/ci_early
 
-# Release 2.0, the derivative, through placement with its early check
+# Release 2.1, the derivative with spares, through placement with its early check
 step compact-placement finished build/ci/compact_place.log $place_compact
 step compact-floorplan make compact-layout-check
+step compact-reach python3 scripts/spare_reach.py --build build/compact --settings flow/settings_compact.tcl \
+    --def build/compact/placed.def
 step compact-equivalence make compact-equivalence NETLIST=build/compact/placed.v
 step compact-early signoff run signoff/pifo_compact.toml --early build/compact/placed.def --out $SIGNOFF_OUT/ci_compact_early
 
