@@ -792,3 +792,108 @@ power density rises by 15%. Its worst static drop is nevertheless lower, 1.35%
 on VDD at the pointer table ``u_tails`` against 1.66% in 1.1.1, so the chip's
 grid may take 1.65% on VDD instead of 1.34%. The drop was computed by the
 sign-off with the block fed over its own M9 pins, as in section 7.
+
+
+------------------------------------------------------------------------------
+14. Release 2.1
+------------------------------------------------------------------------------
+
+Release 2.1 is release 2.0 laid out again with spare cells in its base, so
+that a later fix changes only metal and via layers. Its RTL, function,
+outline, pins, pin order and LEF abstract are those of 2.0, and a chip places
+it in the footprint of 2.0. The layout is new, so 2.1 has timing models and
+port windows of its own. ``make compact`` builds release 2.1 into
+``build/compact``, and ``make compact-signoff`` builds and checks its views
+after its sign-off. Release 2.0 is built from its release commit 6788d62.
+
+The view check of 2.1 runs the checks of section 1 and the edge order check
+of section 13, and holds the views to release 2.0 as follows.
+
+* The sha256 of ``pifo.lef`` and of ``pifo.pins`` must equal those of 2.0,
+  which ``flow/views_2.0.txt`` holds from the release run r21. Note that the
+  first line of the LEF gives the version of the tool that wrote it, so a new
+  version of that tool fails this check even where the abstract is unchanged.
+* Each window of 2.1, computed from the flat block, must be no tighter than
+  the 2.0 column of section 3.2. An input's latest arrival at SS must be no
+  earlier and its hold time at FF no larger, and an output's latest valid
+  time at SS no later and its earliest change at FF no earlier. Both figures
+  are compared to 0.1 ps, as the notes print them. The check prints every
+  row with the 2.0 and 2.1 figures, their difference and whether it is
+  tighter.
+
+14.1 Port windows of release 2.1
+================================
+
+The windows of release 2.1 are listed below. They are counted as in section
+3.2, and a top that places 2.1 takes them instead of the 2.0 columns. The
+figures come from the view check of the working build of run r24.
+
+=============================  =====  =================  =================
+Ports                          Clock  2.1 latest, SS     2.1 hold or
+                                                         change, FF
+=============================  =====  =================  =================
+``enq_*`` inputs               clk    793.6 ps arrival   72.8 ps hold
+``gnt_*`` inputs               clk    1,082.9 ps         78.9 ps hold
+                                      arrival
+``time_gray``                  tclk   3,090.3 ps         12.9 ps hold
+                                      arrival
+``scan_in[0]`` to ``[22]``     clk    968.5 ps arrival   81.3 ps hold
+``scan_in[23]``                tclk   3,100.4 ps         6.5 ps hold
+                                      arrival
+``enq_ready``                  clk    550.0 ps valid     239.8 ps change
+``adv_*``                      clk    398.9 ps valid     169.9 ps change
+``desc_*``                     clk    560.4 ps valid     212.7 ps change
+``scan_out[0]`` to ``[22]``    clk    645.3 ps valid     204.6 ps change
+``scan_out[23]``               tclk   270.1 ps valid     114.4 ps change
+=============================  =====  =================  =================
+
+The view check holds each window to the 2.0 column of section 3.2. Ten
+windows of 2.1 are tighter than those of 2.0, because the spare islands and
+the new placement moved the port paths, and they are listed below. Each port
+still meets the budget of the specification, which the sign-off of 2.1
+checks, so a top that holds the budgets holds these windows. On the 2.1
+views, at a pitch of 13.152 um between two blocks, the routed harness of
+section 8.1 and the hold check of section 8.2 passed (run r24).
+
+=============================  ==================  ==========  ======================================
+Ports                          Window              Tighter by  Reason
+=============================  ==================  ==========  ======================================
+``enq_*`` inputs               latest, SS          22.3 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``gnt_*`` inputs               latest, SS          10.6 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``gnt_*`` inputs               hold or change, FF  3.4 ps      Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``time_gray``                  latest, SS          29.2 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``scan_in[0]`` to ``[22]``     latest, SS          26.3 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``scan_in[23]``                hold or change, FF  3.0 ps      Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``enq_ready``                  latest, SS          36.0 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``adv_*``                      latest, SS          12.3 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``scan_out[0]`` to ``[22]``    latest, SS          41.4 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+``scan_out[23]``               hold or change, FF  24.3 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r24)
+=============================  ==================  ==========  ======================================
+
+A window of 2.1 that is tighter than that of 2.0 fails the view check unless
+this subsection lists it in the table above. Ports is the row's name as in
+the window table, Window is ``latest, SS`` or ``hold or change, FF``, Tighter
+by is the amount that the check prints and Reason says why the window can
+stand. A window is listed only after the routed harness of section 8.1 and
+the hold check of section 8.2 have passed on the 2.1 views. A listed window
+that is not tighter by exactly that amount also fails.

@@ -11,7 +11,7 @@ PYTHON       ?= python3
 # views of release 1.0, whose pins it must keep.
 # A compact build (build/compact, or a trial such as build/compact_stacks) is
 # laid out from synthesis with pins of its own. It reads 8_final.odb, has no
-# frozen start, and keeps only the pin order of 1.0 along each edge.
+# frozen start, and keeps the pin order of 1.0 along each edge.
 RELEASE_BUILD    = build/$(DESIGN)
 IS_RELEASE       = $(filter $(RELEASE_BUILD),$(patsubst %/,%,$(BUILD)))
 IS_COMPACT       = $(filter build/compact%,$(patsubst %/,%,$(BUILD)))
@@ -23,9 +23,13 @@ RELEASE_HANDOFF ?= $(if $(OWN_LAYOUT),,$(RELEASE_BUILD)/handoff)
 FROZEN_START    ?= $(if $(OWN_LAYOUT),,$(RELEASE_BUILD)/final.def)
 EDGE_ORDER      ?= $(if $(IS_COMPACT),$(RELEASE_BUILD)/handoff/$(DESIGN).pins)
 # The release whose columns of the boundary note's window table describe this
-# build: 1.0 for build/pifo, 2.0 for a compact build, the ECO's release for
+# build: 1.0 for build/pifo, 2.1 for a compact build, the ECO's release for
 # any other build.
-RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_COMPACT),2.0,$(ECO_RELEASE)))
+RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_COMPACT),2.1,$(ECO_RELEASE)))
+# Release 2.1 replaces 2.0 in its footprint. Its LEF and pin order must be
+# those of 2.0 byte for byte, and its windows no tighter than the 2.0 columns
+# of the note, except where its own section of the notes lists them.
+DROP_IN         ?= $(if $(IS_COMPACT),flow/views_2.0.txt)
 
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_WORK     = $(HANDOFF)/work
@@ -133,13 +137,25 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 	cp $< $@
 
 # The boundary note is the section of the integration notes that says what the
-# top must supply at the ports, without its ruled lines.
-$(HANDOFF)/$(DESIGN)_boundary.txt: doc/integration.rst
+# top must supply at the ports, without its ruled lines. The note of a compact
+# build also carries the subsection that gives the windows of its release
+# (section 14.1 for 2.1), without its trailing blank lines.
+INTEGRATION_NOTES ?= doc/integration.rst
+WINDOW_SECTION    ?= $(if $(IS_COMPACT),Port windows of release $(RELEASE_NAME))
+
+$(HANDOFF)/$(DESIGN)_boundary.txt: $(INTEGRATION_NOTES)
 	@mkdir -p $(@D)
 	@awk 'previous ~ /^-+$$/ && /^[0-9]+\. / { keep = /Boundary/ } \
 	    keep && !/^-+$$/ { print } \
 	    { previous = $$0 }' $< > $@.new
 	@test -s $@.new || { echo "no Boundary section in $<"; rm -f $@.new; exit 1; }
+	@test -z '$(WINDOW_SECTION)' || awk -v title='$(WINDOW_SECTION)' '{ text[NR] = $$0 } \
+	    END { for (n = 1; n <= NR; n++) { \
+	        heading = text[n] ~ /^[0-9]+\.[0-9]+ / && text[n + 1] ~ /^=+$$/; \
+	        if (heading || text[n] ~ /^-+$$/) keep = heading && substr(text[n], index(text[n], " ") + 1) == title; \
+	        if (keep && text[n] == "") blank = blank "\n"; \
+	        else if (keep) { printf "%s%s\n", blank, text[n]; blank = ""; found = 1 } } \
+	    exit !found }' $< >> $@.new || { echo "no subsection '$(WINDOW_SECTION)' in $<"; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 
 # ------------------------------------------------------------------------------
@@ -147,11 +163,12 @@ $(HANDOFF)/$(DESIGN)_boundary.txt: doc/integration.rst
 # ------------------------------------------------------------------------------
 
 # An ECO's views are also held to the pins, abstract and pin order of release
-# 1.0, and a compact build's to the pin order of 1.0 along each edge. Both
-# must exist.
+# 1.0, and a compact build's to the pin order of 1.0 along each edge and to
+# the hashes of the 2.0 abstract and pin order. All must exist.
 RELEASE_VIEWS = $(if $(RELEASE_HANDOFF),$(RELEASE_HANDOFF)/$(DESIGN).lef $(RELEASE_HANDOFF)/$(DESIGN).pins \
-                    $(RELEASE_BUILD)/final.def) $(EDGE_ORDER)
-RELEASE_CHECKS = $(if $(RELEASE_HANDOFF),--release $(RELEASE_HANDOFF))$(if $(EDGE_ORDER), --edge-order $(EDGE_ORDER))
+                    $(RELEASE_BUILD)/final.def) $(EDGE_ORDER) $(DROP_IN)
+RELEASE_CHECKS = $(if $(RELEASE_HANDOFF),--release $(RELEASE_HANDOFF))$(if $(EDGE_ORDER), --edge-order $(EDGE_ORDER)) \
+                 $(if $(DROP_IN),--drop-in $(DROP_IN))
 
 $(HANDOFF)/checks/views.pass: $(HANDOFF_ALL) scripts/check_views.py scripts/check_floorplan.py \
         flow/handoff_ports.tcl flow/handoff_corner.tcl flow/handoff_shift.tcl $(FUNC_SDC) $(SHIFT_SDC) \

@@ -802,11 +802,13 @@ def port_windows(handoff):
     return windows
 
 
-def read_window_table(path, release_name):
-    """The rows of the note's window table in the two columns of a release."""
+def simple_tables(path):
+    """Each simple table of a reStructuredText file as its header cells and
+    rows, with continuation lines joined to their row."""
     with open(path) as handle:
         lines = handle.read().splitlines()
     rules = [i for i, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
+    tables = []
     for first, second, third in zip(rules, rules[1:], rules[2:]):
         spans = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[first])]
 
@@ -818,10 +820,6 @@ def read_window_table(path, release_name):
         header = [""] * len(spans)
         for line in lines[first + 1:second]:
             header = [f"{a} {b}".strip() for a, b in zip(header, cells(line))]
-        wanted = (f"{release_name} latest, SS", f"{release_name} hold or change, FF")
-        if not all(name in header for name in wanted):
-            continue
-        columns = [header.index(name) for name in wanted]
         rows = []
         for line in lines[second + 1:third]:
             row = cells(line)
@@ -829,17 +827,30 @@ def read_window_table(path, release_name):
                 rows.append(row)
             else:
                 rows[-1] = [f"{a} {b}".strip() for a, b in zip(rows[-1], row)]
-        table = {}
-        for row in rows:
-            values = []
-            for column in columns:
-                match = re.fullmatch(r"(-?[0-9,]+\.[0-9]) ps (?:arrival|hold|valid|change)", row[column])
-                if not match:
-                    raise ValueError(f"unparsed cell '{row[column]}' in the row {row[0]}")
-                values.append(float(match.group(1).replace(",", "")))
-            table[row[0]] = (values[0], values[1], row[1])
-        return table
-    raise ValueError(f"no window table with the columns of release {release_name} in {path}")
+        tables.append((header, rows))
+    return tables
+
+
+def read_window_table(path, release_name):
+    """The rows of the note's window table in the two columns of a release."""
+    wanted = (f"{release_name} latest, SS", f"{release_name} hold or change, FF")
+    found = [(header, rows) for header, rows in simple_tables(path) if all(name in header for name in wanted)]
+    if not found:
+        raise ValueError(f"no window table with the columns of release {release_name} in {path}")
+    if len(found) > 1:
+        raise ValueError(f"{len(found)} window tables with the columns of release {release_name} in {path}")
+    header, rows = found[0]
+    columns = [header.index(name) for name in wanted]
+    table = {}
+    for row in rows:
+        values = []
+        for column in columns:
+            match = re.fullmatch(r"(-?[0-9,]+\.[0-9]) ps (?:arrival|hold|valid|change)", row[column])
+            if not match:
+                raise ValueError(f"unparsed cell '{row[column]}' in the row {row[0]}")
+            values.append(float(match.group(1).replace(",", "")))
+        table[row[0]] = (values[0], values[1], row[1])
+    return table
 
 
 def check_boundary(results, handoff, release_name):
@@ -878,6 +889,140 @@ def print_windows(handoff, release_name):
     print(f"{'row':<32} {'clock':<5} {'latest, SS':>12} {'hold or change, FF':>20}")
     for label, (latest, early, clock) in windows.items():
         print(f"{label:<32} {clock:<5} {latest:>12,.1f} {early:>20,.1f}")
+
+
+# ------------------------------------------------------------------------------
+# Drop-in for an earlier release
+# ------------------------------------------------------------------------------
+
+DROP_IN_FILES = {f"{DESIGN}.lef": "LEF", f"{DESIGN}.pins": "pin order"}
+WINDOW_NAMES = ("latest, SS", "hold or change, FF")
+TIGHTER_COLUMNS = ["Ports", "Window", "Tighter by", "Reason"]
+
+
+def read_drop_in(path):
+    """Release name and sha256 of its abstract and pin order, from the
+    committed data file. Any other line is an error."""
+    release = None
+    digests = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            key = words[0]
+            if len(words) == 2 and key == "release" and release is None \
+                    and re.fullmatch(r"[0-9]+(\.[0-9]+)+", words[1]):
+                release = words[1]
+            elif len(words) == 2 and key in DROP_IN_FILES and key not in digests \
+                    and re.fullmatch(r"[0-9a-f]{64}", words[1]):
+                digests[key] = words[1]
+            else:
+                raise ValueError(f"{path}, line {number}: unparsed or repeated: {line.strip()}")
+    missing = sorted(set(DROP_IN_FILES) - set(digests)) + ([] if release else ["release"])
+    if missing:
+        raise ValueError(f"{path} has no line for {', '.join(missing)}")
+    return release, digests
+
+
+def read_tighter_windows(path):
+    """Windows that the note lists as tighter than the earlier release, by port
+    group and window, each with its amount and reason."""
+    found = []
+    for header, rows in simple_tables(path):
+        if header == TIGHTER_COLUMNS:
+            found.append(rows)
+        elif any(cell.startswith("Tighter") for cell in header):
+            raise ValueError(f"table of tighter windows with the columns {header}, not {TIGHTER_COLUMNS}")
+    if len(found) > 1:
+        raise ValueError(f"{len(found)} tables of tighter windows in {path}")
+    listed = {}
+    for row in (found[0] if found else []):
+        label, window, amount, reason = row
+        match = re.fullmatch(r"([0-9]+\.[0-9]) ps", amount)
+        if window not in WINDOW_NAMES or not match or not re.search(r"[A-Za-z]{2}", reason):
+            raise ValueError(f"unparsed row of tighter windows: {' | '.join(row)}")
+        if (label, window) in listed:
+            raise ValueError(f"{label} {window} listed twice as tighter")
+        listed[(label, window)] = (float(match.group(1)), reason)
+    return listed
+
+
+def check_drop_in_views(results, handoff, drop_in):
+    """The abstract and pin order byte for byte those of the earlier release.
+    Gives that release's name, or None when the data file cannot be read."""
+    try:
+        release, digests = read_drop_in(drop_in)
+    except (OSError, ValueError) as error:
+        results.check("drop-in views", False, str(error))
+        return None
+    for name, digest in digests.items():
+        path = os.path.join(handoff, name)
+        try:
+            have = sha256(path)
+        except OSError as error:
+            results.check(f"release {release} {DROP_IN_FILES[name]}", False, str(error))
+            continue
+        results.check(f"release {release} {DROP_IN_FILES[name]}", have == digest,
+                      f"{path} has the sha256 of release {release} in {drop_in}" if have == digest else
+                      f"{path} has sha256 {have}, release {release} {digest} ({drop_in})")
+    return release
+
+
+def check_drop_in_windows(results, handoff, release, release_name):
+    """Each window of the flat block no tighter than the earlier release's
+    column of the note, unless the note lists it with its amount and reason."""
+    name = f"windows against {release}"
+    note = os.path.join(handoff, f"{DESIGN}_boundary.txt")
+    try:
+        before = read_window_table(note, release)
+        after = port_windows(handoff)
+        listed = read_tighter_windows(note)
+    except (OSError, ValueError, KeyError) as error:
+        return results.check(name, False, str(error))
+
+    # Compared as the note prints them, to 0.1 ps
+    build = release_name or "build"
+    results.note(f"      {'ports':<24} {'window':<18} {release:>9} {build:>9} {build + '-' + release:>8}  tighter")
+    faults = []
+    tighter = 0
+    for label, direction, _ in WINDOW_ROWS:
+        if label not in before:
+            faults.append(f"no row {label} in the columns of release {release}")
+            continue
+        old_latest, old_early, old_clock = before[label]
+        new_latest, new_early, new_clock = after[label]
+        if old_clock != new_clock:
+            faults.append(f"{label} on {new_clock}, release {release} on {old_clock}")
+        for window, old, new in ((WINDOW_NAMES[0], old_latest, new_latest), (WINDOW_NAMES[1], old_early, new_early)):
+            difference = round(float(f"{new:.1f}") - old, 1) + 0.0
+            # A later input arrival or output change gives the top more room,
+            # a later hold or output valid time less.
+            later_is_tighter = (direction == "input") == (window != WINDOW_NAMES[0])
+            amount = difference if later_is_tighter else -difference
+            entry = listed.pop((label, window), None)
+            if amount > 0.05 and entry is None:
+                verdict = f"yes, {amount:.1f} ps, not listed"
+                faults.append(f"{label} {window} {amount:.1f} ps tighter, not listed")
+            elif amount > 0.05 and abs(entry[0] - amount) > 0.05:
+                verdict = f"yes, {amount:.1f} ps, listed as {entry[0]:.1f} ps"
+                faults.append(f"{label} {window} {amount:.1f} ps tighter, listed as {entry[0]:.1f} ps")
+            elif amount > 0.05:
+                verdict = f"yes, {amount:.1f} ps, listed"
+                tighter += 1
+            elif entry is not None:
+                verdict = f"no, listed as {entry[0]:.1f} ps"
+                faults.append(f"{label} {window} listed as tighter, is not")
+            else:
+                verdict = "no"
+            results.note(f"      {label.replace('``', ''):<24} {window:<18} {old:>9,.1f} {new:>9,.1f} "
+                         f"{difference:>+8.1f}  {verdict}")
+    faults += [f"listed row {label} {window} names no port group" for label, window in listed]
+    return results.check(name, not faults,
+                         f"{2 * len(WINDOW_ROWS)} windows of {len(WINDOW_ROWS)} rows, "
+                         + (f"{tighter} tighter than release {release}, each listed with its amount and reason"
+                            if tighter else f"none tighter than release {release}") if not faults
+                         else f"{len(faults)} faults, such as {sample(faults)}")
 
 
 # ------------------------------------------------------------------------------
@@ -1079,7 +1224,8 @@ def check_harness(results, harness):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the pifo block against each other.")
-    parser.add_argument("step", choices=("parasitics", "views", "release", "edges", "harness", "boundary", "windows"))
+    parser.add_argument("step", choices=("parasitics", "views", "release", "edges", "harness", "boundary", "windows",
+                                         "drop-in"))
     parser.add_argument("--build", default="build/pifo")
     parser.add_argument("--handoff", help="default BUILD/handoff")
     parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}", help="folder of the sign-off run")
@@ -1087,6 +1233,8 @@ def main():
     parser.add_argument("--release", help="views of the release whose pins these must keep")
     parser.add_argument("--edge-order", help="pin order whose sequence along each edge these pins must keep")
     parser.add_argument("--release-name", help="release whose columns of the boundary note describe this build")
+    parser.add_argument("--drop-in", help="data file of the release that this build replaces in its footprint: "
+                        "sha256 of its LEF and pin order, whose windows the note also holds")
     parser.add_argument("--frozen-start", help="routed DEF that an ECO's sign-off also reads as its [frozen] start")
     parser.add_argument("--harness", help="folder of the harness top, for the harness step")
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit", help="timer command that runs a Tcl file")
@@ -1129,12 +1277,20 @@ def main():
                 check_release(results, arguments.build, handoff, arguments.release)
         elif arguments.step == "edges":
             check_edge_order(results, handoff, arguments.edge_order)
+        elif arguments.step == "drop-in":
+            if not arguments.drop_in:
+                results.check("drop-in views", False, "no --drop-in file given")
+            else:
+                release = check_drop_in_views(results, handoff, arguments.drop_in)
+                if release:
+                    check_drop_in_windows(results, handoff, release, arguments.release_name)
         else:
             views = check_views(results, arguments.build, handoff, arguments.signoff, scan_chains)
             if arguments.release:
                 check_release(results, arguments.build, handoff, arguments.release)
             if arguments.edge_order:
                 check_edge_order(results, handoff, arguments.edge_order)
+            drop_in = check_drop_in_views(results, handoff, arguments.drop_in) if arguments.drop_in else None
             corners = [c for c in arguments.corners.split(",") if c]
             modes = [m for m in arguments.modes.split(",") if m]
             unknown = (set(corners) - set(CORNERS)) | (set(modes) - set(MODES))
@@ -1152,6 +1308,8 @@ def main():
                     for (mode, corner), failure in zip(cases, list(failures)):
                         check_timing(results, handoff, mode, corner, failure)
                 check_boundary(results, handoff, arguments.release_name)
+                if drop_in:
+                    check_drop_in_windows(results, handoff, drop_in, arguments.release_name)
         verdict = f"{'FAIL' if results.failed else 'PASS'}  {results.failed} of {results.failed + results.passed} checks failed"
         results.note(verdict)
     return 1 if results.failed else 0
