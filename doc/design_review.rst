@@ -11,14 +11,19 @@ same way, followed and gave six further cases. Three more faults were found
 later by the testbench, not by a review, and are kept in section 3 in the same
 form.
 A change of the refill engine after the RTL freeze was reviewed in the same way
-(section 4), and so was the change of release 1.1 (section 5) and the
-floorplan plan of the compact derivative (section 6).
+(section 4), and so were the change of release 1.1 (section 5), the
+floorplan plan of the compact derivative (section 6) and the spare-cell plan
+of release 2.1 (section 7).
 
-Every finding below held for the plan and led to a fix in it, except R9, which
-was not adopted. Each fix is part of the specification and the interface
-document. A covering test is a run of the self-checking testbench, named by its
-``+test`` argument, and a covering run is a stage of the flow. Each is recorded
-in the run table when it is made.
+Every finding of sections 1 to 6 held for the plan and led to a fix in it,
+except R9, which was not adopted. Each of those fixes is part of the
+specification and the interface document. The findings of section 7 held for
+the plan as it then stood. S1 to S3 led to fixes in the plan and the layout of
+release 2.1, S4 to a statement in the plan, and S5 to none, since release 2.1
+replaces release 2.0 at the head. A covering test
+is a run of the self-checking testbench, named by its ``+test`` argument, and a
+covering run is a stage of the flow. Each is recorded in the run table when it
+is made.
 
 
 ------------------------------------------------------------------------------
@@ -521,19 +526,19 @@ C3   The plan held the estimated  high      Section 20.5 states the    sign-off 
      area, so the drop over                 estimate is now about
      logic rises to about 2.1%.             2.1%.
 C4   In A the south pins stand    medium    The buffer of a pin over   Placed DEF of A3: none
-     over banks 3 to 6. The port            a macro is placed straight of the 208 port
-     buffers are inserted at the            in from the pin beyond     buffers in a channel
-     pins and legalized into the            the macro (``place.tcl``). (run r20)
-     nearest free rows, which are           The placement of 1.0 is
-     the bottoms of channels 2              unchanged byte for byte.
-     to 4 (58 buffers in A2).
+     over banks 3 to 6. The port            a macro is placed          of the 208 port
+     buffers are inserted at the            straight in from the pin   buffers in a channel
+     pins and legalized into the            beyond the macro           (run r20)
+     nearest free rows, which               (``place.tcl``). The
+     are the bottoms of channels            placement of 1.0 is
+     2 to 4 (58 buffers in A2).             unchanged byte for byte.
 C5   The 72% core ceiling lets    medium    The floorplan check holds  ``make layout-check``
-     the cells grow to 67% of               the cells and taps to the  of every trial
-     the placeable area in A and            global placement target    (run r20)
-     74% in B, above the placer's           of 0.66 over the
-     target of 0.66, so the check           placeable area.
-     no longer guards the density
-     that binds.
+     the cells grow to 67% of               the cells and taps to the  of every trial (run
+     the placeable area in A and            global placement target    r20)
+     74% in B, above the                    of 0.66 over the
+     placer's target of 0.66, so            placeable area.
+     the check no longer guards
+     the density that binds.
 ===  ===========================  ========  =========================  ======================
 
 In release 2.0 the last 20 south pins, the time base with its clock and the
@@ -553,3 +558,182 @@ rows, the macro and pin places, the port budgets, the chain lengths of 297 or
 298 flops, the hold buffer room in the channels and the macro grid over the new
 macro places.
 
+
+------------------------------------------------------------------------------
+7. Review of the spare cells
+------------------------------------------------------------------------------
+
+Release 2.1 lays out release 2.0 again with spare cells in its base, so that a
+fix after tape-out changes only metal and via layers (specification, section
+21). The review read sections 20 and 21 of the specification, the Spares
+section of ``flow/settings_compact.tcl``, ``flow/spares.tcl``,
+``scripts/spare_delay.tcl``, the records of runs r20 and r21, the build and
+sign-off of 2.0, the sign-off command's help on closing and on frozen
+layouts, and the first 2.1 layout with its reports and scan chains. The
+settings and the placement step were revised while the review ran, and a
+second 2.1 layout was built and signed off from them, so the review measured
+both. Small scripts written for the review gave the reach of each kind, the
+density of 10.8 um bins, the cells in the channels and their mouths, the chain
+lengths and the routed length of the scan and spare nets. The review also ran
+``scripts/spare_delay.tcl`` again, timed a spare against the loads of the
+worst paths with the same Liberty, and summed the leakage of the mix from it.
+It stopped after five serious faults, which are listed below.
+
+===  ====================================  ========  ======================================  ========================
+No.  Failing case                          Severity  Fix, or reason for none                 Covered by
+===  ====================================  ========  ======================================  ========================
+S1   With the grid of section 21.3 the     high      Taken: the grids fill the core from     Reach check of make
+     reach check fails for all 13 kinds              edge to edge with centres half a step   compact-checks: gates
+     on the first 2.1 layout: gates at               from every edge (gates at most 10.26    9.99 to 10.29 um, flops
+     13.1 to 14.6 um against 12 um, flops            um, flops at most 21.6 um), an island   20.68 um (runs r22 and
+     at 27.8 um against 24 um, with 147              is cut into rows of at most 2.0 um and  r24)
+     cells beyond the limit of ``tie_hi``            moves to the nearest free place within
+     and 350 beyond that of the flop. The            half a step, and each channel holds
+     flop rows start 5.4 um into the core            four gate islands and two flops
+     and step by 21.6 um, so the last row            (section 21.3, ``flow/spares.tcl``).
+     stands 15.7 um below the north edge             Sections 21.3 and 21.5 are restated
+     and the last column 17.9 um from the            from the layout.
+     east edge. Along the north edge,
+     where the pick and grant logic
+     stands, 182 cells are beyond 24 um
+     (``rebuffer53`` at 27.5 um). Grid
+     places inside a macro's clearance
+     are dropped, so ``_056478_`` beside
+     ``u_tails`` is 27.8 um from one. The
+     kinds at the east end of an island
+     stand up to 3.5 um east of its grid
+     point (4.9 um with a flop), so the
+     enqueue port buffers at the west
+     edge
+     (``port_buffer_enq_handle_15_5713``)
+     are 14.6 um from ``tie_hi``. Two
+     channel islands 21 um apart leave
+     the read multiplexer's ``_067753_``
+     in channel 3 at 13.1 um from a NAND
+     and ``scan_out_inverter_4`` at the
+     foot of channel 2 at 14.6 um from
+     ``inv_s``.
+S2   Section 21.2 budgets a fix against    high      Taken: section 21.2 derives the reach   scripts/spare_delay.tcl;
+     the +46.9 ps of 2.0 with the spare              from the sign-off slack of 2.1 with     sign-off of 2.1 (run
+     driving one ``INVx1``. The 2.1                  the 5% derate, gives the added delay    r24); trial ECO (run
+     layouts sign off at +42.8 ps (first,            by load, puts a spare that must drive   r23)
+     ``u_bucket.ahead_word[0][6]`` to                2 fF or more ahead of the net's
+     ``u_bitmap.later_word[1]``) and                 driver, and names the fixes that
+     +40.6 ps (second, bank 0                        cannot close on the worst paths.
+     ``rd_out[52]`` to bank 4
+     ``addr_in[1]``), so a gate at 12 um
+     (37.8 ps) leaves +5.0 and +2.8 ps,
+     at and below the 5 ps margin, with
+     nothing for the estimate. The flow's
+     timer, in which the metal-only trial
+     on the first layout reports its
+     slack, gives +30.3 and +28.2 ps. On
+     the second path the last gate drives
+     13.8 fF into ``addr_in[1]`` and
+     ``_082457_`` drives 12 loads (8.9
+     fF). A ``NAND2xp5`` spare at 12 um
+     that drives 2, 9 or 13.8 fF adds
+     47.3, 83.9 or 108.0 ps at SS, so one
+     level does not close on the worst
+     path. The table also leaves out the
+     5% late derate of the sign-off.
+S3   The revised grid moves an island      medium    Taken: grid islands keep the clearance  Floorplan check spare
+     that meets a bank's clearance to the            of 2.16 um from every channel as from   grid; mouth usage of run
+     nearest free place. The channel                 the macros, so none stands in a mouth.  r24
+     obstacles end at the top of the                 The flop islands of the grid fall from
+     channels (44.16 um), so islands of              31 to 27.
+     the row above the banks that stand
+     over a channel settle in its mouth.
+     In the second layout each mouth
+     strip of 2.28 um holds a gate island
+     and a flop island, 1.39 um2 of
+     spares in each: ``g02_04`` and
+     ``f01_01`` in channel 1, ``g06_04``
+     and ``f03_01`` in channel 2, whose
+     mouth was the busiest of 2.0 at 71%,
+     ``g11_04`` and ``f05_01`` in channel
+     3, ``g15_04`` and ``f07_01`` in
+     channel 4. Section 21.3 keeps
+     islands clear of the mouths, where a
+     later fix would also route its new
+     nets.
+S4   Every spare flop is on ``clk`` and    medium    Not taken: the plan keeps every spare   Section 21.1
+     in a ``clk`` chain. A fix in the                flop on clk, and section 21.1 states
+     timer domain (the 16 capture flops              that the timer domain has no register
+     of ``time_gray`` and the timer reset            spare, so a fix there uses spare gates
+     synchronizer, the 18 flops of chain             alone.
+     23) that needs a register has no
+     spare. Moving a spare flop's clock
+     pin onto the ``tclk`` tree is a
+     metal change, but it leaves a
+     ``tclk`` flop in a ``clk`` chain.
+     The chain tables of the scan shift
+     check stop on a chain that mixes
+     clocks, and in that check ``tclk``
+     rises 3.7 ns after ``clk``, so that
+     flop takes the bit that its
+     predecessor took in the same cycle
+     and the chain shifts one stage
+     short.
+S5   The spares stand in the settings of   medium    None: 2.1 replaces 2.0 at the head.     Record of the sign-off
+     the derivative itself, so ``make                make compact builds 2.1,                of 2.1 (run r24),
+     compact`` builds 2.1 in                         runs/signoff.csv holds its figures,     release run r25
+     ``build/compact`` and ``make                    and 2.0 is built from its release
+     compact-signoff`` signs it off on               commit 6788d62, as the README and the
+     ``signoff/pifo_compact.toml``, whose            release notes say.
+     record holds the figures of 2.0. The
+     whole sign-off of the second layout
+     passed every item but ``record``:
+     cell area 6,756.0 um2 against
+     6,613.9 (within 132) and wire
+     417,630 um against 408,100 (within
+     8,160). Recording 2.1 would replace
+     the record of 2.0, and release 2.0,
+     which the README names as the
+     derivative to take, could no longer
+     be rebuilt from the head as 1.0 and
+     1.1.1 still are.
+===  ====================================  ========  ======================================  ========================
+
+The lesser points are these. The four-state reset check watches only the ports
+(``enq_ready``, ``adv_valid``, ``desc_valid`` and ``desc_reply``), so it never
+sees a spare flop, and its row in section 21.6 should say so. A spare flop is a
+new launch point, so its hold is not settled by the rule that a spare only adds
+delay. In the second layout the worst hold at SS in the functional mode is the
+scan path from ``spare_f07_01_ff``, at +24.0 ps. In the first layout six leaf
+buffers inside the channels clock seven of the eight channel flops, five of
+them a single flop each. Chain 0 begins with the eight channel flops, which
+takes about 420 um of scan wire along the bank row in the second layout. The
+revised pitch of 10.26 um is not a multiple of the M5 strap pitch of 5.4 um, so
+the reason that section 21.3 gives for its pitch no longer holds. The table of
+section 21.3 names a run r24, which has no record in ``runs/``.
+
+The review found without fault the counts and area of the first mix (98
+islands, 1,274 gates and ties, 30 flops, 106.7 um2 and 1.6% of the cell area of
+2.0), the delay table of section 21.2, which ``scripts/spare_delay.tcl`` gives
+again to 0.1 ps, and the leakage of 0.56 uW at TT and 5.5 uW at SS (0.77 and
+7.5 uW for the revised mix). The densest 10.8 um bin after placement reads
+0.795 in 2.0 and 0.759 and 0.766 in the two 2.1 layouts, and the bin of the hot
+band over banks 3 and 4 reads 0.752 and 0.766 with an island in it. In the
+first layout the channels hold 10 to 67 cells each against 6 to 56 in 2.0, so
+the channel islands take no room from pin or hold buffers. In the first layout
+the clock reaches the spare flops at 185 to 204 ps at SS, within the spread of
+the registers (184 to 203 ps from the 1st to the 99th percentile). In the
+sign-off of the second layout port skew, clock slew and the capacitance and
+fanout of the tie nets pass. The chains hold 298 or 299 flops in both layouts
+(6,863 and 6,872 flops on ``clk``). The project's equivalence run proves both
+final netlists equal to the synthesized one, and on the second layout the
+sign-off's structure, equiv and rtl items pass with the spares in place. A
+metal-only trial on the first layout cut eight spare inputs from their ties and
+used five spares on eleven nets. It routed with no router marker, and its wires
+came within 2% of the Manhattan distance but for one net of 14 pins (1.18
+times). Its equivalence run ended inconclusive, with the 29 unused spare flops
+listed as registers without a partner, and the review did not find the cause.
+The mouth usage of neither layout was measured.
+
+The lesser points were taken in as follows. Sections 21.5 and 21.6 now say
+that the four-state reset check does not observe the spare flops. The hold of
+the paths that a spare flop launches is held by the sign-off's hold items like
+any other register's. Section 21.3 no longer ties the pitch to the straps, and
+run r24 records the layout of 2.1. The equivalence of the trial is recorded
+in run r23.
