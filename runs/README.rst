@@ -33,6 +33,8 @@ r18   ba1c21a, two builds    DEF identical     n/a        n/a  n/a       n/a    
 r19   a454ab1, release run   SIGNOFF PASS x2   +18.3 ps   0    +6.7 ps   0         0    6,643 um2
 r20   05ae02d, 2.0 trials    SIGNOFF PASS      +46.9 ps   0    +6.2 ps   0         0    6,614 um2
 r21   6788d62, release run   SIGNOFF PASS x3   +46.9 ps   0    +6.2 ps   0         0    6,614 um2
+r22   spare checks           checks fail, bad  n/a        n/a  n/a       n/a       n/a  n/a
+r24   bca96d3, 2.1 layout    SIGNOFF PASS      +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -84,6 +86,13 @@ The records:
   checkout of commit 6788d62 (``pifo``, ``pifo_eco1`` and ``pifo_compact``
   SIGNOFF PASS), a second clean build of 2.0 with the same DEF, netlist,
   database and GDS, and the routed harness on the 2.0 views.
+* ``r22_spare_checks.rst``: the floorplan check of the spares and the reach
+  measurement, each on the real layout and on bad inputs.
+* ``r24_compact_2_1.rst``: release 2.1, the derivative with spare cells, its
+  three plans at placement and global route, the routed ECO stage's marker and
+  shift-mode hold steps, the whole sign-off with its record, the own checks,
+  the views held to 2.0 and the hold check at a top, with
+  ``compact21_layout.png`` (``make compact-pictures``).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
@@ -91,7 +100,10 @@ those that run r17 recorded for ``pifo_eco1`` (release 1.1) on the layout of
 commit c1c19a0, which replaced the rows that run r15 had recorded and against
 which the release runs r16 and r19 passed, and those that the sign-off of
 trial A7 in run r20 recorded for ``pifo_compact`` (release 2.0), against which
-the release run r21 passed. Later sign-off runs are compared against them. Run r10
+the release run r21 passed. The rows of ``pifo_compact`` now hold the figures
+that the sign-off of release 2.1 recorded in run r24, and those of 2.0 stand
+in the release notes, section 7.5. Later sign-off runs are compared against
+them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow

@@ -30,20 +30,20 @@ pifo_compact,bench_refill_grant_interval,1.5
 pifo_compact,bench_refill_interval,1.5025
 pifo_compact,bench_sparse_enqueue_interval,1.2295
 pifo_compact,bench_sparse_grant_interval,1.5
-pifo_compact,cell_area_um2,6613.88
+pifo_compact,cell_area_um2,6787.15
 pifo_compact,core_area_um2,18754.8
 pifo_compact,die_area_um2,19991.6
 pifo_compact,die_aspect,1.6
 pifo_compact,excepted_endpoints,79
 pifo_compact,exceptions,15
-pifo_compact,hold_slack_ns,0.006183
+pifo_compact,hold_slack_ns,0.011915
 pifo_compact,max_delays_ns,1.1198
 pifo_compact,period_ns,1.1198
-pifo_compact,power_mw,67.2775
-pifo_compact,setup_slack_ns,0.046854
+pifo_compact,power_mw,67.8073
+pifo_compact,setup_slack_ns,0.037735
 pifo_compact,synth_cells,50300
-pifo_compact,timed_endpoints,29380
-pifo_compact,wire_length_um,408105
+pifo_compact,timed_endpoints,29450
+pifo_compact,wire_length_um,417453
 pifo_eco1,bench_advertise_latency,4
 pifo_eco1,bench_appends_enqueue_interval,1.5
 pifo_eco1,bench_appends_grant_interval,1.5

@@ -9,23 +9,26 @@ transmit scheduler and sends each granted handle to the buffer manager. It is
 one flat block (`pifo`) on ASAP7 at 893 MHz under the yield-approved cell list,
 with ten SRAM macros.
 
-![Routed layout of release 2.0](runs/compact_layout.png)
+![Routed layout of release 2.1](runs/compact21_layout.png)
 
-Release 2.0 is the compact derivative of release 1.1.1: the same RTL and
-function, laid out anew from synthesis in a die of 178.848 x 111.78 um
-(19,991.6 um2), 13.4% smaller than the 192.24 x 120.15 um of 1.0 and 1.1.1,
-with the pin order of 1.0 on every edge. The switch carries 128 blocks, so it
-saves 0.40 mm2 a chip. Its layout is the row arrangement of the specification,
-section 20, chosen in the floorplan trials of run r20. The whole sign-off of
-`signoff/pifo_compact.toml` gave **SIGNOFF PASS** on the working build of run
-r20 (trial A7). Release 2.0 is commit 6788d62: one `make signoff` from a clean
-checkout of it (run r21) gave **SIGNOFF PASS** for `pifo` (1.0), `pifo_eco1`
-(1.1.1) and `pifo_compact` (2.0), the own checks and the hand-off views of all
-three passed (44, 48 and 45 view checks), and a second clean build of 2.0
-gave the same DEF, netlist, database and GDS byte for byte. It is the release
-to take for a chip that places the block in the new outline. The derivative
-is built by `make compact` and signed off by `make compact-signoff`; its
-release notes are in `doc/release.rst`, section 7.
+Release 2.1 is release 2.0 laid out again with 1,812 spare cells in its base
+(169 islands of gates and flops over the core and in the channels), so that
+a fix after tape-out changes only metal and via layers. Its RTL, function,
+outline, pins, pin order and LEF abstract are those of 2.0, so it drops into
+the footprint of 2.0, with timing models and port windows of its own. The
+plan of the spares is section 21 of the specification. `make compact` builds
+2.1 at the head, and the sign-off of `signoff/pifo_compact.toml` gave
+**SIGNOFF PASS** on its working build (run r24). It is the release to take
+for a chip that places the block in the compact outline. Its release notes
+are in `doc/release.rst`, section 8.
+
+Release 2.0 is the compact derivative of release 1.1.1 without spares: the
+same RTL and function, laid out anew from synthesis in a die of 178.848 x
+111.78 um (19,991.6 um2), 13.4% smaller than the 192.24 x 120.15 um of 1.0
+and 1.1.1, with the pin order of 1.0 on every edge. Release 2.0 is commit
+6788d62, whose release run from a clean checkout (run r21) gave **SIGNOFF
+PASS** for `pifo`, `pifo_eco1` and `pifo_compact`. It is built from that
+commit, and its figures are in the release notes, section 7.
 
 Release 1.1.1 is commit a454ab1, and it is the release to take for a chip
 that keeps the outline and pins of 1.0. It holds the
@@ -58,21 +61,21 @@ outline.
 
 The table gives each target of the specification with the figure measured in
 each release and the run that measured it. Runs are described in `runs/`.
-Release 2.0 figures come from its release run r21 on commit 6788d62, whose
-sign-off held them equal to those that the working build of run r20 (trial
-A7, commit 05ae02d) recorded, and whose DEF, netlist, database and GDS equal
-those of that build and of a second clean build byte for byte.
-Release 1.1.1 figures come from its release run r19 on commit a454ab1, and
-release 1.0 figures from run r11 on commit b1f9f6e. Release 1.1 (run r16) is
-replaced by 1.1.1, and its figures are in the release notes, section 5.
+Release 2.1 figures come from the sign-off of its working build (run r24),
+which recorded them in `runs/signoff.csv` in place of those of 2.0. The
+figures of release 2.0 (run r21, commit 6788d62) are in the release notes,
+section 7.5. Release 1.1.1 figures come from its release run r19 on commit
+a454ab1, and release 1.0 figures from run r11 on commit b1f9f6e. Release 1.1
+(run r16) is replaced by 1.1.1, and its figures are in the release notes,
+section 5.
 
-| Target | Specification | Release 2.0 (r21, commit 6788d62) | Release 1.1.1 (r19, commit a454ab1) | Release 1.0 (r11, commit b1f9f6e) |
+| Target | Specification | Release 2.1 (r24, working build) | Release 1.1.1 (r19, commit a454ab1) | Release 1.0 (r11, commit b1f9f6e) |
 |---|---|---|---|---|
-| Die area | at most 20,000 um2 for 2.0 | 19,991.6 um2, 178.848 x 111.78 um, 1.6000 | 23,097.6 um2 | 23,097.6 um2, 192.24 x 120.15 um |
-| Utilization of the core | (reported) | 68.6% | 59.3% | 51.9% at freeze, 53.9% with the final RTL |
-| Standard-cell area | (reported) | 6,613.9 um2 | 6,642.9 um2 | 6,468.4 um2 (r10) |
-| Setup slack at SS with OCV, func / shift | >= 0 | +46.9 ps / +881 ps | +18.3 ps / +830 ps | +64.0 ps / +830 ps |
-| Hold slack at FF, func / shift | >= 0 | +10.4 ps / +6.2 ps | +15.0 ps / +6.7 ps | +11.4 ps / +2.5 ps |
+| Die area | at most 20,000 um2 for 2.0 and 2.1 | 19,991.6 um2, 178.848 x 111.78 um, 1.6000, as 2.0 | 23,097.6 um2 | 23,097.6 um2, 192.24 x 120.15 um |
+| Utilization of the core | (reported) | 69.5% | 59.3% | 51.9% at freeze, 53.9% with the final RTL |
+| Standard-cell area | (reported) | 6,787.2 um2, 146.3 um2 of it spares | 6,642.9 um2 | 6,468.4 um2 (r10) |
+| Setup slack at SS with OCV, func / shift | >= 0 | +37.7 ps / +930 ps | +18.3 ps / +830 ps | +64.0 ps / +830 ps |
+| Hold slack at FF, func / shift | >= 0 | +11.9 ps / +11.9 ps | +15.0 ps / +6.7 ps | +11.4 ps / +2.5 ps |
 | Enqueue / grant interval, appends behind old tails | at most 1.5 cycles each | 1.5000 / 1.5000 | 1.5000 / 1.5000 (`test=appends`) | 2.0833 / 1.5000 (r12, missed) |
 | Enqueue / grant interval, hot bucket in a sparse backlog | at most 1.5 cycles each | 1.0909 / 1.3986 | 1.0909 / 1.3986 (`test=hot`) | 1.5385 / 1.9293 (r12, missed) |
 | Enqueue / grant interval, hot-spot workload | at most 1.5 cycles each | 1.0306 / 1.3345 | 1.0306 / 1.3345 | 1.0145 / 1.3375 |
@@ -81,20 +84,21 @@ replaced by 1.1.1, and its figures are in the release notes, section 5.
 | Refill bursts of 23 across table words | 24 entries read at most 26 cycles after the write | 26 cycles (`test=switch`) | 26 cycles in each of five bursts (`test=switch`) | not in the 1.0 bench |
 | Grant to handle out | at most 3 cycles | 2 cycles | 2 cycles | 2 cycles |
 | Enqueue to advertisement | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles |
-| Clock slew at TT | at most 60 ps | 25.8 ps | 35.0 ps | 28.0 ps (r10) |
+| Clock slew at TT | at most 60 ps | 25.0 ps | 35.0 ps | 28.0 ps (r10) |
 | Static drop per rail, VDD / VSS | at most 3% | 1.35% / 0.71% (9.5 mV) | 1.66% (11.6 mV) / 0.73% | 1.66% (11.6 mV) |
-| Power, TT, workload | (reported) | 67.3 mW, 1.33 mW of it leakage (estimate) | 67.5 mW (estimate) | 67.2 mW, 53.3 mW of it in memories (estimate) |
-| Cells | about 49,000 | 55,003 standard cells | 55,703 standard cells (13,845 not in 1.0) | 54,144 placed (FRONT_BANKS = 4, the lowest accepted) |
-| SLVT share | at most 32% | 6.86% | 7.11% | 3.17% |
+| Power, TT, workload | (reported) | 67.8 mW, 1.32 mW of it leakage (estimate) | 67.5 mW (estimate) | 67.2 mW, 53.3 mW of it in memories (estimate) |
+| Cells | about 49,000 | 57,171 standard cells, 1,812 of them spares | 55,703 standard cells (13,845 not in 1.0) | 54,144 placed (FRONT_BANKS = 4, the lowest accepted) |
+| Spare reach, gates / flops | at most 11 um / 24 um (2.1, specification 21.2) | 10.3 um / 20.7 um (`make compact-checks`) | no spares | no spares |
+| SLVT share | at most 32% | 4.41% | 7.11% | 3.17% |
 | Excluded cells | none | none | none | none |
-| Scan chains | at most 300 flops | 297 to 298 (clk), 18 (tclk) | 293 to 300 (clk), 18 (tclk) | 293 to 294 (clk), 18 (tclk) |
-| Outline | 1.6:1 at 52% (2.0: its area goal) | 1.6:1 from the area goal, 63.2% at synthesis | as 1.0, frozen, 59.3% utilization | 192.24 x 120.15 um, 51.9% at freeze, 53.9% with the final RTL |
-| Ports, pins, pin order | as 1.0 | same ports, pin order of 1.0 on every edge, new positions (view check `edge order`) | identical (sign-off `frozen`, view check) | released |
+| Scan chains | at most 300 flops | 298 to 299 (clk), 18 (tclk) | 293 to 300 (clk), 18 (tclk) | 293 to 294 (clk), 18 (tclk) |
+| Outline | 1.6:1 at 52% (2.0: its area goal) | as 2.0, 1.6:1 from the area goal | as 1.0, frozen, 59.3% utilization | 192.24 x 120.15 um, 51.9% at freeze, 53.9% with the final RTL |
+| Ports, pins, pin order | as 1.0 | as 2.0: LEF abstract and pin order of 2.0 byte for byte (view check) | identical (sign-off `frozen`, view check) | released |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | Coverage, lines / branches | at least 90% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.0% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent |
-| Two clean builds | the same files | DEF, netlist, database and GDS identical (r21, and the working build of r20) | DEF, netlist, database and GDS identical (r19) | DEF, netlist and database identical (r07, r19), GDS with zero dates identical (r19) |
+| Two clean builds | the same files | release run r25 | DEF, netlist, database and GDS identical (r19) | DEF, netlist and database identical (r07, r19), GDS with zero dates identical (r19) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
@@ -110,26 +114,32 @@ now has zero dates and is the same from every build.
 
 Closed: the full-size RTL and its self-checking testbench, the constraints by
 mode, the flow from synthesis to a routed GDS that repeats byte for byte for
-both releases, the refill rate with one-element buckets in separate table
+every release, the refill rate with one-element buckets in separate table
 words, parity checking with error injection, the hand-off views with their
 checks, shift-mode models and port windows held to the build, the required
 rate in every pattern of the specification (since release 1.1), every mutant
-of the 1.1.1 draws, the whole sign-off of both releases with SIGNOFF PASS, and
-the compact derivative 2.0 in an outline of 19,991.6 um2, released from a
-clean checkout with its whole sign-off, own checks and views passing and two
-clean builds alike (run r21).
-`signoff/pending` is empty.
+of the 1.1.1 draws, the whole sign-off of every release with SIGNOFF PASS,
+the compact derivative 2.0 in an outline of 19,991.6 um2 (run r21), and its
+release 2.1 with spare cells in the base, whose whole sign-off, own checks
+(with the reach of the spares) and views held to the abstract, pin order and
+windows of 2.0 pass (run r24). `signoff/pending` is empty.
 
 Open: the placed cell count is above the estimate of 49,000 (54,144 in 1.0,
-55,703 in 1.1.1, 55,003 in 2.0). Parity detects and corrects nothing. Two mutants of the held
-word mask survive in the draw of 1.0, whose bench stays as released. In 1.1.1 and 2.0,
-a second list that becomes occupied below the engine's words while the quick
+55,703 in 1.1.1, 55,003 in 2.0, 57,171 in 2.1 with 1,812 spares). Parity
+detects and corrects nothing. Two mutants of the held word mask survive in
+the draw of 1.0, whose bench stays as released. In 1.1.1, 2.0 and 2.1, a
+second list that becomes occupied below the engine's words while the quick
 list is held still costs a reload (specification, section 19). The approved
 list keeps the five-input NAND and NOR, which the requirements do not bar
 (specification, section 14). `make ci` has taken longer than its aim of 20
-minutes. In 2.0, channel 3 carries 298 nets, 20 more than a channel of
-1.0, and the busiest channel mouth reads 71% global-route usage against 68%
-(run r20). These are listed in the release notes.
+minutes. In 2.0 and 2.1, channel 3 carries 298 nets, 20 more than a channel
+of 1.0, and the busiest channel mouth reads 71% (2.0) and 74% (2.1)
+global-route usage against 68% (runs r20 and r24). Ten port windows of 2.1
+are tighter than those of 2.0, each listed in the integration notes (section
+14.1). On the worst paths of 2.1 a metal-only fix of one gate level closes
+only with a light load, and one of two levels does not (specification,
+section 21.2). The timer domain has no spare flop. These are listed in the
+release notes.
 
 ## Building and testing
 
@@ -141,9 +151,9 @@ It runs the sign-off command's lock, design, bench and mutant checks, the flow
 through global placement with its own stops on unmatched constraints,
 unconstrained endpoints and cells off the approved list, the floorplan and scan
 check, the equivalence of the placed netlist with the RTL, and the sign-off
-command's early check on the placed DEF, the same steps for the compact
-derivative of release 2.0 (its placement runs beside that of the block, while
-the bench runs), then the same function checks of release 1.1.1 on the patched
+command's early check on the placed DEF, the same steps for release 2.1 of
+the compact derivative, with the reach of its placed spares (its placement
+runs beside that of the block, while the bench runs), then the same function checks of release 1.1.1 on the patched
 sources (lock, design, bench, coverage and mutants of
 `signoff/pifo_eco1.toml`). It ends with a count of passed and failed steps. CI
 runs it from `.ci/run` on a clean checkout with an empty `HOME`. It took
@@ -169,12 +179,15 @@ equal to the patched RTL), runs the whole sign-off on
 `signoff/pifo_eco1.toml`, the own checks of the 1.1.1 netlist
 (`make eco-checks`) and builds and checks the 1.1.1 hand-off views in
 `build/eco1/handoff`, held to the pins, LEF and pin order of 1.0.
-`make signoff` ends with `make compact-signoff`: it builds release 2.0 from
+`make signoff` ends with `make compact-signoff`: it builds release 2.1 from
 synthesis (`make compact`, with `flow/settings_compact.tcl` read after the
-block's settings, and the final netlist proved equal to the synthesized one),
-runs the whole sign-off on `signoff/pifo_compact.toml`, the own checks of its
-netlist (`make compact-checks`) and builds and checks its views in
-`build/compact/handoff`, held to the pin order of 1.0 along each edge.
+block's settings, its spares placed by `flow/spares.tcl`, and the final
+netlist proved equal to the synthesized one), runs the whole sign-off on
+`signoff/pifo_compact.toml`, the own checks of its netlist (`make
+compact-checks`, with the reach of the spares) and builds and checks its
+views in `build/compact/handoff`, held to the pin order of 1.0 along each
+edge and to the LEF abstract, pin order and port windows of 2.0. Release 2.0
+is built from its release commit 6788d62.
 `make handoff-hold` (with `BUILD=build/eco1` for 1.1.1) times two copies at a
 top with the top's tree built and hold repaired at FF.
 Results go to `build/`, which is not committed.
@@ -200,7 +213,7 @@ Results go to `build/`, which is not committed.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and picture scripts; settings of the block and of the derivative; the pin places of 1.0 |
 | `scripts/` | cell-list cut, floorplan check, cell audit, layout measurement, view checks, CI steps |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configurations of 1.0, 1.1.1 and 2.0 and the locked limits; a pending list when an item stands open |
+| `signoff/` | sign-off configurations of 1.0, 1.1.1 and the derivative (2.1 at the head) and the locked limits; a pending list when an item stands open |
 | `eco/` | the functional ECO of release 1.1.1: its patch, make include and design description |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table and records |
