@@ -897,3 +897,45 @@ by is the amount that the check prints and Reason says why the window can
 stand. A window is listed only after the routed harness of section 8.1 and
 the hold check of section 8.2 have passed on the 2.1 views. A listed window
 that is not tighter by exactly that amount also fails.
+
+14.2 What changes for the chip
+==============================
+
+Release 2.1 takes the footprint, pins, pin order and LEF abstract of 2.0, so
+a top that places 2.0 places 2.1 in the same places. A top takes the timing
+models, port windows (section 14.1), netlists, SPEF and GDS of 2.1 with it,
+and its tree and hold repair are built again from the new models. The other
+figures that change are listed below against release 2.0. The insertion
+delays are those of the models, with an ideal clock edge at the pin.
+
+==============================================  ==================  ===================
+Figure                                          Release 2.1 (r24)   Release 2.0 (r20)
+==============================================  ==================  ===================
+insertion delay of ``clk``, SS                  147.1-183.9 ps      138.0-177.2 ps
+insertion delay of ``clk``, TT                  112.1-140.1 ps      104.9-134.5 ps
+insertion delay of ``clk``, FF                  92.5-115.4 ps       87.0-111.4 ps
+insertion delay of ``tclk``, SS                 22.8-25.1 ps        40.3-43.6 ps
+insertion delay of ``tclk``, TT                 18.5-20.5 ps        31.5-33.8 ps
+insertion delay of ``tclk``, FF                 16.1-17.9 ps        26.4-28.3 ps
+scan flops on ``clk``                           6,868, 35 spares    6,833
+longest scan chain                              299 flops           298 flops
+leakage of the TT model                         1.321 mW            1.328 mW
+power at TT with the hot-spot workload          67.8 mW (estimate)  67.3 mW (estimate)
+power of the spares at TT                       40.5 uW, 1.3 uW     none
+                                                of it leakage
+static drop of the block, VDD / VSS             1.35% / 0.71%       1.35% / 0.71%
+==============================================  ==================  ===================
+
+The ``clk`` tree of 2.1 reaches its registers about 6 to 9 ps later than that
+of 2.0, and the ``tclk`` tree about 18 ps earlier, so a top balances its trees
+again from the 2.1 models. At a pitch of 13.152 um between two blocks, the
+hold check of section 8.2 read +15.4 ps of hold at FF after 89 top buffers
+(2.0: +16.3 ps after 107), and +449.7 ps of setup at SS (run r24). The
+routed harness of section 8.1 connected the pair through the gap with no
+router marker and no pin shapes closer than their spacing, and read +525.0 ps
+of setup and +50.1 ps of hold at SS with ideal clocks. With the tree
+builder's default tree, not repaired, it misses hold by 51.5 ps, as 2.0 did
+by 47.8 ps, so a top repairs its tree as in section 8.2. The spare
+flops sit on the ``clk`` tree and in the scan chains, so the scan ports,
+chains and test modes of section 6 are unchanged but for the chain lengths,
+and a top's test program takes the 2.1 chain order (``pifo_scan_chains.txt``).

@@ -2,10 +2,12 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Release 2.0 of the ``pifo`` block is commit 6788d62 (section 7). It holds the
-RTL and function of release 1.1.1, laid out anew from synthesis in a die of
-19,991.6 um2, and is the release to take for a chip that places the block in
-that outline. Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is
+Release 2.1 of the ``pifo`` block (section 8) is release 2.0 laid out again
+with spare cells in its base, so that a fix after tape-out changes only metal
+and via layers, and it is the release to take for a chip that places the
+block in the compact outline. Release 2.0 is commit 6788d62 (section 7). It
+holds the RTL and function of release 1.1.1, laid out anew from synthesis in
+a die of 19,991.6 um2, and 2.1 replaces it in the same footprint. Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is
 the release to take for a chip that keeps the outline and pins of 1.0
 (section 6). It holds the RTL of release 1.1, commit 1ba2729, a functional ECO
 on release 1.0 (section 5), and replaces its layout and views.
@@ -606,3 +608,101 @@ repairs its tree as in section 8.2.
   proves the whole final netlist equal to the patched RTL.
 * ``signoff/pending`` is empty: no item of ``pifo``, ``pifo_eco1`` or
   ``pifo_compact`` is listed open.
+
+
+------------------------------------------------------------------------------
+8. Release 2.1
+------------------------------------------------------------------------------
+
+Release 2.1 of the ``pifo`` block is release 2.0 laid out again with 1,812
+spare cells in its base (specification, section 21). Its RTL, function,
+outline, pins, pin order and LEF abstract are those of 2.0, and it is a
+drop-in for 2.0 in its footprint with timing models and port windows of its
+own. Releases 1.0, 1.1.1 and 2.0 stay as released.
+
+8.1 Reason
+==========
+
+Release 2.0 has no spare cells, so any fix after tape-out would need new base
+masks for the 128 blocks of a chip. With spares in the base, a fix rewires
+spare gates and flops in metal and via layers alone.
+
+8.2 Spares
+==========
+
+The spares stand in 134 islands of gates on a grid of about 9.7 um that fills
+the core and in the channels, and 35 islands of one flop on a grid of about
+20 um and in the channels. Each island of gates holds two NAND2, two NOR2, two
+inverters, two buffers, an AOI22, an OAI22, an XOR2 and a tie-high cell, all
+LVT, with a tie-low cell that holds every spare input, so that a fix cuts an
+input free without removing a cell. The outputs are open. The spares are
+placed and fixed before global placement, and the gates, ties and tie nets
+are ``dont_touch``. The spare flops are scan flops on ordinary ``clk`` leaves
+in the scan chains, which hold 298 or 299 flops. The reach that a fix near the
+worst slack can afford at SS is 11 um for a gate and 24 um for a flop, and the
+layout reaches 10.3 and 20.7 um. The spares take 145.2 um2, 2.2% of the cell
+area of 2.0, and draw 40.5 uW at TT. The design review of the plan (design
+review, section 7) led to the final grids, the budget from the slack of 2.1
+and the keep-out of the channel mouths.
+
+8.3 How it is built
+===================
+
+``make compact`` builds release 2.1 at the head, with the spares read from the
+section Spares of ``flow/settings_compact.tcl`` and placed by
+``flow/spares.tcl``. Release 2.0 is built from its release commit 6788d62.
+``make compact-checks`` adds the reach of the spares to the own checks, and
+the floorplan check holds the spares to the settings. The view check holds
+the LEF abstract and the pin order of 2.1 to the sha256 of those of 2.0
+(``flow/views_2.0.txt``) and each port window to the 2.0 column of the
+boundary note. The routed ECO stage now also clears router markers and
+repairs the hold of the reset pins in shift mode, which the functional
+constraints do not check.
+
+8.4 Sign-off of the working build
+=================================
+
+The whole sign-off of the working build gave SIGNOFF PASS and recorded the
+figures of 2.1 in ``runs/signoff.csv`` (run r24). Its own checks and its 48
+view checks passed. The figures are in the README's table and below.
+
+==============================  ===================  =========================
+Figure                          Specification        Release 2.1 (run r24)
+==============================  ===================  =========================
+Die area                        <= 20,000 um2        19,991.6 um2
+Utilization of the core         (reported)           69.53%
+Standard-cell area              (reported)           6,787.2 um2
+Setup slack, func / shift, SS   >= 0                 +37.7 ps / +930 ps
+Hold slack, func / shift, FF    >= 0                 +11.9 ps / +11.9 ps
+Clock slew, TT                  <= 60 ps             25.0 ps
+Port skew, func, SS             <= 56.0 ps           13.7 ps
+Power, TT, workload             n/a                  67.8 mW (estimate)
+Static drop, VDD / VSS          <= 3% per rail       1.35% / 0.71%
+Router and DRC markers          0                    0 and 0
+Standard cells                  about 49,000         57,171, 1,812 spares
+SLVT share                      <= 32%               4.41%
+Scan chain length               <= 300 flops         299
+Spare reach, gates / flops      <= 11 um / 24 um     10.3 um / 20.7 um
+==============================  ===================  =========================
+
+The rate figures, coverage and mutants are those of 2.0, since the RTL and the
+bench are unchanged. Ten port windows of 2.1 are tighter than those of 2.0 and
+are listed in the integration notes, section 14.1, with the routed harness and
+the FF hold check on the 2.1 views.
+
+8.5 Open
+========
+
+* On the worst paths of 2.1 (bank 7 ``rd_out`` to bank 0 ``addr_in`` at
+  +37.7 ps, the bitmap and ingress paths at +45 to +46 ps) a metal-only fix of
+  one gate level closes only where the spare drives one input, and one of two
+  levels does not close (specification, section 21.2).
+* The timer domain has no spare flop.
+* The four-state reset check does not observe the spare flops.
+* Ten port windows are tighter than those of 2.0, up to 41.4 ps, within the
+  budgets of the specification.
+* The busiest channel mouth reads 74% global-route usage against 71% in 2.0.
+* Open from 2.0 and unchanged: channel 3 carries 298 nets, parity corrects
+  nothing, the cell count is above the estimate, the memory paths are
+  estimates, the SPEF views differ in their ``*DATE`` line, and the sign-off's
+  RTL comparison leaves 12 of 21,567 compare points to random cycles.

@@ -106,7 +106,11 @@ release 2.0. Ten of the 20 port windows are tighter than those of 2.0, up to
 41.4 ps on the latest valid time of ``scan_out[0]`` to ``[22]`` and 36.0 ps on
 ``enq_ready``, and integration notes section 14.1 lists them. The hold check
 of the integration notes at a pitch of 13.152 um read +15.4 ps at FF after 89
-top buffers (2.0: +16.3 ps after 107), with +449.7 ps of setup at SS.
+top buffers (2.0: +16.3 ps after 107), with +449.7 ps of setup at SS. The
+routed harness of two abstracts 13.152 um apart found no pin shapes closer
+than their spacing, routed with no router marker, and read +525.0 ps of setup
+and +50.1 ps of hold at SS with ideal clocks, and -51.5 ps of hold with the
+tree builder's default tree, not repaired (2.0: -47.8 ps, run r21).
 
 Not run
 =======
