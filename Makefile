@@ -53,6 +53,9 @@ include eco/eco.mk
 # Release 2.0, the function of 1.1.1 laid out anew in a smaller outline
 include flow/compact.mk
 
+# Metal-only changes on the spare cells of release 2.1
+include flow/eco_metal.mk
+
 # ------------------------------------------------------------------------------
 # Content keys
 # ------------------------------------------------------------------------------
