@@ -690,7 +690,26 @@ bench are unchanged. Ten port windows of 2.1 are tighter than those of 2.0 and
 are listed in the integration notes, section 14.1, with the routed harness and
 the FF hold check on the 2.1 views.
 
-8.5 Open
+8.5 Trial of the metal-only ECO stage
+=====================================
+
+The metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-metal``) takes a
+change written as connections of spare cells and existing nets, rewires the
+routed 2.1 database, routes the changed nets and times the result at SS and
+FF. It stops on a negative slack, an open, a short, a router marker, or any
+cell added, removed, moved or resized, fill and taps included. It was tried
+once on the routed 2.1 layout with a change of the grant logic
+(``tests/cases/repeated_grant.patch``): a dropped grant that repeats the slot
+served at the edge before is no longer counted. The change used a spare flop,
+a buffer, an XOR, two NANDs and an inverter, 0.9 to 12.5 um from the cells
+that it rewired, and rerouted 12 nets with no cell changed and no router
+marker. Its netlist was proved equal to the patched RTL, and the sign-off of
+the trial configuration, frozen to the 2.1 DEF in its base layers, pins, pin
+order and outline, passed frozen, routing, DRC, LVS, slack, electrical and
+clocks (run r23). The mix, places and ties served the change. The trial is
+not released.
+
+8.6 Open
 ========
 
 * On the worst paths of 2.1 (bank 7 ``rd_out`` to bank 0 ``addr_in`` at

@@ -34,6 +34,7 @@ r19   a454ab1, release run   SIGNOFF PASS x2   +18.3 ps   0    +6.7 ps   0      
 r20   05ae02d, 2.0 trials    SIGNOFF PASS      +46.9 ps   0    +6.2 ps   0         0    6,614 um2
 r21   6788d62, release run   SIGNOFF PASS x3   +46.9 ps   0    +6.2 ps   0         0    6,614 um2
 r22   spare checks           checks fail, bad  n/a        n/a  n/a       n/a       n/a  n/a
+r23   14444e3, trial ECO     --only, 7 PASS    +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 r24   bca96d3, 2.1 layout    SIGNOFF PASS      +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
@@ -88,6 +89,9 @@ The records:
   database and GDS, and the routed harness on the 2.0 views.
 * ``r22_spare_checks.rst``: the floorplan check of the spares and the reach
   measurement, each on the real layout and on bad inputs.
+* ``r23_metal_eco_trial.rst``: the metal-only ECO stage, its checks on bad
+  change lists, and one trial change of the grant logic on the routed 2.1
+  layout with its equivalence and the sign-off of the trial configuration.
 * ``r24_compact_2_1.rst``: release 2.1, the derivative with spare cells, its
   three plans at placement and global route, the routed ECO stage's marker and
   shift-mode hold steps, the whole sign-off with its record, the own checks,

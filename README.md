@@ -16,7 +16,9 @@ Release 2.1 is release 2.0 laid out again with 1,812 spare cells in its base
 a fix after tape-out changes only metal and via layers. Its RTL, function,
 outline, pins, pin order and LEF abstract are those of 2.0, so it drops into
 the footprint of 2.0, with timing models and port windows of its own. The
-plan of the spares is section 21 of the specification. `make compact` builds
+plan of the spares is section 21 of the specification, and the metal-only
+ECO stage (`make eco-metal-signoff`) was tried on the routed 2.1 layout with
+one change of the grant logic (run r23). `make compact` builds
 2.1 at the head, and the sign-off of `signoff/pifo_compact.toml` gave
 **SIGNOFF PASS** on its working build (run r24). It is the release to take
 for a chip that places the block in the compact outline. Its release notes
@@ -122,7 +124,8 @@ of the 1.1.1 draws, the whole sign-off of every release with SIGNOFF PASS,
 the compact derivative 2.0 in an outline of 19,991.6 um2 (run r21), and its
 release 2.1 with spare cells in the base, whose whole sign-off, own checks
 (with the reach of the spares) and views held to the abstract, pin order and
-windows of 2.0 pass (run r24). `signoff/pending` is empty.
+windows of 2.0 pass (run r24), and whose metal-only ECO stage was tried on
+its routed layout with no cell changed (run r23). `signoff/pending` is empty.
 
 Open: the placed cell count is above the estimate of 49,000 (54,144 in 1.0,
 55,703 in 1.1.1, 55,003 in 2.0, 57,171 in 2.1 with 1,812 spares). Parity
@@ -162,7 +165,9 @@ commit ba1c21a, against an aim of 20 minutes, so it can run over the aim.
 With the derivative, the CI run of commit 6788d62 took 1,050 s.
 `.ci/run` on clean clones of commits 00328b6 and 002417d, with the
 derivative, took 1,181 s and 1,208 s on the development machine (11 of 11
-steps passed each time), with a sign-off running beside them.
+steps passed each time), with a sign-off running beside them. With release 2.1
+and the reach of its spares, `.ci/run` on a clean clone of commit aed19df
+took 1,399 s (12 of 12 steps passed), with the release run r25 beside it.
 
 `make final` builds the routed database, DEF, netlist and GDS from the
 committed files. `make signoff` rebuilds everything, runs the whole sign-off,
@@ -188,6 +193,10 @@ compact-checks`, with the reach of the spares) and builds and checks its
 views in `build/compact/handoff`, held to the pin order of 1.0 along each
 edge and to the LEF abstract, pin order and port windows of 2.0. Release 2.0
 is built from its release commit 6788d62.
+`make eco-metal-signoff` tries the metal-only ECO stage on the routed 2.1
+layout with the change of `tests/cases/repeated_grant.change`, proves the
+trial netlist equal to the patched RTL and runs the sign-off of the trial in
+`build/eco_trial`; the trial is not released.
 `make handoff-hold` (with `BUILD=build/eco1` for 1.1.1) times two copies at a
 top with the top's tree built and hold repaired at FF.
 Results go to `build/`, which is not committed.
