@@ -2,12 +2,13 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Release 2.1 of the ``pifo`` block (section 8) is release 2.0 laid out again
-with spare cells in its base, so that a fix after tape-out changes only metal
-and via layers, and it is the release to take for a chip that places the
-block in the compact outline. Release 2.0 is commit 6788d62 (section 7). It
-holds the RTL and function of release 1.1.1, laid out anew from synthesis in
-a die of 19,991.6 um2, and 2.1 replaces it in the same footprint. Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is
+Release 2.1 of the ``pifo`` block is commit f49bb57 (section 8). It is
+release 2.0 laid out again with spare cells in its base, so that a fix after
+tape-out changes only metal and via layers, and it is the release to take for
+a chip that places the block in the compact outline. Release 2.0 is commit
+6788d62 (section 7). It holds the RTL and function of release 1.1.1, laid out
+anew from synthesis in a die of 19,991.6 um2, and 2.1 replaces it in the same
+footprint. Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is
 the release to take for a chip that keeps the outline and pins of 1.0
 (section 6). It holds the RTL of release 1.1, commit 1ba2729, a functional ECO
 on release 1.0 (section 5), and replaces its layout and views.
@@ -615,7 +616,9 @@ repairs its tree as in section 8.2.
 ------------------------------------------------------------------------------
 
 Release 2.1 of the ``pifo`` block is release 2.0 laid out again with 1,812
-spare cells in its base (specification, section 21). Its RTL, function,
+spare cells in its base (specification, section 21). Release 2.1 is commit
+f49bb57, whose release run from a clean checkout (run r25) gave SIGNOFF PASS
+for ``pifo``, ``pifo_eco1`` and ``pifo_compact``. Its RTL, function,
 outline, pins, pin order and LEF abstract are those of 2.0, and it is a
 drop-in for 2.0 in its footprint with timing models and port windows of its
 own. Releases 1.0, 1.1.1 and 2.0 stay as released.
@@ -709,7 +712,39 @@ order and outline, passed frozen, routing, DRC, LVS, slack, electrical and
 clocks (run r23). The mix, places and ties served the change. The trial is
 not released.
 
-8.6 Open
+8.6 Release run
+===============
+
+One ``make signoff`` from a clean checkout of commit f49bb57, with an empty
+build folder and an empty ``HOME`` (run r25), rebuilt release 1.0, the ECO of
+release 1.1.1 and release 2.1 from synthesis. It gave SIGNOFF PASS for
+``pifo``, ``pifo_eco1`` and ``pifo_compact`` (record 27 of 27 against the
+figures of run r24), every own check passed, the reach of the spares
+included, and the views passed 44, 48 and 48 checks. It took 2 hours 28 minutes of
+wall time. Release 2.1 is commit f49bb57. The later commits add
+the records, the notes and the metal-only ECO stage with its trial (run r23),
+and change no input of the layout.
+
+8.7 Two clean builds
+====================
+
+Beside the release run, a second clean checkout of commit f49bb57 ran ``make
+compact`` alone (580 s). Both builds gave the same files byte for byte, and
+the same as the working build of run r24:
+
+=======================  ====================================================================
+File                     sha256, release run and second build
+=======================  ====================================================================
+2.1 ``final.def``        ``78dd0deb9a87c262fd2d281e9f545cec6b169dad41b556c5a539efd30ea32878``
+2.1 ``final.v``          ``37fc4fb60467be4e14435a3b126e5eef6e73cfd97c6c92c67a13be4c30977854``
+2.1 ``8_final.odb``      ``cd82d029a31a940fb9b4d43d9f5fb7e75ac6ca6601b78b211d3e60ec5d9e333c``
+2.1 ``final.gds``        ``ae1b3dd72245a89e6ce432eaf5dedbc2f157315fdeef8123344648b30218f5ee``
+=======================  ====================================================================
+
+The release run also gave the DEF, netlist, database and GDS of 1.0 and
+1.1.1 of runs r19 and r21 (section 6.4), byte for byte.
+
+8.8 Open
 ========
 
 * On the worst paths of 2.1 (bank 7 ``rd_out`` to bank 0 ``addr_in`` at

@@ -36,6 +36,7 @@ r21   6788d62, release run   SIGNOFF PASS x3   +46.9 ps   0    +6.2 ps   0      
 r22   spare checks           checks fail, bad  n/a        n/a  n/a       n/a       n/a  n/a
 r23   14444e3, trial ECO     --only, 7 PASS    +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 r24   bca96d3, 2.1 layout    SIGNOFF PASS      +37.7 ps   0    +11.9 ps  0         0    6,787 um2
+r25   f49bb57, release run   SIGNOFF PASS x3   +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -97,6 +98,10 @@ The records:
   shift-mode hold steps, the whole sign-off with its record, the own checks,
   the views held to 2.0 and the hold check at a top, with
   ``compact21_layout.png`` (``make compact-pictures``).
+* ``r25_release_2_1.rst``: the release run of release 2.1 from a clean
+  checkout of commit f49bb57 (``pifo``, ``pifo_eco1`` and ``pifo_compact``
+  SIGNOFF PASS), a second clean build of 2.1 with the same DEF, netlist,
+  database and GDS, and the CI run with the reach of the spares.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and

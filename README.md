@@ -20,7 +20,12 @@ plan of the spares is section 21 of the specification, and the metal-only
 ECO stage (`make eco-metal-signoff`) was tried on the routed 2.1 layout with
 one change of the grant logic (run r23). `make compact` builds
 2.1 at the head, and the sign-off of `signoff/pifo_compact.toml` gave
-**SIGNOFF PASS** on its working build (run r24). It is the release to take
+**SIGNOFF PASS** on its working build (run r24). Release 2.1 is commit
+f49bb57: one `make signoff` from a clean checkout of it (run r25) gave
+**SIGNOFF PASS** for `pifo` (1.0), `pifo_eco1` (1.1.1) and `pifo_compact`
+(2.1), the own checks and the hand-off views of all three passed (44, 48 and
+48 view checks), and a second clean build of 2.1 gave the same DEF, netlist,
+database and GDS byte for byte. It is the release to take
 for a chip that places the block in the compact outline. Its release notes
 are in `doc/release.rst`, section 8.
 
@@ -63,15 +68,18 @@ outline.
 
 The table gives each target of the specification with the figure measured in
 each release and the run that measured it. Runs are described in `runs/`.
-Release 2.1 figures come from the sign-off of its working build (run r24),
-which recorded them in `runs/signoff.csv` in place of those of 2.0. The
+Release 2.1 figures come from its release run r25 on commit f49bb57, whose
+sign-off held them equal to those that the working build of run r24
+recorded in `runs/signoff.csv` in place of those of 2.0, and whose DEF,
+netlist, database and GDS equal those of that build and of a second clean
+build byte for byte. The
 figures of release 2.0 (run r21, commit 6788d62) are in the release notes,
 section 7.5. Release 1.1.1 figures come from its release run r19 on commit
 a454ab1, and release 1.0 figures from run r11 on commit b1f9f6e. Release 1.1
 (run r16) is replaced by 1.1.1, and its figures are in the release notes,
 section 5.
 
-| Target | Specification | Release 2.1 (r24, working build) | Release 1.1.1 (r19, commit a454ab1) | Release 1.0 (r11, commit b1f9f6e) |
+| Target | Specification | Release 2.1 (r25, commit f49bb57) | Release 1.1.1 (r19, commit a454ab1) | Release 1.0 (r11, commit b1f9f6e) |
 |---|---|---|---|---|
 | Die area | at most 20,000 um2 for 2.0 and 2.1 | 19,991.6 um2, 178.848 x 111.78 um, 1.6000, as 2.0 | 23,097.6 um2 | 23,097.6 um2, 192.24 x 120.15 um |
 | Utilization of the core | (reported) | 69.5% | 59.3% | 51.9% at freeze, 53.9% with the final RTL |
@@ -100,7 +108,7 @@ section 5.
 | Coverage, lines / branches | at least 90% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.0% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent |
-| Two clean builds | the same files | release run r25 | DEF, netlist, database and GDS identical (r19) | DEF, netlist and database identical (r07, r19), GDS with zero dates identical (r19) |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r25, and the working build of r24) | DEF, netlist, database and GDS identical (r19) | DEF, netlist and database identical (r07, r19), GDS with zero dates identical (r19) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
@@ -124,8 +132,9 @@ of the 1.1.1 draws, the whole sign-off of every release with SIGNOFF PASS,
 the compact derivative 2.0 in an outline of 19,991.6 um2 (run r21), and its
 release 2.1 with spare cells in the base, whose whole sign-off, own checks
 (with the reach of the spares) and views held to the abstract, pin order and
-windows of 2.0 pass (run r24), and whose metal-only ECO stage was tried on
-its routed layout with no cell changed (run r23). `signoff/pending` is empty.
+windows of 2.0 pass, released from a clean checkout with two clean builds
+alike (runs r24 and r25), and whose metal-only ECO stage was tried on its
+routed layout with no cell changed (run r23). `signoff/pending` is empty.
 
 Open: the placed cell count is above the estimate of 49,000 (54,144 in 1.0,
 55,703 in 1.1.1, 55,003 in 2.0, 57,171 in 2.1 with 1,812 spares). Parity
