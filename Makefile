@@ -50,7 +50,8 @@ include flow/handoff.mk
 # Release 1.1, a functional ECO on the routed 1.0 database in its own build
 include eco/eco.mk
 
-# Release 2.0, the function of 1.1.1 laid out anew in a smaller outline
+# The compact derivative, the function of 1.1.1 in a smaller outline: release
+# 2.1 with spare cells at the head, release 2.0 at its release commit
 include flow/compact.mk
 
 # Metal-only changes on the spare cells of release 2.1
@@ -140,7 +141,7 @@ ci:
 
 # The whole sign-off, then the project's own checks of the final netlist and
 # the hand-off views, which read the sign-off's parasitics, for release 1.0,
-# release 1.1.1 and release 2.0. All run even when one fails, and make fails
+# release 1.1.1 and release 2.1. All run even when one fails, and make fails
 # if any did.
 SIGNOFF_JOBS ?= 8
 
