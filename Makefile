@@ -18,9 +18,18 @@ SHELL        = /bin/bash
 # Sources
 # ------------------------------------------------------------------------------
 
+# The 1 GHz grade, built in build/compact_1g, has constraints of its own in
+# constraints/1g, beside the 893 MHz files, and its sign-off in
+# build/signoff/pifo_1g.
+ifneq ($(filter build/compact_1g%,$(BUILD)),)
+CONSTRAINTS ?= constraints/1g
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_1g
+endif
+CONSTRAINTS ?= constraints
+
 RTL       := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC   = constraints/pifo_func.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC   = $(CONSTRAINTS)/pifo_func.sdc
+SDC_FILES := $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -53,6 +62,9 @@ include eco/eco.mk
 # The compact derivative, the function of 1.1.1 in a smaller outline: release
 # 2.1 with spare cells at the head, release 2.0 at its release commit
 include flow/compact.mk
+
+# The 1 GHz speed grade of the derivative, release 3.0
+include flow/grade.mk
 
 # Metal-only changes on the spare cells of release 2.1
 include flow/eco_metal.mk

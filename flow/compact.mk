@@ -8,6 +8,10 @@ COMPACT_MAKE      = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD)
 
 # The derivative lays out the patched RTL of release 1.1.1 from synthesis, in
 # an outline of its own.
+# The 1 GHz grade reads its own settings after the derivative's.
+ifneq ($(filter build/compact_1g%,$(BUILD)),)
+LAYOUT_SETTINGS ?= flow/settings_compact.tcl flow/settings_1g.tcl
+endif
 ifneq ($(filter build/compact%,$(BUILD)),)
 RTL := $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 LAYOUT_SETTINGS ?= flow/settings_compact.tcl
@@ -20,28 +24,39 @@ compact: eco-sources
 	@$(COMPACT_MAKE) final
 	@$(COMPACT_MAKE) equivalence NETLIST=$(COMPACT_BUILD)/final.v
 
-# The own checks of the final netlist and the reach of its spares. The
-# refill-rate bench runs in the patched sources, whose RTL the derivative
+# The own checks of a derivative's final netlist and the reach of its spares:
+# $(1) the make of its build, $(2) its build folder, $(3) its sign-off folder.
+# The refill-rate bench runs in the patched sources, whose RTL the derivative
 # carries.
-compact-checks: compact
+define derivative_checks
 	@status=0; \
-	$(COMPACT_MAKE) CHECK_STAGE=final RESET_STAGES="synth placed final" \
-	    MEASURE_SPEF_DIR=$(COMPACT_SIGNOFF)/parasitics \
+	$(1) CHECK_STAGE=final RESET_STAGES="synth placed final" \
+	    MEASURE_SPEF_DIR=$(3)/parasitics \
 	    scan-check reset-check cell-audit layout-measure || status=1; \
-	$(PYTHON) scripts/spare_reach.py --build $(COMPACT_BUILD) --settings flow/settings_compact.tcl \
-	    --report $(COMPACT_BUILD)/checks/spare_reach.txt || status=1; \
+	$(PYTHON) scripts/spare_reach.py --build $(2) --settings flow/settings_compact.tcl \
+	    --report $(2)/checks/spare_reach.txt || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -I $(CURDIR) -f $(CURDIR)/tools/tools.mk -f tests/checks.mk \
-	    refill-rates CHECKS=$(CURDIR)/$(COMPACT_BUILD)/checks PLATFORM_DIR=$(PLATFORM_DIR) || status=1; \
+	    refill-rates CHECKS=$(CURDIR)/$(2)/checks PLATFORM_DIR=$(PLATFORM_DIR) || status=1; \
 	exit $$status
+endef
 
-# The whole sign-off of release 2.0, the own checks of its netlist and its
-# hand-off views. All run even when one fails.
-compact-signoff: compact
+# The whole sign-off of a derivative, its own checks and its hand-off views,
+# all run even when one fails: $(1) the configuration, $(2) the checks target,
+# $(3) the make of its build.
+define derivative_signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	$(COMPACT_MAKE) handoff || status=1; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory $(2) || status=1; \
+	$(3) handoff || status=1; \
 	exit $$status
+endef
+
+compact-checks: compact
+	$(call derivative_checks,$(COMPACT_MAKE),$(COMPACT_BUILD),$(COMPACT_SIGNOFF))
+
+# Release 2.1 at the head
+compact-signoff: compact
+	$(call derivative_signoff,signoff/$(DESIGN)_compact.toml,compact-checks,$(COMPACT_MAKE))
 
 # make compact-TARGET makes TARGET in the derivative's build.
 compact-%: eco-sources

@@ -15,6 +15,7 @@ PYTHON       ?= python3
 RELEASE_BUILD    = build/$(DESIGN)
 IS_RELEASE       = $(filter $(RELEASE_BUILD),$(patsubst %/,%,$(BUILD)))
 IS_COMPACT       = $(filter build/compact%,$(patsubst %/,%,$(BUILD)))
+IS_GRADE         = $(filter build/compact_1g%,$(patsubst %/,%,$(BUILD)))
 OWN_LAYOUT       = $(or $(IS_RELEASE),$(IS_COMPACT))
 SIGNOFF_DIR     ?= build/signoff/$(if $(IS_RELEASE),$(DESIGN),$(DESIGN)_$(notdir $(patsubst %/,%,$(BUILD))))
 FINAL_ODB       ?= $(if $(OWN_LAYOUT),$(BUILD)/8_final.odb,$(BUILD)/final.odb)
@@ -23,13 +24,16 @@ RELEASE_HANDOFF ?= $(if $(OWN_LAYOUT),,$(RELEASE_BUILD)/handoff)
 FROZEN_START    ?= $(if $(OWN_LAYOUT),,$(RELEASE_BUILD)/final.def)
 EDGE_ORDER      ?= $(if $(IS_COMPACT),$(RELEASE_BUILD)/handoff/$(DESIGN).pins)
 # The release whose columns of the boundary note's window table describe this
-# build: 1.0 for build/pifo, 2.1 for a compact build, the ECO's release for
-# any other build.
-RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_COMPACT),2.1,$(ECO_RELEASE)))
+# build: 1.0 for build/pifo, 3.0 for the 1 GHz grade, 2.1 for any other
+# compact build, the ECO's release for any other build.
+RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_GRADE),3.0,$(if $(IS_COMPACT),2.1,$(ECO_RELEASE))))
 # Release 2.1 replaces 2.0 in its footprint. Its LEF and pin order must be
 # those of 2.0 byte for byte, and its windows no tighter than the 2.0 columns
-# of the note, except where its own section of the notes lists them.
+# of the note, except where its own section of the notes lists them. The
+# 1 GHz grade keeps the LEF and pin order of 2.0 too, but its windows are
+# those of its own period, held to its own columns alone.
 DROP_IN         ?= $(if $(IS_COMPACT),flow/views_2.0.txt)
+OWN_WINDOWS     ?= $(if $(IS_GRADE),--own-windows)
 
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_WORK     = $(HANDOFF)/work
@@ -38,7 +42,7 @@ HANDOFF_KEYS    := $(BUILD)/keys
 HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF=$(HANDOFF) SIGNOFF_DIR=$(SIGNOFF_DIR) FINAL_ODB=$(FINAL_ODB)
 CORNERS          = SS TT FF
 MODEL_SDC        = $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
-SHIFT_SDC        = constraints/$(DESIGN)_shift.sdc
+SHIFT_SDC        = $(CONSTRAINTS)/$(DESIGN)_shift.sdc
 SHIFT_MODEL_SDC  = $(HANDOFF_WORK)/$(DESIGN)_shift_model.sdc
 
 HANDOFF_VIEWS  = $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pins
@@ -106,7 +110,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_KEYS)/handoff.key
 
 # The models are written without the assumed input driver, which would
 # otherwise be counted into every arc, the clock's included.
-$(HANDOFF_WORK)/$(DESIGN)_%_model.sdc: constraints/$(DESIGN)_%.sdc
+$(HANDOFF_WORK)/$(DESIGN)_%_model.sdc: $(CONSTRAINTS)/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell\b/d' $< > $@.new
 	@if grep -q 'set_driving_cell' $@.new; then echo "driving cells left in $@"; rm -f $@.new; exit 1; fi
@@ -132,14 +136,14 @@ $(HANDOFF)/$(DESIGN)_scan_chains.txt: $(HANDOFF_KEYS)/handoff_chains.key
 	@mkdir -p $(@D)
 	cp $(SCAN_CHAINS) $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+$(HANDOFF)/$(DESIGN)_%.sdc: $(CONSTRAINTS)/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The boundary note is the section of the integration notes that says what the
 # top must supply at the ports, without its ruled lines. The note of a compact
 # build also carries the subsection that gives the windows of its release
-# (section 14.1 for 2.1), without its trailing blank lines.
+# (section 14.1 for 2.1, 15.1 for 3.0), without its trailing blank lines.
 INTEGRATION_NOTES ?= doc/integration.rst
 WINDOW_SECTION    ?= $(if $(IS_COMPACT),Port windows of release $(RELEASE_NAME))
 
@@ -168,7 +172,7 @@ $(HANDOFF)/$(DESIGN)_boundary.txt: $(INTEGRATION_NOTES)
 RELEASE_VIEWS = $(if $(RELEASE_HANDOFF),$(RELEASE_HANDOFF)/$(DESIGN).lef $(RELEASE_HANDOFF)/$(DESIGN).pins \
                     $(RELEASE_BUILD)/final.def) $(EDGE_ORDER) $(DROP_IN)
 RELEASE_CHECKS = $(if $(RELEASE_HANDOFF),--release $(RELEASE_HANDOFF))$(if $(EDGE_ORDER), --edge-order $(EDGE_ORDER)) \
-                 $(if $(DROP_IN),--drop-in $(DROP_IN))
+                 $(if $(DROP_IN),--drop-in $(DROP_IN)) $(OWN_WINDOWS)
 
 $(HANDOFF)/checks/views.pass: $(HANDOFF_ALL) scripts/check_views.py scripts/check_floorplan.py \
         flow/handoff_ports.tcl flow/handoff_corner.tcl flow/handoff_shift.tcl $(FUNC_SDC) $(SHIFT_SDC) \

@@ -100,7 +100,7 @@ $(LAYOUT_KEYS)/route.key: $(BUILD)/settings/route.tcl $(BUILD)/6_1_global_route.
 	$(call stage_key,flow/route.tcl flow/load_timing.tcl $^,route)
 
 $(LAYOUT_KEYS)/eco.key: $(BUILD)/settings/eco.tcl $(BUILD)/6_route.odb $(LAYOUT_SDC) FORCE
-	$(call stage_key,flow/eco.tcl flow/load_timing.tcl constraints/pifo_shift.sdc $^,eco)
+	$(call stage_key,flow/eco.tcl flow/load_timing.tcl $(CONSTRAINTS)/pifo_shift.sdc $^,eco)
 
 $(LAYOUT_KEYS)/finish.key: $(BUILD)/settings/finish.tcl $(BUILD)/7_eco.odb FORCE
 	$(call stage_key,flow/finish.tcl scripts/gds_dates.py $^,finish)

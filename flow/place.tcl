@@ -45,6 +45,12 @@ close $list_file
 # The list also names SRAM-Vt cells, which are not loaded.
 set_dont_use [get_lib_cells -quiet $dont_use]
 
+# Options of the repair steps that a build's settings name. The database keeps
+# them for the later stages.
+foreach hook [lsort [glob -nocomplain tools/hooks/place_options*.tcl]] {
+    source $hook
+}
+
 # ------------------------------------------------------------------------------
 # Global placement and stitching
 # ------------------------------------------------------------------------------

@@ -12,7 +12,7 @@ read_db $build_dir/4_place.odb
 foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
-read_sdc constraints/pifo_$mode.sdc
+read_sdc [setting CONSTRAINTS constraints]/pifo_$mode.sdc
 
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1235,6 +1235,9 @@ def main():
     parser.add_argument("--release-name", help="release whose columns of the boundary note describe this build")
     parser.add_argument("--drop-in", help="data file of the release that this build replaces in its footprint: "
                         "sha256 of its LEF and pin order, whose windows the note also holds")
+    parser.add_argument("--own-windows", action="store_true",
+                        help="the build's windows are those of its own period: the drop-in release's abstract and "
+                        "pin order are checked, its windows are not")
     parser.add_argument("--frozen-start", help="routed DEF that an ECO's sign-off also reads as its [frozen] start")
     parser.add_argument("--harness", help="folder of the harness top, for the harness step")
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit", help="timer command that runs a Tcl file")
@@ -1282,7 +1285,7 @@ def main():
                 results.check("drop-in views", False, "no --drop-in file given")
             else:
                 release = check_drop_in_views(results, handoff, arguments.drop_in)
-                if release:
+                if release and not arguments.own_windows:
                     check_drop_in_windows(results, handoff, release, arguments.release_name)
         else:
             views = check_views(results, arguments.build, handoff, arguments.signoff, scan_chains)
@@ -1308,7 +1311,7 @@ def main():
                     for (mode, corner), failure in zip(cases, list(failures)):
                         check_timing(results, handoff, mode, corner, failure)
                 check_boundary(results, handoff, arguments.release_name)
-                if drop_in:
+                if drop_in and not arguments.own_windows:
                     check_drop_in_windows(results, handoff, drop_in, arguments.release_name)
         verdict = f"{'FAIL' if results.failed else 'PASS'}  {results.failed} of {results.failed + results.passed} checks failed"
         results.note(verdict)

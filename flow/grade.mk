@@ -1,0 +1,37 @@
+# ==============================================================================
+# grade.mk    1 GHz speed grade of the compact derivative (release 3.0)
+# ==============================================================================
+
+# The grade lays out the RTL of the derivative from synthesis at a 1.000 ns
+# core clock, in the derivative's outline, macro places, pins and spare
+# islands. Its constraints stand in constraints/1g and its settings in
+# flow/settings_1g.tcl, read after the derivative's (see the Makefile and
+# flow/compact.mk).
+
+GRADE_BUILD    ?= build/compact_1g
+GRADE_SIGNOFF   = build/signoff/$(DESIGN)_1g
+GRADE_MAKE      = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD)
+
+ifeq ($(filter build/compact%,$(BUILD)),)
+
+.PHONY: grade grade-checks grade-signoff
+
+# The layout to GDS, with the final netlist proved against the synthesized one
+grade: eco-sources
+	@$(GRADE_MAKE) final
+	@$(GRADE_MAKE) equivalence NETLIST=$(GRADE_BUILD)/final.v
+
+# The own checks of the final netlist, with the spares of 2.1 held to their
+# reach of 2.1
+grade-checks: grade
+	$(call derivative_checks,$(GRADE_MAKE),$(GRADE_BUILD),$(GRADE_SIGNOFF))
+
+# Release 3.0
+grade-signoff: grade
+	$(call derivative_signoff,signoff/$(DESIGN)_1g.toml,grade-checks,$(GRADE_MAKE))
+
+# make grade-TARGET makes TARGET in the grade's build.
+grade-%: eco-sources
+	@$(GRADE_MAKE) $*
+
+endif
