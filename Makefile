@@ -153,7 +153,7 @@ ci:
 
 # The whole sign-off, then the project's own checks of the final netlist and
 # the hand-off views, which read the sign-off's parasitics, for release 1.0,
-# release 1.1.1 and release 2.1. All run even when one fails, and make fails
+# release 1.1.1, release 2.1 and release 3.0. All run even when one fails, and make fails
 # if any did.
 SIGNOFF_JOBS ?= 8
 
@@ -164,6 +164,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	$(MAKE) handoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # Views for the chip's integration, built from the routed database and checked

@@ -222,14 +222,38 @@ report_stage 7_eco
 # never repair it. A build that names the shift constraints times them here in
 # place of the functional ones, and repairs their hold misses.
 if {$eco_shift_constraints ne ""} {
+    # Reading the shift constraints replaces the functional ones, so a hold
+    # buffer of the shift repair could take a functional path past its setup.
+    # A build that names eco_shift_keep_slack holds every net of a functional
+    # path within that setup slack while shift hold is repaired.
+    set kept_nets {}
+    if {$eco_shift_keep_slack ne ""} {
+        set kept [dict create]
+        foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $eco_shift_keep_slack \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                foreach net [get_nets -quiet -of_objects $pin] {
+                    dict set kept [get_full_name $net] $net
+                }
+            }
+        }
+        set kept_nets [dict values $kept]
+        puts "[llength $kept_nets] nets of functional paths within $eco_shift_keep_slack ps held"
+    }
     read_sdc -mode shift $eco_shift_constraints
     set_propagated_clock [all_clocks]
     set shift_hold [worst_slack -min -corner fast]
     puts [format "shift mode: hold %.1f ps" $shift_hold]
     if {$shift_hold < $hold_margin} {
+        if {[llength $kept_nets]} {
+            set_dont_touch $kept_nets
+        }
         repair_round {
             repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_max
         } 7_eco_shift
+        if {[llength $kept_nets]} {
+            unset_dont_touch $kept_nets
+        }
         clear_markers 7_eco_shift
         write_db $build_dir/7_eco.odb
         extract_parasitics -ext_model_file $rcx_rules -for_timing

@@ -191,6 +191,8 @@ $(HANDOFF)/checks/views.pass: $(HANDOFF_ALL) scripts/check_views.py scripts/chec
 
 HARNESS_GAP ?= 0
 HARNESS      = $(HANDOFF)/harness_gap_$(HARNESS_GAP)
+# The 1 GHz grade's harness runs at its own period.
+HARNESS_SDC ?= tests/harness/$(if $(IS_GRADE),harness_1g,harness).sdc
 
 # Two copies of the abstract and the slow model, abutted and timed at the top.
 # With HARNESS_GAP (um) they stand apart and the pair is routed as well, which
@@ -198,7 +200,7 @@ HARNESS      = $(HANDOFF)/harness_gap_$(HARNESS_GAP)
 $(HARNESS)/harness.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_SS.lib $(wildcard tests/harness/*)
 	@mkdir -p $(@D)
 	@echo "harness of $(HANDOFF) in $(@D)"
-	@$(LAYOUT_ENV) HANDOFF=$(HANDOFF) HARNESS=$(HARNESS) HARNESS_GAP=$(HARNESS_GAP) \
+	@$(LAYOUT_ENV) HANDOFF=$(HANDOFF) HARNESS=$(HARNESS) HARNESS_GAP=$(HARNESS_GAP) HARNESS_SDC=$(HARNESS_SDC) \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	    tests/harness/harness.tcl > $(HARNESS)/harness.log 2>&1 || { tail -n 30 $(HARNESS)/harness.log; exit 1; }
 	@sed -n '1,/^max_delay/p' $@ | sed '$$d'; sed -n '/^global routes/,$$p' $@
@@ -212,8 +214,8 @@ handoff-harness: $(HARNESS)/harness.rpt
 
 HOLD_GAP     ?= 11.76
 HOLD_HARNESS  = $(HANDOFF)/hold_gap_$(HOLD_GAP)
-HOLD_ENV      = $(LAYOUT_ENV) HANDOFF=$(HANDOFF) HARNESS=$(HOLD_HARNESS) HARNESS_GAP=$(HOLD_GAP)
-HOLD_SCRIPTS  = tests/harness/pair.tcl tests/harness/approved_cells.tcl tests/harness/harness.sdc flow/settings.tcl
+HOLD_ENV      = $(LAYOUT_ENV) HANDOFF=$(HANDOFF) HARNESS=$(HOLD_HARNESS) HARNESS_GAP=$(HOLD_GAP) HARNESS_SDC=$(HARNESS_SDC)
+HOLD_SCRIPTS  = tests/harness/pair.tcl tests/harness/approved_cells.tcl $(HARNESS_SDC) flow/settings.tcl
 
 # A harness session in the place-and-route tool: $(1) script, $(2) more environment.
 define run_hold

@@ -256,6 +256,7 @@ set eco_setup_margin   0.0      ;# ps
 set eco_hold_margin    2.0      ;# ps
 set eco_marker_rounds  3        ;# reroutes of the nets at router markers
 set eco_shift_constraints ""     ;# shift-mode constraints whose hold the ECO repairs
+set eco_shift_keep_slack  ""     ;# ps, functional paths held during that repair
 
 # ------------------------------------------------------------------------------
 # Finish

@@ -31,3 +31,8 @@ set route_start_slack  0.0
 
 # The grade's shift-mode constraints, whose reset-pin hold the ECO repairs
 set eco_shift_constraints constraints/1g/pifo_shift.sdc
+
+# At 1 GHz a shift-mode hold buffer put on a bank address took the pointer
+# walk from +21.5 ps to -32.5 ps (first layout of run r26), so the nets of
+# functional paths within 100 ps of setup are held during that repair.
+set eco_shift_keep_slack  100.0

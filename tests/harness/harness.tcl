@@ -65,7 +65,7 @@ close $report
 
 source $rc_tcl
 set_wire_rc -clock -layer $cts_wire_layer
-read_sdc tests/harness/harness.sdc
+read_sdc [setting HARNESS_SDC tests/harness/harness.sdc]
 estimate_parasitics -placement
 repair_design
 

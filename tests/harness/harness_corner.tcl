@@ -27,7 +27,7 @@ read_db $harness_dir/hold.odb
 source $rc_tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-read_sdc tests/harness/harness.sdc
+read_sdc [setting HARNESS_SDC tests/harness/harness.sdc]
 set_propagated_clock [all_clocks]
 global_route -allow_congestion
 estimate_parasitics -global_routing

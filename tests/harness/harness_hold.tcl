@@ -21,7 +21,7 @@ source tests/harness/approved_cells.tcl
 source $rc_tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-read_sdc tests/harness/harness.sdc
+read_sdc [setting HARNESS_SDC tests/harness/harness.sdc]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
