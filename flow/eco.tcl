@@ -251,10 +251,10 @@ if {$eco_shift_constraints ne ""} {
         repair_round {
             repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_max
         } 7_eco_shift
+        clear_markers 7_eco_shift
         if {[llength $kept_nets]} {
             unset_dont_touch $kept_nets
         }
-        clear_markers 7_eco_shift
         write_db $build_dir/7_eco.odb
         extract_parasitics -ext_model_file $rcx_rules -for_timing
     }

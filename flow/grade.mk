@@ -16,9 +16,10 @@ ifeq ($(filter build/compact%,$(BUILD)),)
 
 .PHONY: grade grade-checks grade-signoff
 
-# The layout to GDS, with the final netlist proved against the synthesized one
+# The layout to GDS, timed again in the functional mode, with the final netlist
+# proved against the synthesized one
 grade: eco-sources
-	@$(GRADE_MAKE) final
+	@$(GRADE_MAKE) final final-timing
 	@$(GRADE_MAKE) equivalence NETLIST=$(GRADE_BUILD)/final.v
 
 # The own checks of the final netlist, with the spares of 2.1 held to their

@@ -157,6 +157,18 @@ LAYOUT_FINAL := $(BUILD)/8_final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD
 $(LAYOUT_FINAL) &: $(LAYOUT_KEYS)/finish.key
 	$(call run_stage,flow/finish.tcl,8_final)
 
+# The finished block timed again in the functional mode, with every section
+# of the settings that the timing reads
+$(BUILD)/settings/final_timing.tcl: FORCE
+	$(call settings_section,Design|Kit|Power grid|Placement and timing|Clock tree|Routing)
+
+$(BUILD)/reports/8_final_timing.rpt: $(BUILD)/settings/final_timing.tcl $(BUILD)/8_final.odb $(LAYOUT_SDC) \
+        flow/final_timing.tcl flow/load_timing.tcl
+	@mkdir -p $(@D)
+	@$(LAYOUT_ENV) $(PNR) flow/final_timing.tcl > $(LAYOUT_LOGS)/8_final_timing.log 2>&1 \
+	    || { rm -f $@; tail -n 5 $(LAYOUT_LOGS)/8_final_timing.log; exit 1; }
+	@head -n 5 $@
+
 $(BUILD)/final.png: $(LAYOUT_KEYS)/final_picture.key
 	@$(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
 	    flow/picture.tcl > $(LAYOUT_LOGS)/final_picture.log 2>&1 \
@@ -168,7 +180,7 @@ $(BUILD)/final.png: $(LAYOUT_KEYS)/final_picture.key
 
 LAYOUT_RESULTS := $(LAYOUT_PLACED) $(BUILD)/placed.png
 
-.PHONY: floorplan pdn scan place layout-picture layout-check cts global-route route eco finish final
+.PHONY: floorplan pdn scan place layout-picture layout-check cts global-route route eco finish final final-timing
 
 floorplan:      $(BUILD)/1_floorplan.odb
 pdn:            $(BUILD)/2_pdn.odb
@@ -180,6 +192,7 @@ route:          $(BUILD)/6_route.odb
 eco:            $(BUILD)/7_eco.odb
 finish:         $(LAYOUT_FINAL)
 final:          $(LAYOUT_FINAL) $(BUILD)/final.png
+final-timing:   $(BUILD)/reports/8_final_timing.rpt
 
 layout-picture: $(BUILD)/placed.png
 

@@ -2,8 +2,9 @@
 # report_classes.tcl    Worst path of each path class, for the trial table
 # ==============================================================================
 
-# Reads the database of STAGE (place or global_route) with the constraints of
-# MODE (func or shift) at the slow corner, and writes the worst setup path of
+# Reads the database of STAGE (place or global_route), or the final DEF with
+# the sign-off's SS parasitics (STAGE signoff, SIGNOFF_DIR), with the
+# constraints of MODE (func or shift) at the slow corner, and writes the worst setup path of
 # each class of specification section 22 with its levels and Vt mix to
 # reports/classes_STAGE_MODE.rpt. The placed database is timed with ideal
 # clocks and placement wires, as placement times it; the global-route one
@@ -14,8 +15,8 @@ source flow/settings.tcl
 set stage [setting STAGE place]
 set mode  [setting MODE func]
 set constraints_dir [setting CONSTRAINTS constraints]
-if {$stage ni {place global_route}} {
-    error "STAGE is $stage, not place or global_route"
+if {$stage ni {place global_route signoff}} {
+    error "STAGE is $stage, not place, global_route or signoff"
 }
 if {$mode ni {func shift}} {
     error "MODE is $mode, not func or shift"
@@ -30,8 +31,15 @@ set sdc_file $constraints_dir/pifo_$mode.sdc
 if {$stage eq "place"} {
     read_db $build_dir/4_place.odb
     set ::clock_tree_built 0
-} else {
+} elseif {$stage eq "global_route"} {
     read_db $build_dir/6_1_global_route.odb
+    set ::clock_tree_built 1
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $build_dir/final.def
     set ::clock_tree_built 1
 }
 foreach lib [concat $slow_libs $macro_libs] {
@@ -41,6 +49,12 @@ source $rc_tcl
 if {$stage eq "place"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
+} elseif {$stage eq "signoff"} {
+    set spef [setting SIGNOFF_DIR ""]/parasitics/SS.spef
+    if {![file exists $spef]} {
+        error "no sign-off parasitics at $spef"
+    }
+    read_spef $spef
 } else {
     set_extraction_rules_file $rcx_rules
     set_wire_rc -clock -layer $cts_wire_layer

@@ -21,7 +21,7 @@ set repair_effort      high
 # Routing
 # ------------------------------------------------------------------------------
 
-# The gate of section 22.5: detailed routing starts only from global routes
+# The gate of section 22.6: detailed routing starts only from global routes
 # that meet setup.
 set route_start_slack  0.0
 

@@ -19,6 +19,31 @@ pifo,setup_slack_ns,0.063994
 pifo,synth_cells,49699
 pifo,timed_endpoints,29024
 pifo,wire_length_um,416309
+pifo_1g,bench_advertise_latency,4
+pifo_1g,bench_appends_enqueue_interval,1.5
+pifo_1g,bench_appends_grant_interval,1.5
+pifo_1g,bench_enqueue_interval,1.0235
+pifo_1g,bench_grant_interval,1.3345
+pifo_1g,bench_hot_enqueue_interval,1.0909
+pifo_1g,bench_hot_grant_interval,1.3986
+pifo_1g,bench_refill_grant_interval,1.5
+pifo_1g,bench_refill_interval,1.5025
+pifo_1g,bench_sparse_enqueue_interval,1.2295
+pifo_1g,bench_sparse_grant_interval,1.5
+pifo_1g,cell_area_um2,6826.25
+pifo_1g,core_area_um2,18754.8
+pifo_1g,die_area_um2,19991.6
+pifo_1g,die_aspect,1.6
+pifo_1g,excepted_endpoints,79
+pifo_1g,exceptions,15
+pifo_1g,hold_slack_ns,0.012262
+pifo_1g,max_delays_ns,1
+pifo_1g,period_ns,1
+pifo_1g,power_mw,75.6396
+pifo_1g,setup_slack_ns,0.027152
+pifo_1g,synth_cells,51115
+pifo_1g,timed_endpoints,29450
+pifo_1g,wire_length_um,405471
 pifo_compact,bench_advertise_latency,4
 pifo_compact,bench_appends_enqueue_interval,1.5
 pifo_compact,bench_appends_grant_interval,1.5
