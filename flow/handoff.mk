@@ -180,7 +180,7 @@ $(HANDOFF)/checks/views.pass: $(HANDOFF_ALL) scripts/check_views.py scripts/chec
 	@rm -f $@
 	@start=$$(date +%s); \
 	$(PYTHON) scripts/check_views.py views --build $(BUILD) --handoff $(HANDOFF) --signoff $(SIGNOFF_DIR) \
-	    --scan-chains $(SCAN_CHAINS) --timer "$(TIMER)" $(RELEASE_CHECKS) \
+	    --scan-chains $(SCAN_CHAINS) --timer "$(TIMER)" --constraints $(CONSTRAINTS) $(RELEASE_CHECKS) \
 	    --release-name "$(RELEASE_NAME)" && \
 	echo "checks $$(( $$(date +%s) - start )) s" >> $(HANDOFF_LOGS)/times.txt
 	@touch $@

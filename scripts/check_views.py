@@ -19,6 +19,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_def  # noqa: E402
 
 DESIGN = "pifo"
+CONSTRAINTS_DIR = "constraints"
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -533,7 +534,7 @@ def check_views(results, build, handoff, signoff_dir, scan_chains):
                        os.path.join(signoff_dir, "parasitics", f"{corner}.spef")))
     for mode in ("func", "shift"):
         copies.append((os.path.join(handoff, f"{DESIGN}_{mode}.sdc"),
-                       os.path.join("constraints", f"{DESIGN}_{mode}.sdc")))
+                       os.path.join(CONSTRAINTS_DIR, f"{DESIGN}_{mode}.sdc")))
     differ = []
     for copy, source in copies:
         try:
@@ -625,7 +626,7 @@ def run_corner(build, handoff, signoff_dir, mode, corner, timer, wrapper):
     """Both sessions of a mode at a corner; the first failure, or None."""
     work = os.path.join(handoff, "work")
     common = {"BUILD": build, "CORNER": corner, "MODE": mode, "SIGNOFF_DIR": signoff_dir,
-              "PORT_SDC": os.path.join("constraints", f"{DESIGN}_{mode}.sdc"),
+              "PORT_SDC": os.path.join(CONSTRAINTS_DIR, f"{DESIGN}_{mode}.sdc"),
               "SPEF": os.path.join(signoff_dir, "parasitics", f"{corner}.spef")}
     for view, netlist in (("flat", os.path.join(handoff, f"{DESIGN}.v")), ("model", wrapper)):
         table = os.path.join(work, f"ports_{view}_{timing_tag(mode, corner)}.txt")
@@ -1235,6 +1236,8 @@ def main():
     parser.add_argument("--release-name", help="release whose columns of the boundary note describe this build")
     parser.add_argument("--drop-in", help="data file of the release that this build replaces in its footprint: "
                         "sha256 of its LEF and pin order, whose windows the note also holds")
+    parser.add_argument("--constraints", default="constraints",
+                        help="folder of the build's SDC by mode, which the views copy and the timing reads")
     parser.add_argument("--own-windows", action="store_true",
                         help="the build's windows are those of its own period: the drop-in release's abstract and "
                         "pin order are checked, its windows are not")
@@ -1246,6 +1249,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="timer sessions at once")
     parser.add_argument("--report", help="file for the verdict lines")
     arguments = parser.parse_args()
+    global CONSTRAINTS_DIR
+    CONSTRAINTS_DIR = arguments.constraints
     handoff = arguments.handoff or os.path.join(arguments.build, "handoff")
     scan_chains = arguments.scan_chains or os.path.join(arguments.build, "scan_chains.txt")
 

@@ -26,20 +26,6 @@ step() {
     fi
 }
 
-# The patched sources of release 1.1, which the derivative lays out too
-step eco-sources make eco-sources eco/design.json
-
-# The block and the derivative go through global placement side by side,
-# while the bench runs.
-mkdir -p build/ci
-make place BUILD=$BUILD > build/ci/place.log 2>&1 &
-place_block=$!
-make compact-place > build/ci/compact_place.log 2>&1 &
-place_compact=$!
-
-# Function: lock, design, bench, coverage, mutants
-step function   signoff run signoff/pifo.toml --only lock,design,bench,coverage,mutants -j 4 --out $SIGNOFF_OUT/ci_function
-
 finished() {
     local log=$1
     wait "$2"
@@ -48,24 +34,62 @@ finished() {
     return $status
 }
 
+# The patched sources of release 1.1, which the derivative lays out too
+step eco-sources make eco-sources eco/design.json
+
+# The block, the derivative and its 1 GHz grade go through global placement
+# side by side, while the bench runs.
+mkdir -p build/ci
+make place BUILD=$BUILD > build/ci/place.log 2>&1 &
+place_block=$!
+make compact-place > build/ci/compact_place.log 2>&1 &
+place_compact=$!
+make grade-place > build/ci/grade_place.log 2>&1 &
+place_grade=$!
+
+# Function: lock, design, bench, coverage, mutants
+signoff run signoff/pifo.toml --only lock,design,bench,coverage,mutants -j 4 --out $SIGNOFF_OUT/ci_function \
+    > build/ci/function.log 2>&1 &
+function_block=$!
+
 # Flow through global placement, its own stops included
 step placement  finished build/ci/place.log $place_block
 step floorplan  make layout-check BUILD=$BUILD
 step equivalence make equivalence BUILD=$BUILD NETLIST=$BUILD/placed.v
 
-# Constraints and taps on the placed design
-step early      signoff run signoff/pifo.toml --early $BUILD/placed.def --out $SIGNOFF_OUT/ci_early
-
-# Release 2.1, the derivative with spares, through placement with its early check
+# Release 1.1: the function of the patched sources, once the placements are
+# done
 step compact-placement finished build/ci/compact_place.log $place_compact
+step grade-placement finished build/ci/grade_place.log $place_grade
+signoff run signoff/pifo_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out $SIGNOFF_OUT/ci_eco_function > build/ci/eco_function.log 2>&1 &
+function_eco=$!
+
+# Release 2.1, the derivative with spares, and release 3.0, its 1 GHz grade
 step compact-floorplan make compact-layout-check
 step compact-reach python3 scripts/spare_reach.py --build build/compact --settings flow/settings_compact.tcl \
     --def build/compact/placed.def
 step compact-equivalence make compact-equivalence NETLIST=build/compact/placed.v
-step compact-early signoff run signoff/pifo_compact.toml --early build/compact/placed.def --out $SIGNOFF_OUT/ci_compact_early
+step grade-floorplan make grade-layout-check
+step grade-reach python3 scripts/spare_reach.py --build build/compact_1g --settings flow/settings_compact.tcl \
+    --def build/compact_1g/placed.def
+step grade-equivalence make grade-equivalence NETLIST=build/compact_1g/placed.v
 
-# Release 1.1: the function of the patched sources
-step eco-function signoff run signoff/pifo_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $SIGNOFF_OUT/ci_eco_function
+# Constraints and taps on the placed designs, side by side
+signoff run signoff/pifo.toml --early $BUILD/placed.def --out $SIGNOFF_OUT/ci_early > build/ci/early.log 2>&1 &
+early_block=$!
+signoff run signoff/pifo_compact.toml --early build/compact/placed.def --out $SIGNOFF_OUT/ci_compact_early \
+    > build/ci/compact_early.log 2>&1 &
+early_compact=$!
+signoff run signoff/pifo_1g.toml --early build/compact_1g/placed.def --out $SIGNOFF_OUT/ci_grade_early \
+    > build/ci/grade_early.log 2>&1 &
+early_grade=$!
+step early finished build/ci/early.log $early_block
+step compact-early finished build/ci/compact_early.log $early_compact
+step grade-early finished build/ci/grade_early.log $early_grade
+
+step function finished build/ci/function.log $function_block
+step eco-function finished build/ci/eco_function.log $function_eco
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
