@@ -939,3 +939,93 @@ by 47.8 ps, so a top repairs its tree as in section 8.2. The spare
 flops sit on the ``clk`` tree and in the scan chains, so the scan ports,
 chains and test modes of section 6 are unchanged but for the chain lengths,
 and a top's test program takes the 2.1 chain order (``pifo_scan_chains.txt``).
+
+
+------------------------------------------------------------------------------
+15. Release 3.0
+------------------------------------------------------------------------------
+
+Release 3.0 is the 1 GHz speed grade of the compact derivative: the function
+of release 1.1.1 in the footprint of release 2.1, laid out anew from
+synthesis at a ``clk`` period of 1.000 ns. A chip places it in the footprint
+of 2.0 and 2.1, with the same pins, pin order and LEF abstract, and takes the
+grade whose clock its traffic manager runs. ``make grade`` builds release 3.0
+into ``build/compact_1g``, and ``make grade-signoff`` builds and checks its
+views after its sign-off.
+
+The view check of 3.0 runs the checks of section 1 and the edge order check
+of section 13, and holds the sha256 of ``pifo.lef`` and ``pifo.pins`` to those
+of 2.0 (``flow/views_2.0.txt``), as for 2.1. Its windows are those of its own
+period, so they are held to the 3.0 columns of section 15.1 alone and not
+compared with those of 2.0.
+
+15.1 Port windows of release 3.0
+================================
+
+The windows of release 3.0 are listed below. They are counted as in section
+3.2 with the port budgets of 1 GHz: 650 ps outside for the grant and
+advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``, the time
+base and the scan inputs, and 400 ps for the descriptor and scan outputs.
+The ``time_gray`` budget follows the core period, so it is 450 ps against
+504 ps at 893 MHz, although ``tclk`` stays at 3.2 ns. The figures come from
+the view check of the working build of run r26.
+
+=============================  =====  =================  =================
+Ports                          Clock  3.0 latest, SS     3.0 hold or
+                                                         change, FF
+=============================  =====  =================  =================
+``enq_*`` inputs               clk    734.8 ps arrival   82.5 ps hold
+``gnt_*`` inputs               clk    992.9 ps arrival   82.1 ps hold
+``time_gray``                  tclk   3,097.7 ps         23.0 ps hold
+                                      arrival
+``scan_in[0]`` to ``[22]``     clk    889.5 ps arrival   85.8 ps hold
+``scan_in[23]``                tclk   3,112.8 ps         12.8 ps hold
+                                      arrival
+``enq_ready``                  clk    541.2 ps valid     238.1 ps change
+``adv_*``                      clk    442.8 ps valid     182.8 ps change
+``desc_*``                     clk    554.8 ps valid     203.8 ps change
+``scan_out[0]`` to ``[22]``    clk    595.8 ps valid     200.4 ps change
+``scan_out[23]``               tclk   357.9 ps valid     152.4 ps change
+=============================  =====  =================  =================
+
+15.2 What changes for the chip
+==============================
+
+A top that places 2.1 places 3.0 in the same places, with the same pins, pin
+order and LEF abstract. It takes the timing models, port windows (section
+15.1), netlists, SPEF and GDS of 3.0, runs ``clk`` at 1.000 ns, and builds its
+tree and hold repair again from the 3.0 models. The port budgets of the top
+are the shares of the period of section 3.1 at 1 GHz: 650 ps outside for the
+grant and advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``
+and ``time_gray``, and 400 ps for the descriptor outputs. The ``time_gray``
+budget shrinks from 504 to 450 ps although ``tclk`` stays at 3.2 ns. The
+other figures that change are listed below against release 2.1. The insertion
+delays are those of the models, with an ideal clock edge at the pin.
+
+==============================================  ==================  ===================
+Figure                                          Release 3.0 (r26)   Release 2.1 (r24)
+==============================================  ==================  ===================
+``clk`` period                                  1.000 ns            1.1198 ns
+insertion delay of ``clk``, SS                  149.0-181.7 ps      147.1-183.9 ps
+insertion delay of ``clk``, TT                  114.4-137.7 ps      112.1-140.1 ps
+insertion delay of ``clk``, FF                  94.8-113.0 ps       92.5-115.4 ps
+insertion delay of ``tclk``, SS                 43.7-47.2 ps        22.8-25.1 ps
+insertion delay of ``tclk``, TT                 33.9-36.7 ps        18.5-20.5 ps
+insertion delay of ``tclk``, FF                 28.4-30.7 ps        16.1-17.9 ps
+leakage of the TT model                         1.386 mW            1.321 mW
+power at TT with the hot-spot workload          75.6 mW (estimate)  67.8 mW (estimate)
+memory power in the drop analysis               59.5 mW             53.3 mW
+static drop of the block, VDD / VSS             1.52% / 0.80%       1.35% / 0.71%
+drop left to the chip's grid, VDD               1.48%               1.65%
+SLVT share of the standard cells                18.13%              4.41%
+==============================================  ==================  ===================
+
+The drop analysis adds the memory power of the limits (2.8 mW a bank and
+1.68 mW a table at 1 GHz) to each memory's own power at the workload's
+activity. The ``tclk`` tree of 3.0 reaches its 18 registers about 20 ps
+later than that of 2.1, so a top balances its timer tree again from the 3.0
+models. At a pitch of 13.152 um between two blocks, the hold check of section
+8.2 read +15.3 ps of hold at FF after 50 top buffers, and +404.8 ps of setup at
+SS, at 1 GHz (run r26). Release 2.1 stays the grade for a chip at
+893 MHz: 3.0 also meets 893 MHz, but its models, windows and leakage are
+those of its own layout, and it has not been signed off at that clock.
