@@ -76,10 +76,12 @@ include flow/eco_metal.mk
 # A stage runs again when the hash of its inputs changes, never on dates alone.
 # A key is rewritten only when its text differs, so its date moves with content.
 KEYS = $(BUILD)/keys
+# The new text goes to a file of its own for each shell, since parallel makes
+# of two builds can write the key of the patched sources at once.
 define write_key
 	@mkdir -p $(KEYS)
-	@{ $(1); } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new$$$$; { $(1); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
