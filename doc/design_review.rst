@@ -737,3 +737,108 @@ the paths that a spare flop launches is held by the sign-off's hold items like
 any other register's. Section 21.3 no longer ties the pitch to the straps, and
 run r24 records the layout of 2.1. The equivalence of the trial is recorded
 in run r23.
+
+
+------------------------------------------------------------------------------
+8. Review of the 1 GHz speed grade
+------------------------------------------------------------------------------
+
+Release 3.0 closes the function of release 1.1.1 in the footprint of release
+2.1 at a 1.000 ns core clock (specification, section 22). Its plan had two
+reviews. The first read the plan and its draft limits against the budgets,
+with the specification, the records of runs r14, r20, r21 and r24, the
+derivative's settings and the memories' timing, before any trial. Its five
+findings and their fixes are listed below with the run or test that covers
+each.
+
+===  ====================================  ========  ======================================  ========================
+No.  Failing case                          Severity  Fix                                     Covered by
+===  ====================================  ========  ======================================  ========================
+G1   The pointer walk (bank 7 ``rd_out``   high      The walk closes by Vt, sizing and       Baseline row of run r26
+     to bank 0 ``addr_in``) holds 240 ps             fewer levels only. The baseline         (30 levels, all SLVT,
+     of clock to output, 50 ps of setup              reports its levels and Vt mix, and if   -2.8 ps at global
+     and 35 ps of uncertainty, which                 Vt and sizing cannot give 82 ps and     route); T1 (25 levels,
+     leaves 675 ps where 2.1 spends                  the margin, its RTL removes levels at   +13.2 ps); sign-off of
+     about 757 ps. A register halves a               once without adding a cycle             run r26 (+27.2 ps). No
+     long bucket's walk (0.5 refills a               (section 22.3).                         RTL change, so the rate
+     cycle against 0.667), and skew                                                          goals and the locked
+     gains nothing because every bank                                                        bench run on the RTL of
+     launches and captures it.                                                               1.1.1 (``goals``,
+                                                                                             ``bench``)
+G2   The fixed outline leaves about 7%     high      Vt before area, an area budget for      Area and density columns
+     of the cell area for growth: 2.1                each trial, the 1 GHz synthesis held    of run r26 (T1 6,807 um2
+     placed at a density of 0.616                    to the starting utilization before      against 7,249.6 um2);
+     against 0.66 and at 69.53% against              placement, and any trade of spares or   floorplan check of the
+     the ceiling of 0.72, about 470 um2.             density stated with figures first.      grade (63.4%, 69.2%,
+                                                                                             62.6%)
+G3   The derivative's placement repairs    medium    The grade is judged at global route     Global-route and
+     to +35 ps, so a placed gate of +53              and routes from a global-route slack    sign-off columns of run
+     to +62 ps cannot be met, and the                of at least 0 ps with no overflow.      r26
+     tree took 72 to 85 ps in 2.1.
+G4   23 chains of 300 leave 32 places      medium    An RTL change adds at most 32           Floorplan check and
+     for new registers on ``clk``, with              registers on ``clk``. Beyond that the   shift simulation of the
+     the scan ports fixed by the LEF.                trade is stated first.                  grade (``make
+                                                                                             grade-checks``)
+G5   A one-gate fix r um away costs 1.05   medium    The islands and the reach check stay.   Section 22.7; reach
+     x (12.6 + 2.1 r) ps. The 10.3 um of             Section 22.7 derives, at the grade's    check of ``make
+     2.1 needs +35.9 ps, and at +20 ps               sign-off slack, which classes have no   grade-checks``
+     the reach is 3.1 um, while the                  metal-only fix.
+     reach check passes on distance.
+===  ====================================  ========  ======================================  ========================
+
+The lesser points of the first review were taken into the plan: the pick and
+grant loops take no register, the enqueue inputs are the tightest port group,
+and the integration notes give the static drop with the scaled memory power
+and the share left to the chip.
+
+The second review read section 22 once the trials had run, with the grade's
+limits, constraints, settings and flow scripts, the trial and stage reports,
+the sign-off of the first routed layout, which failed setup, and the partial
+sign-off of the second. It found four serious faults.
+
+===  ====================================  ========  ======================================  ========================
+No.  Failing case                          Severity  Fix, or reason for none                 Covered by
+===  ====================================  ========  ======================================  ========================
+H1   The routed ECO reads the shift        high      Taken: the shift repair holds every     Sign-off of run r26
+     constraints last, which replace the             net of a functional path within 100     (first layout -25.2 ps,
+     functional ones, and repairs shift              ps of setup (``eco_shift_keep_slack``)  second +27.2 ps);
+     hold. Nothing times the functional              until its markers are cleared, and      ``make grade`` runs
+     mode after it. In the first layout              ``make grade`` times the finished       ``final-timing``
+     a hold buffer on bank 4                         block in the functional mode again
+     ``addr_in[3]`` took the walk from               and stops on a setup miss
+     +21.5 ps in the flow to -25.2 ps at             (``flow/final_timing.tcl``). The hold
+     sign-off. The hold covers only the              covers the worst path to each end.
+     worst path to each end.
+H2   The gate rests on a global-route to   medium    Taken: run r26 gives the gain of each   Table of run r26
+     sign-off gain of 18 to 32 ps, but               class, and section 22.6 states it. The
+     the grade's walk gained 14 ps                   gate stays at 0 ps on the stage's
+     (+13.2 to +27.2) and the enqueue                report, and the final timing check
+     inputs 59 ps. The gate reads the                stands behind it.
+     stage's figure with both corners
+     loaded, which is not calibrated.
+H3   The metal-only ECO stage serves       medium    Not taken: the grade has no ECO         Listed as open (section
+     only 2.1: its settings,                         variant of its own yet. Section 22.7    22.7, release notes
+     configuration and constraints are               states it, and a fix on the grade       section 9)
+     those of 893 MHz, so a fix on the               needs one.
+     grade would be timed 119.8 ps too
+     loose.
+H4   The plan quotes 2.8 and 1.68 mW a     low       Taken: section 22.5 and the             ``ir`` of the sign-off
+     memory, but the drop analysis adds              integration notes state the power       of run r26
+     them to each memory's own Liberty               that the drop analysis uses.
+     power at the workload's activity,
+     so the drop rests on more.
+===  ====================================  ========  ======================================  ========================
+
+Its lesser points were taken in as follows. The integration notes say that
+the ``time_gray`` window shrinks from 504 to 450 ps while ``tclk`` stays.
+Section 22.3 gives the skew of the baseline walk as measured. The settings'
+reference to the gate names section 22.6. The locked bench runs ``clk`` at
+1.1198 ns and ``tclk`` at 1.15 ns in the aging tests, so the timer is never
+faster than the core there. At 1 GHz a ``tclk`` of 1.15 ns is slower than
+``clk``, so the case of section 18.8 with ``tclk`` as fast as ``clk`` was run
+once more on the RTL of the grade with both clocks at 1.0 ns
+(``+test=aging+aging_busy +period_ns=1.0 +tclk_ns=1.0``), and passed with
+23,057 enqueues and grants and no drop in 92,190 cycles (run r26). The review found without
+fault the arithmetic of sections 22.1 and 22.2, the grade's constraints
+against its limits, the trial tables against their reports, the area and
+SLVT figures, the scan chains and the hold at FF of both layouts.

@@ -1026,6 +1026,10 @@ activity. The ``tclk`` tree of 3.0 reaches its 18 registers about 20 ps
 later than that of 2.1, so a top balances its timer tree again from the 3.0
 models. At a pitch of 13.152 um between two blocks, the hold check of section
 8.2 read +15.3 ps of hold at FF after 50 top buffers, and +404.8 ps of setup at
-SS, at 1 GHz (run r26). Release 2.1 stays the grade for a chip at
+SS, at 1 GHz (run r26). The routed harness of section 8.1 at the same pitch connected the pair
+through the gap with no router marker and no pin shapes closer than their
+spacing, and read +457.0 ps of setup and +51.2 ps of hold at SS with ideal
+clocks. With the tree builder's default tree, not repaired, it misses hold by
+44.8 ps (2.1: 51.5 ps), so a top repairs its tree as in section 8.2. Release 2.1 stays the grade for a chip at
 893 MHz: 3.0 also meets 893 MHz, but its models, windows and leakage are
 those of its own layout, and it has not been signed off at that clock.

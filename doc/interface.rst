@@ -10,9 +10,10 @@ on the descriptor output on the east edge. Configuration packets travel in-band
 on the enqueue channel, and their replies return on the descriptor output.
 
 Every signal port except the resets, the time base and the test ports is
-synchronous to the rising edge of ``clk`` (1.1198 ns, 893 MHz). The time base
-is synchronous to ``tclk`` (3.2 ns, 312.5 MHz), which is asynchronous to
-``clk``. ``DEPTH`` is the front-array depth, 8 x ``FRONT_BANKS``, which is 32 in
+synchronous to the rising edge of ``clk`` (1.1198 ns, 893 MHz, and 1.000 ns
+in the 1 GHz grade of release 3.0, whose cycle behaviour at the ports is the
+same). The time base is synchronous to ``tclk`` (3.2 ns, 312.5 MHz), which is
+asynchronous to ``clk``. ``DEPTH`` is the front-array depth, 8 x ``FRONT_BANKS``, which is 32 in
 the build (``FRONT_BANKS`` = 4).
 
 

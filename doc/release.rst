@@ -438,10 +438,10 @@ all but 14 of 21,542 compare points and rests on random runs for those. The
 project's equivalence run proves the whole final netlist. The approved list
 keeps ``NAND5xp2`` and ``NOR5xp2`` (240 in the final netlist, 65 of them in
 SLVT), which the requirements do not bar (specification, section 14). The
-CI run of ``make ci`` has taken 22.9 minutes, over its aim of 20 (README).
-The three SPEF views carry the time of the sign-off's extraction in their
-``*DATE`` line, so they differ in that line between two builds. Every other
-view file, and the DEF, netlist and GDS, is the same from every build.
+CI run of ``make ci`` has taken 22.9 minutes, over its aim of 20 (section
+10.3). The three SPEF views carry the time of the sign-off's extraction in
+their ``*DATE`` line, so they differ in that line between two builds. Every
+other view file, and the DEF, netlist and GDS, is the same from every build.
 
 
 ------------------------------------------------------------------------------
@@ -495,7 +495,7 @@ taken (design review, section 6). Trial A7 is the layout of 2.0.
 =================================
 
 The whole sign-off of trial A7 gave SIGNOFF PASS (run r20). Its figures are
-in the README's table and in run r20: setup +46.9 ps and hold +10.4 ps in the
+in section 7.5 and in run r20: setup +46.9 ps and hold +10.4 ps in the
 functional mode, 55,003 standard cells, 68.6% utilization, SLVT 6.86%, a
 static drop of 1.35% and 67.3 mW at TT (an estimate). Two builds of it in
 different folders gave the same DEF, netlist, database and GDS.
@@ -760,3 +760,234 @@ The release run also gave the DEF, netlist, database and GDS of 1.0 and
   nothing, the cell count is above the estimate, the memory paths are
   estimates, the SPEF views differ in their ``*DATE`` line, and the sign-off's
   RTL comparison leaves 12 of 21,567 compare points to random cycles.
+
+
+------------------------------------------------------------------------------
+9. Release 3.0
+------------------------------------------------------------------------------
+
+Release 3.0 of the ``pifo`` block is the 1 GHz speed grade of the compact
+derivative (specification, section 22). It carries the RTL and function of
+release 1.1.1 in the footprint of release 2.1 (outline, macro places, pins,
+pin order, LEF abstract and spare islands) and is closed from synthesis at a
+``clk`` period of 1.000 ns. Its working build signed off with SIGNOFF PASS on
+``signoff/pifo_1g.toml`` and recorded its figures in ``runs/signoff.csv``
+(run r26). Releases 1.0, 1.1.1 and 2.1 stay as released and are built at the
+head as before. The release run of all four from a clean checkout, which
+makes a commit the release of 3.0, has not been made yet.
+
+9.1 Reason
+==========
+
+A switch whose traffic manager runs its core clock at 1 GHz needs the block at
+that clock. At 893 MHz release 2.1 left +37.7 ps of setup, and each path loses
+119.8 ps at 1 GHz. The grade keeps the footprint of 2.1, so a chip can take
+either grade without a floorplan change.
+
+9.2 Plan and trials
+===================
+
+The plan judged each trial at placement and global route by path class, with
+the cheapest lever first, and routed only from a global-route slack of at
+least 0 ps with no overflow. The baseline (T0), the 2.1 settings at 1 GHz,
+missed that gate by 2.8 ps on the refill pointer walk, whose 30 levels were
+already all in SLVT after repair, so threshold voltage had nothing left to
+give it. Trial T1 took every repair from placement on to high effort, which
+resized and rebuilt the walk to 25 levels and gave +13.2 ps at global route
+(+8.0 ps on the enqueue inputs, the worst class there), for 0.5% more cell
+area than 2.1. Trial T2 added an evening of the tree, which gained nothing on
+the placed wires and was stopped. No RTL change was needed, so the grade runs
+the RTL of 1.1.1 unchanged. The two design reviews of the plan are in the
+design review, section 8.
+
+The first routed layout missed setup at sign-off by 25.2 ps, because the
+routed ECO's shift-mode hold repair, which times the shift constraints alone,
+put a hold buffer on a bank address. That repair now holds the functional
+paths within 100 ps of setup, and ``make grade`` times the finished block
+again in the functional mode.
+
+9.3 Sign-off of the working build
+=================================
+
+The whole sign-off of the working build gave SIGNOFF PASS with ``--record``
+(run r26). Its own checks (``make grade-checks``) and its 47 view checks
+passed. The figures are listed below against release 2.1.
+
+==============================  ===================  =====================  ===================
+Figure                          Specification        Release 3.0 (r26)      Release 2.1 (r24)
+==============================  ===================  =====================  ===================
+Clock ``clk``                   1 GHz (3.0)          1.000 ns               1.1198 ns
+Die area                        <= 20,000 um2        19,991.6 um2           19,991.6 um2
+Standard-cell area              (reported)           6,826.3 um2            6,787.2 um2
+Setup slack, func / shift, SS   >= 0                 +27.2 ps / +692 ps     +37.7 ps / +930 ps
+Hold slack, func / shift, FF    >= 0                 +12.3 ps / +12.3 ps    +11.9 ps / +11.9 ps
+Clock slew, TT                  <= 60 ps             24.5 ps                25.0 ps
+Port skew, func, SS             <= 50.0 ps (3.0)     8.9 ps                 13.7 ps
+Power, TT, workload             (reported)           75.6 mW (estimate)     67.8 mW (estimate)
+Leakage, TT                     (reported)           1.395 mW               1.323 mW
+Static drop, VDD / VSS          <= 3% per rail       1.52% / 0.80%          1.35% / 0.71%
+Router and DRC markers          0                    0 and 0                0 and 0
+Standard cells                  about 49,000         58,550, 1,812 spares   57,171, 1,812
+                                                                            spares
+SLVT share                      <= 32%               18.13%                 4.41%
+Scan chain length               <= 300 flops         299                    299
+Spare reach, gates / flops      <= 11 um / 24 um     10.2 um / 20.4 um      10.3 um / 20.7 um
+Coverage, lines / branches      >= 90%               99.8% / 99.1%          99.8% / 99.1%
+Mutants                         (limits)             30 of 30, 20 of 20     30 of 30, 20 of 20
+==============================  ===================  =====================  ===================
+
+The rate goals are met in cycles as in 1.1.1. The bench's hot-spot
+enqueue interval reads 1.0235 cycles against 1.0306 in 2.1, because the
+timer clock stays at 3.2 ns while ``clk`` is faster. The refill-rate bench
+gives 0.977 refills a cycle with one-element buckets in separate words, and
+the aging tests passed once more with both clocks at 1.0 ns. The leakage
+rose by 0.072 mW for 18% of the cells in SLVT, less than the estimate of
+0.2 mW, and the power by 7.8 mW, mostly in the memories at the faster clock.
+
+9.4 Views
+=========
+
+The grade's LEF abstract and pin order have the sha256 of 2.0, and its
+timing models and port windows are its own (integration notes, section 15).
+At a pitch of 13.152 um between two blocks the hold check at a top read
++15.3 ps at FF after 50 top buffers and +404.8 ps of setup at SS, at 1 GHz.
+The routed harness of section 8.1 of the integration notes at the same pitch connected the pair
+through the gap with no router marker and no pin shapes closer than their
+spacing, and read +457.0 ps of setup and +51.2 ps of hold at SS with ideal
+clocks. With the tree builder's default tree, not repaired, it misses hold by
+44.8 ps (2.1: 51.5 ps), so a top repairs its tree as in section 8.2 of those notes.
+
+9.5 Open
+========
+
+* The release run of all four releases from a clean checkout, and a second
+  clean build of 3.0 compared byte for byte, have not been made.
+* The metal-only ECO stage serves 2.1 alone. A fix on the grade needs a
+  variant at 1 GHz, and on the pointer walk (+27.2 ps) no metal-only fix closes
+  at the reach of the islands (specification, section 22.7).
+* The shift-mode hold repair holds only the worst functional path to each
+  endpoint. The functional timing of the finished block stands behind it.
+* The global-route slack of the grade gained only 14 to 17 ps to sign-off on
+  its internal classes, less than the 18 to 32 ps of 2.1.
+* The static drop rests on the memories' own power plus the power of the
+  limits, as in 2.1, and leaves 1.48% on VDD to the chip's grid.
+* Open from 2.1 and unchanged: the timer domain has no spare flop, the reset
+  check does not observe the spare flops, the busiest channel mouth (70% in
+  the grade), channel 3, parity, the cell count above the estimate, the
+  memory estimates, the SPEF ``*DATE`` line and the 12 RTL compare points
+  left to random cycles.
+
+
+------------------------------------------------------------------------------
+10. Release history
+------------------------------------------------------------------------------
+
+This section holds the facts of releases 1.0 to 2.1 that sections 1 to 8 do
+not give.
+
+10.1 Release 1.0
+================
+
+Release 1.0 is commit b1f9f6e (section 1). Its RTL was frozen at commit
+5af9a11 and changed once after that, for the refill engine and parity (commit
+ee6c100), within the frozen outline of 192.24 x 120.15 um (``die_area_um2`` =
+23,097.6). Releases 1.1 and 1.1.1 keep that outline.
+
+The figures of release 1.0 against the targets of the specification are listed
+below. They come from run r11 on commit b1f9f6e, except where another run is
+named. Figures on paths through the memories rest on their typical-only views
+and are estimates.
+
+================================  ==================  ========================
+Figure                            Specification       Release 1.0 (run r11)
+================================  ==================  ========================
+Die area                          <= 20,000 um2       23,097.6 um2,
+                                  (2.0, 2.1)          192.24 x 120.15 um
+Utilization of the core           (reported)          51.9% at freeze, 53.9%
+                                                      with the final RTL
+Standard-cell area                (reported)          6,468.4 um2 (r10)
+Setup slack, func / shift, SS     >= 0                +64.0 ps / +830 ps
+Hold slack, func / shift, FF      >= 0                +11.4 ps / +2.5 ps
+Appends enqueue / grant           <= 1.5 cycles each  2.0833 / 1.5000 (r12,
+                                                      missed)
+Hot bucket enqueue / grant        <= 1.5 cycles each  1.5385 / 1.9293 (r12,
+                                                      missed)
+Workload enqueue / grant          <= 1.5 cycles each  1.0145 / 1.3375
+Sparse enqueue / grant            <= 1.5 cycles each  1.4286 / 1.5000
+Refill, one-element buckets       >= 0.667 a cycle    0.977
+                                                      (``make refill-rates``)
+Refill bursts of 23 across words  24 entries read <=  not in the 1.0 bench
+                                  26 cycles after
+                                  the write
+Grant to handle out               <= 3 cycles         2 cycles
+Enqueue to advertisement          <= 6 cycles         4 cycles
+Clock slew, TT                    <= 60 ps            28.0 ps (r10)
+Static drop, VDD / VSS            <= 3% per rail      1.66% (11.6 mV)
+Power, TT, workload               (reported)          67.2 mW, 53.3 mW of it
+                                                      in memories (estimate)
+Cells                             about 49,000        54,144 placed
+                                                      (``FRONT_BANKS`` = 4,
+                                                      the lowest accepted)
+Spare reach, gates / flops        <= 11 um / 24 um    no spares
+                                  (2.1)
+SLVT share                        <= 32%              3.17%
+Excluded cells                    none                none
+Scan chains                       <= 300 flops        293 to 294 (clk), 18
+                                                      (tclk)
+Outline                           1.6:1 at 52%        192.24 x 120.15 um,
+                                                      51.9% at freeze, 53.9%
+                                                      with the final RTL
+Ports, pins, pin order            as 1.0              released
+Router and DRC markers            0                   0 and 0
+Lines / branches covered          >= 90%              99.8% / 99.0%
+Mutants caught                    26 of 30, 14 of 20  28 of 30, 20 of 20
+Final netlist against the RTL     equivalent          equivalent
+Two clean builds                  the same files      DEF, netlist and
+                                                      database identical (r07,
+                                                      r19), GDS with zero
+                                                      dates identical (r19)
+================================  ==================  ========================
+
+The rates of 1.0 in the appends and hot bucket rows were measured on its RTL
+by the bench runs of 1.1 (run r12). The sign-off of 1.0 does not run them. The
+GDS of 1.0 as released (r11) carries the dates of its build. Built from this
+repository it now has zero dates and is the same from every build.
+
+10.2 Rebuilds and records
+=========================
+
+A clean rebuild at commit 1d04494, after the floorplan came to read its macro
+places from the settings, gave the same DEF, netlist, database and GDS of 1.0
+and 1.1.1 again (run r20). The working build of run r24 recorded the figures
+of 2.1 in ``runs/signoff.csv`` in place of those of 2.0.
+
+10.3 Time of the CI run
+=======================
+
+The times that ``make ci`` took are listed below, against its aim of 20
+minutes. The runs on commits 00328b6 and 002417d were made on the development
+machine with a sign-off running beside them, and the run on commit aed19df
+with the release run r25 beside it. ``make ci`` ends with a count of passed
+and failed steps, which the last column gives where it was recorded.
+
+========  ===============================  ======================  ============
+Commit    Run                              Time                    Steps passed
+========  ===============================  ======================  ============
+4b40c3c   CI                               1,197 s (20.0 minutes)
+ba1c21a   CI                               1,372 s
+6788d62   CI, with the derivative          1,050 s
+00328b6   ``.ci/run``, clean clone, with   1,181 s                 11 of 11
+          the derivative
+002417d   ``.ci/run``, clean clone, with   1,208 s                 11 of 11
+          the derivative
+aed19df   ``.ci/run``, clean clone, with   1,399 s                 12 of 12
+          2.1 and the reach of its spares
+8f84b49   ``.ci/run``, clean clone, with   685 s                   17 of 17
+          the 1 GHz grade, steps side by
+          side
+========  ===============================  ======================  ============
+
+Up to commit aed19df the command could run over its aim. From commit 8f84b49
+the function checks of 1.0 and 1.1.1 and the three early checks run side by
+side, and the run on a clean clone took 685 s with the release run of run r26
+beside it.

@@ -4,8 +4,8 @@ Kirkjufell-PIFO specification
 
 Kirkjufell-PIFO is the push-in first-out scheduler of one 400G egress port of
 the 51.2 Tb/s switch traffic manager, which carries 128 of them. It is one flat
-hardened block (``pifo``) on ASAP7, closed at 893 MHz under the yield-approved
-cell list, with about 49,000 cells, eight single-port 256x64 element banks and
+hardened block (``pifo``) on ASAP7, closed at 893 MHz, and at 1 GHz as the
+speed grade of section 22, under the yield-approved cell list, with about 49,000 cells, eight single-port 256x64 element banks and
 two 1R1W 128x64 pointer tables. It sustains one enqueue and one grant every 1.5
 cycles, which is 400GbE at minimum frames.
 
@@ -1624,3 +1624,234 @@ sign-off power                   41 uW at TT in the workload, 1.3 uW of it
                                  (run r24; about 0.8 uW of leakage from the
                                  Liberty averages over input states)
 ===============================  ==============================================
+
+
+------------------------------------------------------------------------------
+22. The 1 GHz speed grade
+------------------------------------------------------------------------------
+
+Release 3.0 is a speed grade of the compact derivative for a switch whose
+traffic manager runs its core clock at 1 GHz. It carries the function of
+release 1.1.1 in the footprint of release 2.1 (outline, macro places, pins,
+pin order, LEF abstract and spare islands) and is closed from synthesis at a
+``clk`` period of 1.000 ns, so that a chip can take either grade without a
+floorplan change. Every limit of section 20 holds for it except the clock,
+the crossing bound of one core period and the port budgets outside the
+block, which keep their shares of the period. The setup and hold
+uncertainty (35 and 8 ps), the timer clock, scan shift at 100 MHz, the cell
+list and its SLVT limit of 32%, M1 to M7 for signals, the 3% drop, the eight
+rate goals in cycles, the latencies in cycles and the outline stay. The
+memory power used for the static drop scales with the clock to 2.8 mW a bank
+and 1.68 mW a table. The grade's constraints are ``constraints/1g``, its
+settings ``flow/settings_1g.tcl`` (read after those of the derivative), its
+build ``build/compact_1g`` and its sign-off configuration
+``signoff/pifo_1g.toml``.
+
+22.1 Time inside the block
+==========================
+
+The time left inside the block at 1 GHz is the period less the budget
+outside and the setup uncertainty, at SS, as in section 18.4.
+
+======================  ==========  =======  ===========  ========  ===========
+Ports                   Period      Outside  Uncertainty  Inside    At 893 MHz
+======================  ==========  =======  ===========  ========  ===========
+grant, advertisement    1,000 ps    650 ps   35 ps        315 ps    357 ps
+enqueue, ready          1,000 ps    450 ps   35 ps        515 ps    581 ps
+descriptor              1,000 ps    400 ps   35 ps        565 ps    637 ps
+time base               3,200 ps    450 ps   35 ps        2,715 ps  2,661 ps
+======================  ==========  =======  ===========  ========  ===========
+
+The grant and advertisement paths keep 42 ps less inside the block and the
+enqueue paths 66 ps less. The time base keeps 54 ps more, because its
+budget follows the core period while ``tclk`` stays at 3.2 ns.
+
+22.2 Path classes
+=================
+
+The sign-off of release 2.1 (run r24) gives the worst paths of four classes.
+Each loses 119.8 ps at 1 GHz, so each must gain what the table gives.
+
+==================  ================================================  ========  =========
+Class               Worst path of 2.1                                 2.1       To gain
+==================  ================================================  ========  =========
+pointer walk        bank 7 ``rd_out`` to bank 0 ``addr_in``           +37.7 ps  82.1 ps
+bitmap              ``u_bucket.ahead_*`` to ``u_bitmap.later_word``   +45.5 ps  74.3 ps
+ingress             ``u_ingress.read_index`` to ``stage_bucket``      +46.1 ps  73.7 ps
+pick and grant      front banks to ``u_front.u_pick``, grant ports    over      none
+                                                                      +100 ps
+==================  ================================================  ========  =========
+
+The pointer walk is the hardest. The memory's clock to output (240 ps at the
+sign-off derate), its address setup (50 ps) and the uncertainty (35 ps)
+leave 675 ps for about 26 levels and 167 um of wire, where 2.1 spends about
+757 ps. A register in the walk would halve the walk of a long bucket (0.5
+refills a cycle against the 0.667 of section 18.7), and useful skew gains
+nothing, because every bank both launches and captures it. The pick and the
+grant loops take no register either, because an advertisement reflects a
+grant one cycle after it is sampled.
+
+The grade's own report of the classes (``flow/report_classes.tcl``) times
+the placed or globally routed database of a trial at SS alone, in the
+functional or the shift mode with that mode's sign-off constraints read after
+the wires are estimated, so that the port budgets count from this layout's
+mean arrival as they do at sign-off. It gives the worst path of each class
+with its levels and its Vt mix. The classes are those above, the enqueue
+inputs, the ready, advertisement and descriptor outputs, and the worst path
+of all.
+
+22.3 Baseline and levers
+========================
+
+The baseline is the RTL, settings and spares of 2.1, unchanged but for the
+1.000 ns clock, synthesized and taken through placement and global route
+(trial T0 of run r26). Synthesis estimated a miss of 144 ps for 51,125 cells
+(1,120 ps: 69 ps for 50,310). The table gives the worst path of each class
+at SS in the functional mode. In the shift mode every class met by more
+than 680 ps.
+
+==============  ========  =======  ========================  ========  =======
+Class           Placed    Levels   Vt (RVT, LVT, SLVT)       Global    Levels,
+                                                             route     Vt
+==============  ========  =======  ========================  ========  =======
+pointer walk    +28.4 ps  29       0, 1, 28                  -2.8 ps   30, all
+                                                                       SLVT
+bitmap          +26.0 ps  31       6, 13, 12                 +8.0 ps   26
+ingress         +47.1 ps  28       0, 17, 11                 +21.8 ps  28
+pick            +113.1    21       4, 6, 11                  +63.6 ps  24
+grant inputs    +125.0    4        1, 2, 1                   +116.8    4
+enqueue inputs  +29.5 ps  18       3, 2, 13                  +0.6 ps   18
+advertisement   +66.2 ps  4        1, 1, 2                   +35.4 ps  4
+==============  ========  =======  ========================  ========  =======
+
+Global route had no overflow, and 0.4% of the die above 100% (112% at
+worst). The SLVT share was 14.3%, and the cells took 69.9% of the core
+(``Design area`` of the layout's report, macros included).
+
+The levers are taken cheapest first, with the reason from the paths:
+
+1. Threshold voltage costs no area. In the baseline the placement repair had
+   already put 28 of the walk's 29 levels into SLVT, and all 30 after the
+   global-route repair, so Vt has nothing left to give the walk. The bitmap
+   and enqueue paths still held RVT and LVT levels. The share of 14.3% leaves
+   room below 32%. Flops, clock gates and clock buffers stay in RVT or LVT,
+   as the cell list requires.
+2. Sizing and buffering. The repair at the default effort stopped where a
+   further step cost more area than its slack was worth, 2.8 ps short of the
+   walk's end at global route. The repair at high effort (trial T1) sizes and
+   buffers further and rebuilds logic on the worst cones.
+3. Placement within the fixed macro places. The walk runs from any bank to
+   any bank across the row of 160 um, through the multiplexer in the
+   channels, so regions cannot shorten it much. Weights are kept for a class
+   that sizing leaves short.
+4. Clock skew. On the walk's worst pair in T0 the launch clock of bank 7
+   arrived 35.5 ps after the capture clock of bank 3 on the global routes.
+   About 20 ps of that is the 5% derate of the two clock paths, 9.1 ps is
+   given back as their shared part, and the rest comes from bank 7's branch,
+   which holds a ``BUFx4`` where bank 3's holds a ``BUFx12f``. Evening out
+   the tree (not skew on purpose) was tried as trial T2. The enqueue inputs
+   could take useful skew at ``u_ingress.enq_ready``, which is clocked
+   36 ps before the mean.
+5. RTL, last, only for a class that the other levers were seen not to close.
+   For the walk, the change would remove levels without adding a cycle, for
+   example bank selects decoded from registers or a multiplexer for each
+   half of the row.
+
+22.4 Trials
+===========
+
+Trial T1 took every repair from placement on to high effort. At global
+route the walk met by +13.2 ps (25 levels, all SLVT), the bitmap by +33.0 ps
+and the enqueue inputs by +8.0 ps, with no overflow and 0.1% of the die above
+100% (106% at worst). Trial T2 added the evening of the tree after it was
+built. Its one round gained nothing on the placed wires and was taken back,
+so its tree and placement were those of T1, and it was stopped before global
+route. No RTL change was made, because sizing closed every class. The
+figures of the trials are in the record of run r26.
+
+22.5 Budgets
+============
+
+The outline is that of 2.1, so the cells must fit its core. The figures
+below are for T1, the grade as built.
+
+* Area. The floorplan check holds the placed cells to 72% of the core and
+  the placeable density to 66%. Synthesis at 1 GHz started at 63.4% (target
+  63%, 2.1: 63.2%), and T1 placed at 69.2% (2.1: 68.6%) with a placeable
+  density of 62.6% (2.1: 61.6%). At global route T1 used 0.5% more cell area
+  than 2.1, which keeps the spares of 2.1 without any limit raised.
+* SLVT. The share rose from 11.0% after the tree to 18.2% after the
+  global-route repair, against the limit of 32%, and the cell audit of the
+  final netlist reads 18.13% of 58,550 cells, none of them a flop, clock gate
+  or clock buffer. SLVT leaks about ten times as much as LVT, but leakage at
+  TT rose only from 1.323 mW (2.1) to 1.395 mW, against the estimate of about
+  0.2 mW more. Power at TT with the workload rose from
+  67.8 to 75.6 mW, 6.2 mW of it in the memories at the faster clock (run
+  r26).
+* Static drop. The drop analysis of the sign-off adds the memory power of
+  the limits (2.8 mW a bank, 1.68 mW a table) to each memory's own power at
+  the workload's activity, 59.5 mW for the ten memories in all. The drop
+  read 1.52% (10.6 mV) on VDD and 0.80% on VSS, both worst at ``u_tails``
+  (2.1: 1.35% and 0.71%), which leaves 1.48% on VDD to the chip's grid.
+* Hold. Faster cells shorten the hold paths too. Hold at FF met by
+  +12.3 ps in both modes (2.1: +11.9 ps), worst on a scan path from a spare
+  flop, after the repairs of the tree, routing and ECO stages.
+* Scan. The grade keeps the 24 chains of 2.1 (298 or 299 flops on ``clk``,
+  18 on ``tclk``), with 32 places free. No register was added.
+
+22.6 Gate for detailed routing
+==============================
+
+In 2.1 the placed slack (+90.4 ps) fell by about 60 ps to the routed layout,
+and the placement of the derivative repairs only to +35 ps, so a placed gate
+would need that margin raised to it. The grade is judged at global route
+instead, whose slack read 18 to 32 ps below sign-off in the derivative's
+trials and in 2.1. Detailed routing starts only from a global-route slack of
+at least 0 ps with no overflow (``route_start_slack`` in the grade's
+settings). T1 passed it at +16.6 ps (the stage's report, both corners
+loaded) and +8.0 ps (the class report at SS alone).
+
+In the grade the internal classes gained only 14 to 17 ps from global route to
+sign-off (walk +13.2 to +27.2 ps, run r26), and the enqueue inputs 59 ps,
+because their budget counts from the mean arrival of the registers, which the
+global routes placed 36 ps after ``u_ingress.enq_ready``. The gate is kept on
+the stage's report, and it leaves the walk about its global-route slack plus
+14 ps at sign-off. The routed ECO repairs shift-mode hold last, with the shift
+constraints in place of the functional ones. In the first routed layout it
+put a hold buffer on a bank address, and the layout missed setup at sign-off
+by 25.2 ps. That repair now holds every net of a functional path within
+100 ps of setup, and ``make grade`` times the finished block again in the
+functional mode and stops on a setup miss (``flow/final_timing.tcl``).
+
+22.7 Spares at the grade's slack
+================================
+
+The spares keep the islands and the reach check of 2.1 (11 um for gates,
+24 um for flops). With the sign-off derate, a one-gate fix with a spare r um
+away adds 1.05 x (12.6 + 2.1 r) ps (section 21.2), which is 35.9 ps at the
+10.3 um that the layout reaches and 13.2 ps next to the path. A fix on a
+path of sign-off slack S therefore closes only with spares within
+(S / 1.05 - 12.6) / 2.1 um. The table gives that distance for each class at
+the grade's sign-off (run r26).
+
+==============  =========  ==================  ===========================
+Class           Sign-off   One-gate fix        Metal-only fix at 10.3 um
+                slack      reaches
+==============  =========  ==================  ===========================
+pointer walk    +27.2 ps   6.3 um              no
+bitmap          +48.0 ps   15.8 um             yes, light load only
+ingress         +74.3 ps   27.7 um             yes
+enqueue inputs  +66.9 ps   24.3 um             yes
+advertisement   +90.1 ps   34.9 um             yes
+pick            +112.4 ps  45.0 um             yes
+==============  =========  ==================  ===========================
+
+On the pointer walk, and on every path within 35.9 ps of setup, no
+metal-only fix closes at the reach of the islands: a gate closes only within
+6.3 um of the path with a light load, a fix of two levels adds about 8 ps
+more, and a spare flop 20.7 um away adds about 28.2 ps to the path that it
+launches. The islands and the reach check stay as in 2.1, so a fix elsewhere
+keeps the reach of 2.1, and a fix on the walk needs new base layers. The
+metal-only ECO stage (``make eco-metal-signoff``) is set up for 2.1 alone,
+with its settings, constraints and limits, so a fix on the grade would also
+need a variant of that stage at 1 GHz, which does not exist yet.

@@ -37,6 +37,7 @@ r22   spare checks           checks fail, bad  n/a        n/a  n/a       n/a    
 r23   14444e3, trial ECO     --only, 7 PASS    +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 r24   bca96d3, 2.1 layout    SIGNOFF PASS      +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 r25   f49bb57, release run   SIGNOFF PASS x3   +37.7 ps   0    +11.9 ps  0         0    6,787 um2
+r26   5303228, 3.0 grade     SIGNOFF PASS      +27.2 ps   0    +12.3 ps  0         0    6,826 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -102,6 +103,10 @@ The records:
   checkout of commit f49bb57 (``pifo``, ``pifo_eco1`` and ``pifo_compact``
   SIGNOFF PASS), a second clean build of 2.1 with the same DEF, netlist,
   database and GDS, and the CI run with the reach of the spares.
+* ``r26_grade_1g.rst``: release 3.0, the 1 GHz grade of the derivative, its
+  trials at placement and global route, the two routed layouts, the whole
+  sign-off with its record, the own checks, the views and the hold check at a
+  top, with ``grade30_layout.png`` (``make grade-pictures``).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
@@ -111,8 +116,9 @@ which the release runs r16 and r19 passed, and those that the sign-off of
 trial A7 in run r20 recorded for ``pifo_compact`` (release 2.0), against which
 the release run r21 passed. The rows of ``pifo_compact`` now hold the figures
 that the sign-off of release 2.1 recorded in run r24, and those of 2.0 stand
-in the release notes, section 7.5. Later sign-off runs are compared against
-them. Run r10
+in the release notes, section 7.5. The rows of ``pifo_1g`` hold the figures
+that the sign-off of the 1 GHz grade recorded in run r26. Later sign-off runs
+are compared against them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow
