@@ -2,10 +2,14 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Release 2.1 of the ``pifo`` block is commit f49bb57 (section 8). It is
-release 2.0 laid out again with spare cells in its base, so that a fix after
-tape-out changes only metal and via layers, and it is the release to take for
-a chip that places the block in the compact outline. Release 2.0 is commit
+Release 3.0 of the ``pifo`` block is commit a71ccb0 (section 9). It is the
+1 GHz speed grade of the compact derivative, with the function of release
+1.1.1 in the footprint of release 2.1, and it is the release to take for a
+chip that clocks the block at 1 GHz in the compact outline. Release 2.1 is
+commit f49bb57 (section 8). It is release 2.0 laid out again with spare cells
+in its base, so that a fix after tape-out changes only metal and via layers,
+and it is the release to take for a chip that places the block in the compact
+outline at 893 MHz. Release 2.0 is commit
 6788d62 (section 7). It holds the RTL and function of release 1.1.1, laid out
 anew from synthesis in a die of 19,991.6 um2, and 2.1 replaces it in the same
 footprint. Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is
@@ -772,9 +776,10 @@ release 1.1.1 in the footprint of release 2.1 (outline, macro places, pins,
 pin order, LEF abstract and spare islands) and is closed from synthesis at a
 ``clk`` period of 1.000 ns. Its working build signed off with SIGNOFF PASS on
 ``signoff/pifo_1g.toml`` and recorded its figures in ``runs/signoff.csv``
-(run r26). Releases 1.0, 1.1.1 and 2.1 stay as released and are built at the
-head as before. The release run of all four from a clean checkout, which
-makes a commit the release of 3.0, has not been made yet.
+(run r26). Release 3.0 is commit a71ccb0, whose release run from a clean
+checkout (run r27) gave SIGNOFF PASS for ``pifo``, ``pifo_eco1``,
+``pifo_compact`` and ``pifo_1g``. Releases 1.0, 1.1.1 and 2.1 stay as
+released and are built at the head byte for byte as in run r25.
 
 9.1 Reason
 ==========
@@ -857,11 +862,34 @@ spacing, and read +457.0 ps of setup and +51.2 ps of hold at SS with ideal
 clocks. With the tree builder's default tree, not repaired, it misses hold by
 44.8 ps (2.1: 51.5 ps), so a top repairs its tree as in section 8.2 of those notes.
 
-9.5 Open
+9.5 Release run
+===============
+
+One ``make signoff`` from a clean checkout of commit a71ccb0 with an empty
+``HOME`` and an empty build folder took 9,937 s and ended with exit status 0
+(run r27). It gave SIGNOFF PASS for the four configurations, and the own
+checks and views of all four passed (44, 48, 48 and 47 view checks). The
+record of ``pifo_1g`` held the figures of run r26 (27 of 27 items).
+
+9.6 Two clean builds
+====================
+
+The DEF, netlist, database and GDS of 1.0, 1.1.1 and 2.1 in the release run
+equal those of run r25. Those of 3.0 equal those of a second clean build of
+the same commit (``make grade``, 434 s) and of the working build of run r26.
+
+===================  ====================================================================
+File                 sha256, release run and second build
+===================  ====================================================================
+3.0 ``final.def``    ``c3854416deb5db57265dbab1a14f3a874f760e9d1452784d7c3b4d2297d74784``
+3.0 ``final.v``      ``34de302d07f8a78013b826c4eefe0ccafda87eebbe35debb1d1656f7f3e73f34``
+3.0 ``8_final.odb``  ``64372fb94001d9379cce84e8386ae40839d5937c35be40b57801f58fa27c20e0``
+3.0 ``final.gds``    ``4982d141bd3df7e7ed5c4c3f18cb1f4c924d4a02d76c87ee064f421a73405716``
+===================  ====================================================================
+
+9.7 Open
 ========
 
-* The release run of all four releases from a clean checkout, and a second
-  clean build of 3.0 compared byte for byte, have not been made.
 * The metal-only ECO stage serves 2.1 alone. A fix on the grade needs a
   variant at 1 GHz, and on the pointer walk (+27.2 ps) no metal-only fix closes
   at the reach of the islands (specification, section 22.7).

@@ -38,6 +38,7 @@ r23   14444e3, trial ECO     --only, 7 PASS    +37.7 ps   0    +11.9 ps  0      
 r24   bca96d3, 2.1 layout    SIGNOFF PASS      +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 r25   f49bb57, release run   SIGNOFF PASS x3   +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 r26   5303228, 3.0 grade     SIGNOFF PASS      +27.2 ps   0    +12.3 ps  0         0    6,826 um2
+r27   a71ccb0, release run   SIGNOFF PASS x4   +27.2 ps   0    +12.3 ps  0         0    6,826 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -107,6 +108,10 @@ The records:
   trials at placement and global route, the two routed layouts, the whole
   sign-off with its record, the own checks, the views and the hold check at a
   top, with ``grade30_layout.png`` (``make grade-pictures``).
+* ``r27_release_3_0.rst``: the release run of release 3.0 from a clean
+  checkout of commit a71ccb0 (``pifo``, ``pifo_eco1``, ``pifo_compact`` and
+  ``pifo_1g`` SIGNOFF PASS), a second clean build of 3.0 with the same DEF,
+  netlist, database and GDS, and the CI run with the grade.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and

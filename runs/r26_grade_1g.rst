@@ -147,4 +147,4 @@ clocks. With the tree builder's default tree, not repaired, it misses hold by
 
 Rebuilding 2.1 after each change of the flow (``flow/place.tcl`` and
 ``flow/eco.tcl``) gave its DEF, netlist, database and GDS of run r25 again.
-The release run from a clean checkout was not made in this run.
+The release run from a clean checkout is run r27.

@@ -15,10 +15,9 @@ SRAM macros. The block is closed at 893 MHz and, from release 3.0, also as a
 Release 3.0 is the grade for a chip whose traffic manager clocks the block at
 1 GHz in the compact footprint. It has the function of release 1.1.1 and the
 outline, macro places, pins, pin order, LEF abstract and spare islands of
-release 2.1, and is closed from synthesis at a 1.000 ns core clock. Its
-working build gave SIGNOFF PASS on `signoff/pifo_1g.toml` (run r26, `make
-grade-signoff`), but its release run from a clean checkout has not been made,
-so no commit is release 3.0 yet. Release 2.1 (commit f49bb57) is for the compact footprint
+release 2.1, and is closed from synthesis at a 1.000 ns core clock. Release
+3.0 is commit a71ccb0, whose release run from a clean checkout (run r27) gave
+SIGNOFF PASS for `pifo_1g` beside the three earlier configurations. Release 2.1 (commit f49bb57) is for the compact footprint
 at 893 MHz, and release 1.1.1 (commit a454ab1) for a chip that keeps the
 outline and pins of 1.0. The release notes in `doc/release.rst` give 1.0 in
 sections 1 to 4, 1.1 in section 5, and 1.1.1, 2.0, 2.1 and 3.0 in sections 6
@@ -29,15 +28,17 @@ history with the figures of 1.0, the rebuilds and the times of the CI run.
 
 The table gives each target of the specification with the figure measured in
 each release and the run that measured it. Runs are described in `runs/`.
-Release 3.0 figures come from the sign-off of its working build in run r26
-(commits 5303228 to 59ff2e8), which recorded them in `runs/signoff.csv`.
+Release 3.0 figures come from its release run r27 on commit a71ccb0, whose
+sign-off held them equal to those that the working build of run r26 recorded
+in `runs/signoff.csv`, and whose DEF, netlist, database and GDS equal those of
+that build and of a second clean build byte for byte.
 Release 2.1 figures come from its release run r25 on commit f49bb57, whose
 sign-off held them equal to those that the working build of run r24 recorded
 in `runs/signoff.csv`, and whose DEF, netlist, database and GDS equal those of
 that build and of a second clean build byte for byte. Release 1.1.1 figures
 come from its release run r19 on commit a454ab1.
 
-| Target | Specification | Release 3.0 (r26, working build) | Release 2.1 (r25, commit f49bb57) | Release 1.1.1 (r19, commit a454ab1) |
+| Target | Specification | Release 3.0 (r27, commit a71ccb0) | Release 2.1 (r25, commit f49bb57) | Release 1.1.1 (r19, commit a454ab1) |
 |---|---|---|---|---|
 | Die area | at most 20,000 um2 for 2.1 and 3.0 | 19,991.6 um2, as 2.1 | 19,991.6 um2, 178.848 x 111.78 um, 1.6000 | 23,097.6 um2 |
 | Utilization of the core | (reported) | 69.7% | 69.5% | 59.3% |
@@ -67,7 +68,7 @@ come from its release run r19 on commit a454ab1.
 | Coverage, lines / branches | at least 90% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.1% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent (patched RTL) |
-| Two clean builds | the same files | not yet made (release run to come) | DEF, netlist, database and GDS identical (r25, and the working build of r24) | DEF, netlist, database and GDS identical (r19) |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r27, and the working build of r26) | DEF, netlist, database and GDS identical (r25, and the working build of r24) | DEF, netlist, database and GDS identical (r19) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
@@ -105,13 +106,13 @@ Open in releases 1.1.1 and 2.1:
   with a light load, and one of two levels does not (specification, section
   21.2). The timer domain of 2.1 has no spare flop.
 
-Release 3.0 is signed off on its working build (run r26): the whole sign-off
-at 1 GHz, the own checks, the 47 view checks with the LEF and pin order of 2.0,
-and the hold check at a top passed, with no RTL change and the spares of 2.1 in
-place. Open in release 3.0, besides the points of 2.1 that it shares:
+Release 3.0 gave SIGNOFF PASS at 1 GHz in one `make signoff` from a clean
+checkout with the three earlier releases (run r27), with its own checks, its
+47 view checks (the LEF and pin order of 2.0) and the hold check at a top, no
+RTL change and the spares of 2.1 in place. Two clean builds gave the same DEF,
+netlist, database and GDS. Open in release 3.0, besides the points of 2.1
+that it shares:
 
-- Release 3.0 has no release run from a clean checkout yet, and no second
-  clean build compared byte for byte.
 - On the pointer walk of 3.0 (+27.2 ps at sign-off) no metal-only fix closes
   at the reach of the spare islands, and the metal-only ECO stage serves 2.1
   alone (specification, section 22.7).
