@@ -156,7 +156,8 @@ its final netlist equal to the synthesized one. Release 2.0 is built from its
 release commit 6788d62.
 
 `make grade` builds release 3.0 from synthesis at 1.000 ns in
-`build/compact_1g` and proves its final netlist equal to the synthesized one.
+`build/compact_1g`, times the finished block again in the functional mode,
+and proves its final netlist equal to the synthesized one.
 `make grade-signoff` runs the sign-off of `signoff/pifo_1g.toml`, the own
 checks of the grade (`make grade-checks`) and its hand-off views.
 
