@@ -338,7 +338,7 @@ The clocks are listed below.
 Clock     Function    Shift mode   Note
 ========  ==========  ===========  ============================================
 ``clk``   1.1198 ns   10 ns        enters at the south centre
-``tclk``  3.2 ns      10 ns        asynchronous to ``clk``, must stay slower
+``tclk``  3.2 ns      10 ns        asynchronous to ``clk``, at least 2.30 ns
 ========  ==========  ===========  ============================================
 
 The insertion delay from each clock pin to the block's registers, as the
@@ -358,8 +358,13 @@ Clock     SS, min to max     TT, min to max     FF, min to max     Run
 cycle and keeps counting through a timer reset of the block. It is captured
 on ``tclk`` next to its pins and crosses into ``clk`` on sixteen two-flop
 synchronizers. The path from the capture flops to the first stage is bounded
-by one ``clk`` period, so every sample is one of two successive counts. No
-timing relation between ``tclk`` and ``clk`` is needed at the top.
+by one ``clk`` period with no minimum, so the bits of one sample can differ in
+age by that period plus the spread of both trees. Every sample is then one of
+two successive counts, and the count advances by at most one between samples,
+only while the ``tclk`` period is at least 2.30 ns at 893 MHz and 2.04 ns at
+1 GHz (specification, section 11.3). A ``tclk`` just slower than ``clk`` works
+only in simulation. No other timing relation between ``tclk`` and ``clk`` is
+needed at the top.
 
 
 ------------------------------------------------------------------------------

@@ -117,6 +117,9 @@ The block holds at most ``DEPTH`` + 2,048 elements, which is 2,080 at a depth of
 * a configuration packet waits because the reply buffer is full (section 4.2);
 * the core reset is asserted (section 10).
 
+``enq_ready`` can also be low for a few cycles while the head of the ingress
+waits for the insert port or the operation queue.
+
 Transfers are handled in arrival order, so an element or packet waiting at the
 head of the ingress also holds back every transfer behind it. Note that a
 configuration packet is held off too while the queue is full. An element that
@@ -239,8 +242,8 @@ Signal           Bits   Value for a granted handle
 The eligible time sent is the one held with the element at the grant. It equals
 ``enq_elig``, except for an element whose eligible time had passed and was
 rewritten as the current time by the rules of section 7.3. A checker therefore
-accepts a value v when (now - v) mod 2^16 is below 2^15 and v is no earlier than
-the time at which the element became eligible.
+accepts v equal to ``enq_elig``, or a rewritten v no earlier than the time at
+which the element became eligible and no later than now.
 
 The data outputs are not specified while ``desc_valid`` is low.
 
@@ -255,8 +258,9 @@ replies never compete for the output. Replies leave in the order of their
 packets, and every packet gets exactly one reply.
 
 Without contention (``enq_ready`` high, no transfer in the two cycles before the
-packet and no granted handle launched meanwhile) a reply is launched at most
-8 cycles after its packet's transfer.
+packet, no granted handle launched meanwhile and no element ahead of it waiting
+in the ingress) a reply is launched at most 8 cycles after its packet's
+transfer.
 
 
 ------------------------------------------------------------------------------
@@ -461,9 +465,11 @@ through the timing of the advertisement.
 (3.2 ns) and one bit changing at a time. The block captures it on ``tclk``,
 passes it to ``clk`` through sixteen two-flop synchronizers and converts it to a
 binary count, here called now. now follows ``time_gray`` by at most four ticks.
-The count must advance by at most one between two ``clk`` edges, so ``tclk``
-must stay slower than ``clk``. This holds for a faster timer clock in a
-testbench too.
+The count must advance by at most one between two ``clk`` samples. In silicon
+the bits of one sample can differ in age by one ``clk`` period plus the spread
+of the clock trees, so the ``tclk`` period must be at least 2.30 ns at 893 MHz
+and 2.04 ns at 1 GHz (specification, section 11.3). In simulation the bits
+have no skew, and ``tclk`` only needs to stay slower than ``clk``.
 
 now is used only while the time is valid. The time becomes invalid at a core
 reset and at a timer reset. It becomes valid again once four successive ``clk``
@@ -475,8 +481,8 @@ element becomes eligible.
 ===============
 
 An element is eligible when (now - eligible time) mod 2^16 is below 2^15. An
-eligible time more than 2^15 - 1 ticks ahead of the time base is therefore taken
-as already passed. Every front-array entry keeps an eligible bit that is set once
+eligible time more than 2^15 ticks ahead of the time base is therefore taken as
+already passed. Every front-array entry keeps an eligible bit that is set once
 the entry is eligible and stays set until it leaves. An element in the front
 array becomes eligible no earlier than ``time_gray`` shows its eligible time,
 and no later than four ticks after that while the time is valid.
@@ -516,7 +522,9 @@ configuration packet to reply              none        none        at most 8
 =========================================  ==========  ==========  ============
 
 The enqueue latency applies to an element that lands in the front array, is
-eligible on arrival and is among the two lowest eligible ranks.
+eligible on arrival and is among the two lowest eligible ranks. A configuration
+packet ahead of the element is contention, and the bound then counts from its
+reply.
 
 
 ------------------------------------------------------------------------------

@@ -642,7 +642,8 @@ synchronized timer reset.
 ==============
 
 The crossings are listed below. Each is bounded by a maximum delay of one
-``clk`` period (1.1198 ns), with the hold check removed.
+``clk`` period (1.1198 ns, and 1.000 ns in the grade of section 22), with the
+hold check removed.
 
 ==========================  ==================================  ====================
 Crossing                    Scheme                              Bound
@@ -654,11 +655,32 @@ timer reset to ``clk``      ``sync_2ff``                        one ``clk`` peri
 ``trst_n`` to ``tclk``      ``pifo_reset_sync``                 one ``clk`` period
 ==========================  ==================================  ====================
 
-The time base crosses safely because a Gray count changes one bit at a time, and
-the bound keeps the skew between bits below one ``tclk`` period, so every sample
-is one of two successive counts. The capture flops have no reset. The time-valid
-flag is set again once four successive samples each equal the previous one or
-exceed it by exactly one. While it is clear, now holds its last value and no
+The time base crosses safely while every sample is one of two successive counts,
+because a Gray count changes one bit at a time. The bound has no minimum and
+ignores the clock latency, so the bits of one sample can differ in age by one
+``clk`` period plus the spread of the ``clk`` tree at the first stages and of the
+``tclk`` tree at the capture flops. A sample is one of two successive counts
+while that skew is below the ``tclk`` period, and the count advances by at most
+one between two samples while the ``tclk`` period exceeds the ``clk`` period
+plus the skew. The shortest ``tclk`` period in silicon is therefore twice the
+``clk`` period plus both spreads. The table below takes each spread as the
+whole range of the tree's insertion delay at SS in the timing models, which
+bounds that of the synchronizer and capture flops.
+
+=========  ==========  ===========  ============  ================  ==========
+Grade      ``clk``     ``clk``      ``tclk``      Shortest          Run
+           period      spread       spread        ``tclk`` period
+=========  ==========  ===========  ============  ================  ==========
+893 MHz    1.1198 ns   48.6 ps      1.9 ps        2.30 ns           r19, 1.1.1
+893 MHz    1.1198 ns   36.8 ps      2.3 ps        2.28 ns           r24, 2.1
+1 GHz      1.000 ns    32.7 ps      3.5 ps        2.04 ns           r26, 3.0
+=========  ==========  ===========  ============  ================  ==========
+
+The rated 3.2 ns leaves 0.90 ns of margin at 893 MHz and 1.16 ns at 1 GHz. A
+``tclk`` just slower than ``clk`` works only in simulation, where the bits have
+no skew. Sections 9 and 18.8 give the sweep's figures down to that case. The
+capture flops have no reset. The time-valid flag is set again once four
+successive samples each equal the previous one or exceed it by exactly one. While it is clear, now holds its last value and no
 eligible bit is set.
 
 
