@@ -20,10 +20,21 @@ SHELL        = /bin/bash
 
 # The 1 GHz grade, built in build/compact_1g, has constraints of its own in
 # constraints/1g, beside the 893 MHz files, and its sign-off in
-# build/signoff/pifo_1g.
+# build/signoff/pifo_31. The sign-offs of the derivative and of release 1.2
+# are in build/signoff/pifo_22 and pifo_12.
 ifneq ($(filter build/compact_1g%,$(BUILD)),)
 CONSTRAINTS ?= constraints/1g
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_1g
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_31
+endif
+ifeq ($(patsubst %/,%,$(BUILD)),build/compact)
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_22
+endif
+ifeq ($(patsubst %/,%,$(BUILD)),build/full)
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_12
+endif
+# Release 1.0 keeps its own constraints, whose chain 23 holds tclk flops alone.
+ifeq ($(patsubst %/,%,$(BUILD)),build/pifo)
+CONSTRAINTS ?= constraints/1.0
 endif
 CONSTRAINTS ?= constraints
 
@@ -56,18 +67,17 @@ include tools/tools.mk
 include tests/checks.mk
 include flow/handoff.mk
 
-# Release 1.1, a functional ECO on the routed 1.0 database in its own build
-include eco/eco.mk
+# The patched sources of releases 1.2, 2.2 and 3.1
+include fix/fix.mk
 
-# The compact derivative, the function of 1.1.1 in a smaller outline: release
-# 2.1 with spare cells at the head, release 2.0 at its release commit
+# Release 1.2 in the outline of release 1.0
+include flow/full.mk
+
+# The compact derivative with spare cells, release 2.2
 include flow/compact.mk
 
-# The 1 GHz speed grade of the derivative, release 3.0
+# The 1 GHz speed grade of the derivative, release 3.1
 include flow/grade.mk
-
-# Metal-only changes on the spare cells of release 2.1
-include flow/eco_metal.mk
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -155,8 +165,8 @@ ci:
 
 # The whole sign-off, then the project's own checks of the final netlist and
 # the hand-off views, which read the sign-off's parasitics, for release 1.0,
-# release 1.1.1, release 2.1 and release 3.0. All run even when one fails, and make fails
-# if any did.
+# release 1.2, release 2.2 and release 3.1. All run even when one fails, and
+# make fails if any did.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
@@ -164,7 +174,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final MEASURE_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory full-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status

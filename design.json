@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/pifo_func.sdc"
+      "constraints/1.0/pifo_func.sdc"
     ]
   },
   "goal": null,

@@ -55,8 +55,9 @@ for {set chain 0} {$chain < 23} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
+lappend core_scan_in "scan_in\[23\]"
 
-# Core domain, chains 0 to 22 and the functional ports
+# Core domain, chains 0 to 22, the input of chain 23 and the functional ports
 set core_inputs  [get_ports [concat $core_scan_in {rst_n enq_valid enq_cfg enq_handle[*] enq_rank[*]
     enq_elig[*] gnt_valid gnt_sel}]]
 set core_outputs [get_ports [concat $core_scan_out {enq_ready adv_valid[*] adv_handle0[*]
@@ -66,8 +67,8 @@ set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 
-# Timer domain, chain 23 and the time base
-set timer_inputs [get_ports {scan_in[23] trst_n time_gray[*]}]
+# Timer domain, the output of chain 23 and the time base
+set timer_inputs [get_ports {trst_n time_gray[*]}]
 set_input_delay  {*}$timer -max 4000 $timer_inputs
 set_input_delay  {*}$timer -min 0    $timer_inputs
 set_output_delay {*}$timer -max 4000 [get_ports {scan_out[23]}]

@@ -1,26 +1,26 @@
 # ==============================================================================
-# compact.mk    Compact derivative of release 1.1.1
+# compact.mk    Compact derivative, release 2.2
 # ==============================================================================
 
 COMPACT_BUILD    ?= build/compact
-COMPACT_SIGNOFF   = build/signoff/$(DESIGN)_compact
+COMPACT_SIGNOFF   = build/signoff/$(DESIGN)_22
 COMPACT_MAKE      = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD)
 
-# The derivative lays out the patched RTL of release 1.1.1 from synthesis, in
-# an outline of its own.
+# The derivative lays out the patched RTL from synthesis, in an outline of its
+# own.
 # The 1 GHz grade reads its own settings after the derivative's.
 ifneq ($(filter build/compact_1g%,$(BUILD)),)
 LAYOUT_SETTINGS ?= flow/settings_compact.tcl flow/settings_1g.tcl
 endif
 ifneq ($(filter build/compact%,$(BUILD)),)
-RTL := $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+RTL := $(sort $(wildcard $(FIX_SRC)/rtl/*.sv))
 LAYOUT_SETTINGS ?= flow/settings_compact.tcl
 else
 
 .PHONY: compact compact-checks compact-signoff
 
 # The layout to GDS, with the final netlist proved against the synthesized one
-compact: eco-sources
+compact: fix-sources
 	@$(COMPACT_MAKE) final
 	@$(COMPACT_MAKE) equivalence NETLIST=$(COMPACT_BUILD)/final.v
 
@@ -35,7 +35,7 @@ define derivative_checks
 	    scan-check reset-check cell-audit layout-measure || status=1; \
 	$(PYTHON) scripts/spare_reach.py --build $(2) --settings flow/settings_compact.tcl \
 	    --report $(2)/checks/spare_reach.txt || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -I $(CURDIR) -f $(CURDIR)/tools/tools.mk -f tests/checks.mk \
+	$(MAKE) --no-print-directory -C $(FIX_SRC) -I $(CURDIR) -f $(CURDIR)/tools/tools.mk -f tests/checks.mk \
 	    refill-rates CHECKS=$(CURDIR)/$(2)/checks PLATFORM_DIR=$(PLATFORM_DIR) || status=1; \
 	exit $$status
 endef
@@ -54,12 +54,12 @@ endef
 compact-checks: compact
 	$(call derivative_checks,$(COMPACT_MAKE),$(COMPACT_BUILD),$(COMPACT_SIGNOFF))
 
-# Release 2.1 at the head
+# Release 2.2
 compact-signoff: compact
-	$(call derivative_signoff,signoff/$(DESIGN)_compact.toml,compact-checks,$(COMPACT_MAKE))
+	$(call derivative_signoff,signoff/$(DESIGN)_22.toml,compact-checks,$(COMPACT_MAKE))
 
 # make compact-TARGET makes TARGET in the derivative's build.
-compact-%: eco-sources
+compact-%: fix-sources
 	@$(COMPACT_MAKE) $*
 
 endif

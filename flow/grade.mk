@@ -1,5 +1,5 @@
 # ==============================================================================
-# grade.mk    1 GHz speed grade of the compact derivative (release 3.0)
+# grade.mk    1 GHz speed grade of the compact derivative, release 3.1
 # ==============================================================================
 
 # The grade lays out the RTL of the derivative from synthesis at a 1.000 ns
@@ -9,7 +9,7 @@
 # flow/compact.mk).
 
 GRADE_BUILD    ?= build/compact_1g
-GRADE_SIGNOFF   = build/signoff/$(DESIGN)_1g
+GRADE_SIGNOFF   = build/signoff/$(DESIGN)_31
 GRADE_MAKE      = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD)
 
 ifeq ($(filter build/compact%,$(BUILD)),)
@@ -18,21 +18,21 @@ ifeq ($(filter build/compact%,$(BUILD)),)
 
 # The layout to GDS, timed again in the functional mode, with the final netlist
 # proved against the synthesized one
-grade: eco-sources
+grade: fix-sources
 	@$(GRADE_MAKE) final final-timing
 	@$(GRADE_MAKE) equivalence NETLIST=$(GRADE_BUILD)/final.v
 
-# The own checks of the final netlist, with the spares of 2.1 held to their
-# reach of 2.1
+# The own checks of the final netlist, with the spares held to the reach of
+# the derivative
 grade-checks: grade
 	$(call derivative_checks,$(GRADE_MAKE),$(GRADE_BUILD),$(GRADE_SIGNOFF))
 
-# Release 3.0
+# Release 3.1
 grade-signoff: grade
-	$(call derivative_signoff,signoff/$(DESIGN)_1g.toml,grade-checks,$(GRADE_MAKE))
+	$(call derivative_signoff,signoff/$(DESIGN)_31.toml,grade-checks,$(GRADE_MAKE))
 
 # make grade-TARGET makes TARGET in the grade's build.
-grade-%: eco-sources
+grade-%: fix-sources
 	@$(GRADE_MAKE) $*
 
 endif

@@ -6,9 +6,10 @@ TIMER        ?= sta -no_init -no_splash -exit
 PYTHON       ?= python3
 
 # Release 1.0 stands in build/pifo with its sign-off in build/signoff/pifo.
-# Any other build folder, such as an ECO's build/eco1, takes its sign-off from
-# build/signoff/pifo_eco1, its database from final.odb, and is held to the
-# views of release 1.0, whose pins it must keep.
+# Release 1.2 (build/full) is laid out from synthesis in the outline of 1.0,
+# reads 8_final.odb and is held to the views of 1.0, whose pins it must keep.
+# Any other build folder, such as an ECO's build/eco1 at the commits that
+# build it, takes its database from final.odb and is held to the same views.
 # A compact build (build/compact, or a trial such as build/compact_stacks) is
 # laid out from synthesis with pins of its own. It reads 8_final.odb, has no
 # frozen start, and keeps the pin order of 1.0 along each edge.
@@ -16,21 +17,23 @@ RELEASE_BUILD    = build/$(DESIGN)
 IS_RELEASE       = $(filter $(RELEASE_BUILD),$(patsubst %/,%,$(BUILD)))
 IS_COMPACT       = $(filter build/compact%,$(patsubst %/,%,$(BUILD)))
 IS_GRADE         = $(filter build/compact_1g%,$(patsubst %/,%,$(BUILD)))
-OWN_LAYOUT       = $(or $(IS_RELEASE),$(IS_COMPACT))
+IS_FULL          = $(filter build/full%,$(patsubst %/,%,$(BUILD)))
+OWN_OUTLINE      = $(or $(IS_RELEASE),$(IS_COMPACT))
+OWN_LAYOUT       = $(or $(OWN_OUTLINE),$(IS_FULL))
 SIGNOFF_DIR     ?= build/signoff/$(if $(IS_RELEASE),$(DESIGN),$(DESIGN)_$(notdir $(patsubst %/,%,$(BUILD))))
 FINAL_ODB       ?= $(if $(OWN_LAYOUT),$(BUILD)/8_final.odb,$(BUILD)/final.odb)
 SCAN_CHAINS     ?= $(BUILD)/scan_chains.txt
-RELEASE_HANDOFF ?= $(if $(OWN_LAYOUT),,$(RELEASE_BUILD)/handoff)
-FROZEN_START    ?= $(if $(OWN_LAYOUT),,$(RELEASE_BUILD)/final.def)
+RELEASE_HANDOFF ?= $(if $(OWN_OUTLINE),,$(RELEASE_BUILD)/handoff)
+FROZEN_START    ?= $(if $(OWN_OUTLINE),,$(RELEASE_BUILD)/final.def)
 EDGE_ORDER      ?= $(if $(IS_COMPACT),$(RELEASE_BUILD)/handoff/$(DESIGN).pins)
 # The release whose columns of the boundary note's window table describe this
-# build: 1.0 for build/pifo, 3.0 for the 1 GHz grade, 2.1 for any other
-# compact build, the ECO's release for any other build.
-RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_GRADE),3.0,$(if $(IS_COMPACT),2.1,$(ECO_RELEASE))))
-# Release 2.1 replaces 2.0 in its footprint. Its LEF and pin order must be
-# those of 2.0 byte for byte, and its windows no tighter than the 2.0 columns
-# of the note, except where its own section of the notes lists them. The
-# 1 GHz grade keeps the LEF and pin order of 2.0 too, but its windows are
+# build: 1.0 for build/pifo, 1.2 for build/full, 3.1 for the 1 GHz grade and
+# 2.2 for any other compact build.
+RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_GRADE),3.1,$(if $(IS_COMPACT),2.2,$(if $(IS_FULL),1.2))))
+# Release 2.2 replaces 2.0 and 2.1 in their footprint. Its LEF and pin order
+# must be those of 2.0 byte for byte, and its windows no tighter than the 2.0
+# columns of the note, except where its own section of the notes lists them.
+# The 1 GHz grade keeps the LEF and pin order of 2.0 too, but its windows are
 # those of its own period, held to its own columns alone.
 DROP_IN         ?= $(if $(IS_COMPACT),flow/views_2.0.txt)
 OWN_WINDOWS     ?= $(if $(IS_GRADE),--own-windows)

@@ -140,25 +140,36 @@ set timer_flops [lsort -command serpentine_order $timer_flops]
 
 set clock_chains [expr {$scan_chain_count - 1}]
 set total        [llength $clock_flops]
+set timer_count  [llength $timer_flops]
+if {$timer_count > $scan_chain_max} {
+    error "$timer_count $scan_timer_clock flops do not fit one chain of at most $scan_chain_max"
+}
+if {$total > $scan_chain_count * $scan_chain_max - $timer_count} {
+    error "$total $scan_clock flops do not fit $scan_chain_count chains of at most $scan_chain_max"
+}
+if {$scan_timer_chain != $clock_chains} {
+    error "the timer chain must be the last one"
+}
+
+# The clk flops fill the other chains evenly. Where they do not fit there,
+# the timer chain takes the first of them, nearest the south edge, ahead of
+# its own flops. Its output then stays on tclk, and its one crossing is from
+# clk, whose later tree keeps the hold of that shift path.
+set borrowed 0
 if {$total > $clock_chains * $scan_chain_max} {
-    error "$total $scan_clock flops do not fit $clock_chains chains of at most $scan_chain_max"
+    set all      [expr {$total + $timer_count}]
+    set borrowed [expr {$total - $clock_chains * ($all / $scan_chain_count) - min($all % $scan_chain_count, $clock_chains)}]
 }
-if {[llength $timer_flops] > $scan_chain_max} {
-    error "[llength $timer_flops] $scan_timer_clock flops do not fit one chain of at most $scan_chain_max"
-}
-set share        [expr {$total / $clock_chains}]
-set extra        [expr {$total % $clock_chains}]
+set share        [expr {($total - $borrowed) / $clock_chains}]
+set extra        [expr {($total - $borrowed) % $clock_chains}]
 set chains       {}
-set start        0
+set start        $borrowed
 for {set chain 0} {$chain < $clock_chains} {incr chain} {
     set length [expr {$share + ($chain < $extra)}]
     lappend chains [lrange $clock_flops $start [expr {$start + $length - 1}]]
     incr start $length
 }
-if {$scan_timer_chain != $clock_chains} {
-    error "the timer chain must be the last one"
-}
-lappend chains $timer_flops
+lappend chains [concat [lrange $clock_flops 0 [expr {$borrowed - 1}]] $timer_flops]
 
 # Move the last flop that is no first stage to the end of the chain.
 set ordered {}

@@ -1,21 +1,22 @@
 {
   "top": "pifo",
   "files": [
-    "build/eco1/src/rtl/sync_2ff.sv",
-    "build/eco1/src/rtl/pifo_reset_sync.sv",
-    "build/eco1/src/rtl/clock_gate.sv",
-    "build/eco1/src/rtl/sram_sp_256x64.sv",
-    "build/eco1/src/rtl/sram_1r1w_128x64.sv",
-    "build/eco1/src/rtl/pifo_time.sv",
-    "build/eco1/src/rtl/pifo_ingress.sv",
-    "build/eco1/src/rtl/pifo_bitmap.sv",
-    "build/eco1/src/rtl/pifo_bucket.sv",
-    "build/eco1/src/rtl/pifo_config.sv",
-    "build/eco1/src/rtl/pifo_front_bank.sv",
-    "build/eco1/src/rtl/pifo_pick.sv",
-    "build/eco1/src/rtl/pifo_grant.sv",
-    "build/eco1/src/rtl/pifo_front.sv",
-    "build/eco1/src/rtl/pifo.sv"
+    "build/fix/src/rtl/sync_2ff.sv",
+    "build/fix/src/rtl/pifo_reset_sync.sv",
+    "build/fix/src/rtl/clock_gate.sv",
+    "build/fix/src/rtl/sram_sp_256x64.sv",
+    "build/fix/src/rtl/sram_1r1w_128x64.sv",
+    "build/fix/src/rtl/pifo_time.sv",
+    "build/fix/src/rtl/pifo_ingress.sv",
+    "build/fix/src/rtl/pifo_bitmap.sv",
+    "build/fix/src/rtl/pifo_bucket.sv",
+    "build/fix/src/rtl/pifo_config.sv",
+    "build/fix/src/rtl/pifo_front_bank.sv",
+    "build/fix/src/rtl/pifo_pick.sv",
+    "build/fix/src/rtl/pifo_grant.sv",
+    "build/fix/src/rtl/pifo_window.sv",
+    "build/fix/src/rtl/pifo_front.sv",
+    "build/fix/src/rtl/pifo.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,18 +46,18 @@
   "bench": {
     "top": "pifo_tb",
     "files": [
-      "build/eco1/src/tb/pifo_model.sv",
-      "build/eco1/src/tb/pifo_tb.sv"
+      "build/fix/src/tb/pifo_model.sv",
+      "build/fix/src/tb/pifo_tb.sv"
     ],
     "inc": [],
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=latency+appends",
+      "+test=latency+appends+evictions",
       "+test=grants+sparse",
       "+test=fill+banks",
       "+test=order+hot+quick",
-      "+test=refill+burst+switch",
+      "+test=refill+burst+switch+pairs+relist+reach",
       "+test=config+parity",
       "+test=reset_core",
       "+test=reset_timer",
@@ -66,7 +67,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco1/src/tb/pifo_model.sv",
+  "model": "build/fix/src/tb/pifo_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64"

@@ -581,15 +581,27 @@ def check_scan(results, settings, layout, masters):
     results.check("chain length", max(lengths) <= limit,
                   f"{min(lengths)} to {max(lengths)} flops (limit {limit})")
 
+    # The timer chain ends on every tclk flop. Ahead of them it may hold clk
+    # flops that the other chains have no room for, and only when they are full.
     mixed = []
     for chain, members in enumerate(chains):
-        wanted = settings["scan_timer_clock"] if chain == timer_chain else settings["scan_clock"]
-        if any(domain[n] != wanted for n in members):
+        clocks = [domain[n] for n in members]
+        if chain == timer_chain:
+            timer_count = clocks.count(settings["scan_timer_clock"])
+            borrowed_count = len(clocks) - timer_count
+            if clocks[borrowed_count:] != [settings["scan_timer_clock"]] * timer_count or \
+                    any(c != settings["scan_clock"] for c in clocks[:borrowed_count]):
+                mixed.append(chain)
+        elif any(c != settings["scan_clock"] for c in clocks):
             mixed.append(chain)
     timer_flops = sum(1 for d in domain.values() if d == settings["scan_timer_clock"])
-    results.check("chain clocks", not mixed and timer_flops == len(chains[timer_chain]),
-                  f"chain {timer_chain} holds the {timer_flops} {settings['scan_timer_clock']} flops alone, "
-                  f"the others {settings['scan_clock']}" if not mixed else f"mixed chains {mixed}")
+    clock_flops = sum(1 for d in domain.values() if d == settings["scan_clock"])
+    borrowed = len(chains[timer_chain]) - timer_flops
+    needed = clock_flops > (count - 1) * limit
+    results.check("chain clocks", not mixed and borrowed >= 0 and (borrowed == 0 or needed),
+                  f"chain {timer_chain} holds the {timer_flops} {settings['scan_timer_clock']} flops"
+                  + (f" behind {borrowed} {settings['scan_clock']} flops" if borrowed else " alone")
+                  + f", the others {settings['scan_clock']}" if not mixed else f"mixed chains {mixed}")
 
     first_stages = []
     for chain, members in enumerate(chains):

@@ -34,14 +34,16 @@ finished() {
     return $status
 }
 
-# The patched sources of release 1.1, which the derivative lays out too
-step eco-sources make eco-sources eco/design.json
+# The patched sources of releases 2.2 and 3.1
+step fix-sources make fix-sources
 
-# The block, the derivative and its 1 GHz grade go through global placement
-# side by side, while the bench runs.
+# The block, release 1.2, the derivative and its 1 GHz grade go through
+# global placement side by side, while the bench runs.
 mkdir -p build/ci
 make place BUILD=$BUILD > build/ci/place.log 2>&1 &
 place_block=$!
+make full-place > build/ci/full_place.log 2>&1 &
+place_full=$!
 make compact-place > build/ci/compact_place.log 2>&1 &
 place_compact=$!
 make grade-place > build/ci/grade_place.log 2>&1 &
@@ -57,15 +59,18 @@ step placement  finished build/ci/place.log $place_block
 step floorplan  make layout-check BUILD=$BUILD
 step equivalence make equivalence BUILD=$BUILD NETLIST=$BUILD/placed.v
 
-# Release 1.1: the function of the patched sources, once the placements are
-# done
+# The function of the patched sources, once the placements are done
+step full-placement finished build/ci/full_place.log $place_full
 step compact-placement finished build/ci/compact_place.log $place_compact
 step grade-placement finished build/ci/grade_place.log $place_grade
-signoff run signoff/pifo_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out $SIGNOFF_OUT/ci_eco_function > build/ci/eco_function.log 2>&1 &
-function_eco=$!
+signoff run signoff/pifo_22.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out $SIGNOFF_OUT/ci_fix_function > build/ci/fix_function.log 2>&1 &
+function_fix=$!
 
-# Release 2.1, the derivative with spares, and release 3.0, its 1 GHz grade
+# Release 1.2 in the outline of 1.0, release 2.2, the derivative with spares,
+# and release 3.1, its 1 GHz grade
+step full-floorplan make full-layout-check
+step full-equivalence make full-equivalence NETLIST=build/full/placed.v
 step compact-floorplan make compact-layout-check
 step compact-reach python3 scripts/spare_reach.py --build build/compact --settings flow/settings_compact.tcl \
     --def build/compact/placed.def
@@ -78,18 +83,22 @@ step grade-equivalence make grade-equivalence NETLIST=build/compact_1g/placed.v
 # Constraints and taps on the placed designs, side by side
 signoff run signoff/pifo.toml --early $BUILD/placed.def --out $SIGNOFF_OUT/ci_early > build/ci/early.log 2>&1 &
 early_block=$!
-signoff run signoff/pifo_compact.toml --early build/compact/placed.def --out $SIGNOFF_OUT/ci_compact_early \
+signoff run signoff/pifo_12.toml --early build/full/placed.def --out $SIGNOFF_OUT/ci_full_early \
+    > build/ci/full_early.log 2>&1 &
+early_full=$!
+signoff run signoff/pifo_22.toml --early build/compact/placed.def --out $SIGNOFF_OUT/ci_compact_early \
     > build/ci/compact_early.log 2>&1 &
 early_compact=$!
-signoff run signoff/pifo_1g.toml --early build/compact_1g/placed.def --out $SIGNOFF_OUT/ci_grade_early \
+signoff run signoff/pifo_31.toml --early build/compact_1g/placed.def --out $SIGNOFF_OUT/ci_grade_early \
     > build/ci/grade_early.log 2>&1 &
 early_grade=$!
 step early finished build/ci/early.log $early_block
+step full-early finished build/ci/full_early.log $early_full
 step compact-early finished build/ci/compact_early.log $early_compact
 step grade-early finished build/ci/grade_early.log $early_grade
 
 step function finished build/ci/function.log $function_block
-step eco-function finished build/ci/eco_function.log $function_eco
+step fix-function finished build/ci/fix_function.log $function_fix
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

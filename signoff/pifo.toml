@@ -21,11 +21,11 @@ gds   = "build/pifo/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/pifo_func.sdc"]
+sdc  = ["constraints/1.0/pifo_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/pifo_shift.sdc"]
+sdc  = ["constraints/1.0/pifo_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

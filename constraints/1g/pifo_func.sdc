@@ -72,24 +72,31 @@ set_output_delay {*}$core -min 0   $desc_outputs
 set_input_delay  {*}$timer -max 450 [get_ports {time_gray[*]}]
 set_input_delay  {*}$timer -min 0   [get_ports {time_gray[*]}]
 
-# South, scan ports. Chain 23 is clocked by tclk and the others by clk. The
-# chains are idle here, so the ports take the default budgets.
+# South, scan ports. Chains 0 to 22 hold clk flops. Chain 23 starts with the
+# clk flops that the others have no room for and ends on the tclk flops, so
+# its input is timed on clk and its output on tclk. The chains are idle here,
+# so the ports take the default budgets.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
+lappend core_scan_in "scan_in\[23\]"
 set core_scan_in  [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set_input_delay  {*}$core  -max 450 $core_scan_in
 set_input_delay  {*}$core  -min 0   $core_scan_in
-set_input_delay  {*}$timer -max 450 [get_ports {scan_in[23]}]
-set_input_delay  {*}$timer -min 0   [get_ports {scan_in[23]}]
 set_output_delay {*}$core  -max 400 $core_scan_out
 set_output_delay {*}$core  -min 0   $core_scan_out
 set_output_delay {*}$timer -max 400 [get_ports {scan_out[23]}]
 set_output_delay {*}$timer -min 0   [get_ports {scan_out[23]}]
+
+# The last clk flop of chain 23 reaches the first tclk flop at its scan input
+# alone, which carries data in shift mode only, where the shift constraints
+# time it. Here it is bounded like the other crossings.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_time.*/SI}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_time.*/SI}]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -35,16 +35,21 @@ def read_chains(path):
         members = chains.setdefault(chain, [])
         if position != len(members):
             fail(f"{path}:{number}: chain {chain} position {position} follows {len(members) - 1}")
-        if clocks.setdefault(chain, clock) != clock:
-            fail(f"{path}:{number}: chain {chain} mixes {clocks[chain]} and {clock}")
+        clocks.setdefault(chain, []).append(clock)
         members.append(instance.replace("\\", ""))
 
     if sorted(chains) != list(range(CHAIN_COUNT)):
         fail(f"{path} lists chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+    # The timer chain ends on its tclk flops, and clk flops may lead them.
     for chain in range(CHAIN_COUNT):
-        wanted = "tclk" if chain == TIMER_CHAIN else "clk"
-        if clocks[chain] != wanted:
-            fail(f"chain {chain} is clocked by {clocks[chain]}, expected {wanted}")
+        order = clocks[chain]
+        if chain == TIMER_CHAIN:
+            timers = order.count("tclk")
+            good = timers > 0 and order[len(order) - timers:] == ["tclk"] * timers and set(order[:len(order) - timers]) <= {"clk"}
+        else:
+            good = set(order) == {"clk"}
+        if not good:
+            fail(f"chain {chain} is clocked by {' '.join(dict.fromkeys(order))} in an order that the shift does not take")
     return chains
 
 

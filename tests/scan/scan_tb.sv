@@ -75,15 +75,17 @@ module scan_tb;
     // Clocks
     // =========================================================================
 
-    // The timer clock runs at the same period with an offset, so that no
-    // edge of one domain lines up with the other.
+    // The timer clock runs at the same period and leads by an offset, so that
+    // no edge of one domain lines up with the other. Where clk flops lead the
+    // timer chain, its first tclk flop then takes the last clk flop's bit before
+    // that flop shifts, as the later clk tree lets it in silicon.
     initial begin
         #(SHIFT_PERIOD);
         forever #(SHIFT_PERIOD / 2) clk = ~clk;
     end
 
     initial begin
-        #(SHIFT_PERIOD + TIMER_PHASE);
+        #(SHIFT_PERIOD - TIMER_PHASE);
         forever #(SHIFT_PERIOD / 2) tclk = ~tclk;
     end
 

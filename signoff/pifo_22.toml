@@ -1,9 +1,9 @@
 # ==============================================================================
-# pifo_compact.toml    Sign-off configuration of the compact derivative
+# pifo_22.toml    Sign-off configuration of release 2.2
 # ==============================================================================
 
 include = "signoff/pifo_compact.limits.toml"
-design  = "eco/design.json"
+design  = "fix/design.json"
 patience = 3
 
 # ------------------------------------------------------------------------------
@@ -78,3 +78,39 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the pins drive the resets directly while the chains shift"
 
+
+# ------------------------------------------------------------------------------
+# Cases that the RTL of releases 1.2, 2.2 and 3.1 mends
+# ------------------------------------------------------------------------------
+
+# Two hot lists below the refill engine, in cycles per transfer
+[[goal]]
+figure = "bench_pairs_enqueue_interval_241_242"
+max    = 1.5
+
+[[goal]]
+figure = "bench_pairs_grant_interval_241_242"
+max    = 1.5
+
+[[goal]]
+figure = "bench_pairs_enqueue_interval_241_301"
+max    = 1.5
+
+[[goal]]
+figure = "bench_pairs_grant_interval_241_301"
+max    = 1.5
+
+# Equal ranks that meet a settled head read, out of order
+[[goal]]
+figure = "bench_relist_races_out_of_order"
+max    = 0
+
+# Cycles to advertise eligible bucket elements behind a front array that
+# holds no eligible entry, the bench's own bound
+[[goal]]
+figure = "bench_reach_advertise_cycles"
+max    = 256
+
+[[goal]]
+figure = "bench_reach_below_advertise_cycles"
+max    = 256

@@ -1,0 +1,87 @@
+{
+  "top": "pifo",
+  "files": [
+    "build/fix/src/rtl/sync_2ff.sv",
+    "build/fix/src/rtl/pifo_reset_sync.sv",
+    "build/fix/src/rtl/clock_gate.sv",
+    "build/fix/src/rtl/sram_sp_256x64.sv",
+    "build/fix/src/rtl/sram_1r1w_128x64.sv",
+    "build/fix/src/rtl/pifo_time.sv",
+    "build/fix/src/rtl/pifo_ingress.sv",
+    "build/fix/src/rtl/pifo_bitmap.sv",
+    "build/fix/src/rtl/pifo_bucket.sv",
+    "build/fix/src/rtl/pifo_config.sv",
+    "build/fix/src/rtl/pifo_front_bank.sv",
+    "build/fix/src/rtl/pifo_pick.sv",
+    "build/fix/src/rtl/pifo_grant.sv",
+    "build/fix/src/rtl/pifo_window.sv",
+    "build/fix/src/rtl/pifo_front.sv",
+    "build/fix/src/rtl/pifo.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.1198,
+      "target_ns": 1.1198
+    },
+    {
+      "port": "tclk",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pifo_tb",
+    "files": [
+      "build/fix/src/tb/pifo_model.sv",
+      "build/fix/src/tb/pifo_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency+appends+evictions",
+      "+test=grants+sparse",
+      "+test=fill+banks",
+      "+test=order+hot+quick",
+      "+test=refill+burst+switch+pairs+relist+reach",
+      "+test=config+parity",
+      "+test=reset_core",
+      "+test=reset_timer",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=aging+aging_busy",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/fix/src/tb/pifo_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pifo_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,20 @@
+# ==============================================================================
+# settings_full.tcl    Layout settings of release 1.2 in the outline of 1.0
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Every pin takes its place in 1.0, so the ports, pins and pin order of 1.0
+# stand as they were in the outline and macro places of 1.0.
+set pin_places_file    flow/pins_1.0.txt
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Clk flops lead the timer chain, whose step into the tclk flops has its hold
+# checked in shift mode alone, so as in the derivative the hold of the shift
+# mode is repaired on the routed block.
+set eco_shift_constraints constraints/pifo_shift.sdc

@@ -1,0 +1,147 @@
+# ==============================================================================
+# pifo_12.toml    Sign-off configuration of release 1.2
+# ==============================================================================
+
+include = "signoff/pifo.limits.toml"
+design  = "fix/design.json"
+patience = 3
+
+# ------------------------------------------------------------------------------
+# Built views
+# ------------------------------------------------------------------------------
+
+[vars]
+build = "build/full"
+
+[files]
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout of release 1.0
+# ------------------------------------------------------------------------------
+
+# The logic, netlist, placement and clock tree are laid out anew from the
+# patched RTL. Macros have no kind of their own: they keep their places under
+# ports and outline.
+[frozen]
+start  = "build/pifo/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays out the patched RTL from synthesis in the outline, macro places and pins of 1.0"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pifo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pifo_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_time.captured"]
+reason = "Gray-coded time base captured on tclk, one bit changes at a time, then two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "trst_n"]
+modes  = ["func"]
+reason = "reset pins sampled by two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_time.u_timer_reset.second_n"]
+reason = "the synchronized timer reset enters clk on its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the pins drive the resets directly while the chains shift"
+
+# ------------------------------------------------------------------------------
+# Throughput of the cases that the patches since 1.0 mend, in cycles per transfer
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_appends_enqueue_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_appends_grant_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_hot_enqueue_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_hot_grant_interval"
+max    = 1.5
+
+# ------------------------------------------------------------------------------
+# Cases that the RTL of releases 1.2, 2.2 and 3.1 mends
+# ------------------------------------------------------------------------------
+
+# Two hot lists below the refill engine, in cycles per transfer
+[[goal]]
+figure = "bench_pairs_enqueue_interval_241_242"
+max    = 1.5
+
+[[goal]]
+figure = "bench_pairs_grant_interval_241_242"
+max    = 1.5
+
+[[goal]]
+figure = "bench_pairs_enqueue_interval_241_301"
+max    = 1.5
+
+[[goal]]
+figure = "bench_pairs_grant_interval_241_301"
+max    = 1.5
+
+# Equal ranks that meet a settled head read, out of order
+[[goal]]
+figure = "bench_relist_races_out_of_order"
+max    = 0
+
+# Cycles to advertise eligible bucket elements behind a front array that
+# holds no eligible entry, the bench's own bound
+[[goal]]
+figure = "bench_reach_advertise_cycles"
+max    = 256
+
+[[goal]]
+figure = "bench_reach_below_advertise_cycles"
+max    = 256
