@@ -510,15 +510,20 @@ def check_views(results, build, handoff, signoff_dir, scan_chains):
                       f"area {model['area']}, leakage {model['leakage']}, no tree on {no_tree}, "
                       f"no capacitance on {sample(no_cap) or 'none'}")
 
-    # Scan ports of the shift models. Chain 23 shifts on tclk, the others on clk,
+    # Scan ports of the shift models. Each scan input is timed on the clock of
+    # the first flop of its chain and each scan output on that of the last,
     # and scan_en is timed against both clocks.
+    try:
+        ends = chain_end_clocks(scan_chains)
+    except (OSError, ValueError) as error:
+        results.check("scan chain ends", False, str(error))
+        ends = {}
     for corner in CORNERS:
         pins = views[model_key("shift", corner)]["pins"]
         wanted = {("scan_en", clock, kind) for clock in CLOCKS for kind in ("setup_rising", "hold_rising")}
-        for chain in range(SCAN_CHAINS):
-            clock = "tclk" if chain == TIMER_CHAIN else "clk"
-            wanted |= {(f"scan_in[{chain}]", clock, "setup_rising"), (f"scan_in[{chain}]", clock, "hold_rising"),
-                       (f"scan_out[{chain}]", clock, "rising_edge")}
+        for chain, (first, last) in ends.items():
+            wanted |= {(f"scan_in[{chain}]", first, "setup_rising"), (f"scan_in[{chain}]", first, "hold_rising"),
+                       (f"scan_out[{chain}]", last, "rising_edge")}
         found = {(name, related, kind) for name, pin in pins.items() for related, kind in pin["arcs"]}
         missing = sorted(wanted - found)
         results.check(f"shift model {corner} scan", not missing,
@@ -767,6 +772,25 @@ def read_port_budgets(sdc_path):
     return clocks, budgets
 
 
+def chain_end_clocks(path):
+    """Clock of the first and of the last flop of each chain, from the chain
+    order of the build."""
+    ends = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 6 or not fields[0].isdigit() or fields[2] not in CLOCKS:
+                raise ValueError(f"unparsed line of {path}: {line.strip()}")
+            chain, clock = int(fields[0]), fields[2]
+            first, _ = ends.get(chain, (clock, clock))
+            ends[chain] = (first, clock)
+    if sorted(ends) != list(range(SCAN_CHAINS)):
+        raise ValueError(f"{path} holds chains {sorted(ends)}, not 0 to {SCAN_CHAINS - 1}")
+    return ends
+
+
 def port_windows(handoff):
     """Latest arrival or valid time at SS and hold time or earliest change at
     FF of each row, in ps from the clock edge at the block's pin."""
@@ -993,7 +1017,8 @@ def check_drop_in_windows(results, handoff, release, release_name):
             continue
         old_latest, old_early, old_clock = before[label]
         new_latest, new_early, new_clock = after[label]
-        if old_clock != new_clock:
+        # A row whose clock changed must list both of its windows with a reason.
+        if old_clock != new_clock and not all((label, window) in listed for window in WINDOW_NAMES):
             faults.append(f"{label} on {new_clock}, release {release} on {old_clock}")
         for window, old, new in ((WINDOW_NAMES[0], old_latest, new_latest), (WINDOW_NAMES[1], old_early, new_early)):
             difference = round(float(f"{new:.1f}") - old, 1) + 0.0
@@ -1044,6 +1069,13 @@ def def_pin_statements(path):
             continue
         if words[0] != "-" or len(words) < 2:
             raise ValueError(f"unparsed pin statement: {' '.join(words[:6])}")
+        # A pin that the floorplan fixes from a file of pin places is at the
+        # same place as one that it placed, so the status word is left out,
+        # and so is the name of the net inside, which a new layout may change.
+        words = ["PLACED" if word == "FIXED" else word for word in words]
+        if "NET" in words[2:]:
+            at = words.index("NET", 2)
+            words[at + 1:at + 2] = ["net"]
         pins.setdefault(words[1], []).append(" ".join(words))
     if sum(len(v) for v in pins.values()) != int(section.group(1)):
         raise ValueError(f"{sum(len(v) for v in pins.values())} pin statements, the header says {section.group(1)}")

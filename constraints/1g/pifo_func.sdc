@@ -92,11 +92,12 @@ set_output_delay {*}$core  -min 0   $core_scan_out
 set_output_delay {*}$timer -max 400 [get_ports {scan_out[23]}]
 set_output_delay {*}$timer -min 0   [get_ports {scan_out[23]}]
 
-# The last clk flop of chain 23 reaches the first tclk flop at its scan input
-# alone, which carries data in shift mode only, where the shift constraints
-# time it. Here it is bounded like the other crossings.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_time.*/SI}]
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_time.*/SI}]
+# The last clk flop of chain 23 reaches the first tclk flop, a capture flop or
+# one of the timer reset synchronizer, at its scan input alone, which carries
+# data in shift mode only, where the shift constraints time it. Here it is
+# bounded like the other crossings.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_time.captured*/SI u_time.u_timer_reset.*/SI}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_time.captured*/SI u_time.u_timer_reset.*/SI}]
 
 # ------------------------------------------------------------------------------
 # Crossings
