@@ -17,9 +17,10 @@ else
 
 .PHONY: full full-checks full-signoff
 
-# The layout to GDS, with the final netlist proved against the synthesized one
+# The layout to GDS, timed again in the functional mode, with the final netlist
+# proved against the synthesized one
 full: fix-sources
-	@$(FULL_MAKE) final
+	@$(FULL_MAKE) final final-timing
 	@$(FULL_MAKE) equivalence NETLIST=$(FULL_BUILD)/final.v
 
 # The own checks of the final netlist. The refill-rate bench runs in the

@@ -16,5 +16,8 @@ set pin_places_file    flow/pins_1.0.txt
 
 # Clk flops lead the timer chain, whose step into the tclk flops has its hold
 # checked in shift mode alone, so as in the derivative the hold of the shift
-# mode is repaired on the routed block.
+# mode is repaired on the routed block. That repair put two hold buffers
+# (125 ps) on a pointer walk path and failed setup at sign-off by 1.8 ps (run
+# r29), so the nets of functional paths within 100 ps of setup are held.
 set eco_shift_constraints constraints/pifo_shift.sdc
+set eco_shift_keep_slack  100.0
