@@ -145,10 +145,11 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(CONSTRAINTS)/$(DESIGN)_%.sdc
 
 # The boundary note is the section of the integration notes that says what the
 # top must supply at the ports, without its ruled lines. The note of a compact
-# build also carries the subsection that gives the windows of its release
-# (section 14.1 for 2.1, 15.1 for 3.0), without its trailing blank lines.
+# build or of release 1.2 also carries the subsection that gives the windows of
+# its release (section 12.1 for 1.2, 14.1 for 2.2, 15.1 for 3.1), without its
+# trailing blank lines.
 INTEGRATION_NOTES ?= doc/integration.rst
-WINDOW_SECTION    ?= $(if $(IS_COMPACT),Port windows of release $(RELEASE_NAME))
+WINDOW_SECTION    ?= $(if $(or $(IS_COMPACT),$(IS_FULL)),Port windows of release $(RELEASE_NAME))
 
 $(HANDOFF)/$(DESIGN)_boundary.txt: $(INTEGRATION_NOTES)
 	@mkdir -p $(@D)
