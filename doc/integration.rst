@@ -18,10 +18,16 @@ layout, signed it off and built and checked the views. Release 1.1.1 is a
 functional ECO on that layout, with the same pins, outline, grid and macros.
 Its layout and views come out the same from every clean build, but for the
 date line of the SPEF files, and replace those of release 1.1, which could not
-be rebuilt. They were built and checked in run r19, the release run of 1.1.1.
-Where a figure of 1.1.1 differs, section 3 gives both and section 12 lists the
-rest. Release 2.0 holds the RTL of 1.1.1, laid out anew in a smaller outline
+be rebuilt. They were built and checked in run r19, the release run of 1.1.1,
+whose figures the release notes keep. Release 2.0 holds the RTL of 1.1.1, laid out anew in a smaller outline
 of 178.848 x 111.78 um, and section 13 lists what changes for the chip.
+
+The releases offered now are 1.2, 2.2 and 3.1, which carry the patched RTL of
+the release notes, section 11, laid out in run r29. Release 1.2 keeps the
+outline, pins and views of 1.0 (section 12), release 2.2 the footprint of 2.0
+(section 14) and release 3.1 the same footprint at 1 GHz (section 15). Where
+this document gives a figure of 1.0, 1.1.1, 2.0, 2.1 or 3.0 alone, it
+describes that release, which is no longer offered.
 
 
 ------------------------------------------------------------------------------
@@ -352,6 +358,8 @@ Clock     SS, min to max     TT, min to max     FF, min to max     Run
 ``tclk``  20.6-22.5 ps       16.1-17.7 ps       13.6-15.1 ps       r10
 ``clk``   156.8-205.4 ps     119.6-152.7 ps     97.7-122.7 ps      r19, 1.1.1
 ``tclk``  20.6-22.5 ps       16.1-17.8 ps       13.6-15.1 ps       r19, 1.1.1
+``clk``   166.1-213.8 ps     125.3-161.5 ps     102.3-133.6 ps     r29, 1.2
+``tclk``  20.2-24.5 ps       15.9-18.4 ps       13.5-15.3 ps       r29, 1.2
 ========  =================  =================  =================  ==========
 
 ``time_gray`` must be a Gray count on ``tclk`` that advances by one count a
@@ -361,7 +369,7 @@ synchronizers. The path from the capture flops to the first stage is bounded
 by one ``clk`` period with no minimum, so the bits of one sample can differ in
 age by that period plus the spread of both trees. Every sample is then one of
 two successive counts, and the count advances by at most one between samples,
-only while the ``tclk`` period is at least 2.30 ns at 893 MHz and 2.04 ns at
+only while the ``tclk`` period is at least 2.30 ns at 893 MHz and 2.06 ns at
 1 GHz (specification, section 11.3). A ``tclk`` just slower than ``clk`` works
 only in simulation. No other timing relation between ``tclk`` and ``clk`` is
 needed at the top.
@@ -389,8 +397,12 @@ the resets directly, so the tester must hold both high during shift.
 ------------------------------------------------------------------------------
 
 Full scan uses 24 chains, each at most 300 flops, shifted at 100 MHz with
-``test_mode`` and ``scan_en`` high. Chains 0 to 22 are on ``clk`` and hold 293
-or 294 flops each, and chain 23 is on ``tclk`` and holds 18 (run r10). Chain i
+``test_mode`` and ``scan_en`` high. In release 1.0, chains 0 to 22 are on
+``clk`` and hold 293 or 294 flops each, and chain 23 is on ``tclk`` and holds 18
+(run r10). In releases 1.2, 2.2 and 3.1 chain 23 holds ``clk`` flops ahead of
+its 18 ``tclk`` flops, and the chains hold 291 to 294 flops (run r29). Both
+clocks then pulse at each shift edge, together or ``tclk`` first, and
+``scan_in[23]`` is sampled on ``clk``. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``, and ``pifo_scan_chains.txt`` gives
 the order of its flops. The shift mode is timed in the block with 4.0 ns
 outside it at every port, with +830 ps of setup slack at SS and +2.5 ps of hold
@@ -588,8 +600,13 @@ buckets                    tail outside the pipeline holds one   in 1.0; 1.5000 
 hot bucket inside a        1.0 only: its list empties and fills  one grant every 1.929 cycles in   r12
 sparse backlog             again below the refill engine's       1.0; 1.3986 in 1.1.1              r19
                            words
-second list below the      1.1.1: the quick list holds one       a reload of about six cycles, as  spec 19
-engine's words             list, a second one costs a reload     in 1.0
+second list below the      the quick list holds one list, and    a reload of about six cycles;     r28
+engine's words             one that becomes occupied while it    two hot lists taking turns keep
+                           still holds an element costs a        1.3486 and 1.3559 cycles a grant
+                           reload                                in 1.2, 2.2 and 3.1
+bucket order in the        1.2, 2.2 and 3.1: the window takes    an eligible bucket element waits  r28
+window                     bucket elements in departure order    behind one ahead of it that is
+                                                                 not yet eligible
 five-input NAND and NOR    the approved list bars four-input     240 ``NAND5xp2`` and ``NOR5xp2``  r19
 on the approved list       NAND and NOR and is silent on five    in 1.1.1 (65 in SLVT), 210 in
                            inputs, so the list as written keeps  1.0 (63 in SLVT, r10)
@@ -608,54 +625,72 @@ the bench runs ``+test=appends`` and ``+test=hot`` on the RTL of release 1.0
 
 
 ------------------------------------------------------------------------------
-12. Release 1.1.1
+12. Release 1.2
 ------------------------------------------------------------------------------
 
-The views of release 1.1.1 are built by ``make eco-signoff`` from the ECO
-database into ``build/eco1/handoff``, with the same files and checks as in
-section 1. The check also holds the LEF pins, the pin order, the DEF pins and
-the abstract to those of release 1.0, and all are identical (48 of 48 view
-checks, run r19). Sections 2 (pins), 5 (resets), 6 (scan ports), 8 (pitch and
-origins) and 9 (neighbours) hold for 1.1.1 unchanged. The figures that change
-are listed below.
+Release 1.2 carries the patched RTL of the release notes, section 11, laid
+out from synthesis in the outline, macro places and pins of release 1.0, so
+a chip that places 1.0 or 1.1.1 places 1.2 in the same places. ``make full``
+builds it into ``build/full`` and ``make full-signoff`` builds and checks its
+views after its sign-off, with the same files and checks as in section 1. The
+check also holds the LEF pins, the pin order, the DEF pins and the abstract
+to those of release 1.0, and all are identical (run r29). Sections
+2 (pins), 5 (resets), 8 (pitch and origins) and 9 (neighbours) hold for 1.2
+unchanged, and section 6 gives its chains. The layout is new, so a top takes
+the timing models, windows (the 1.2 columns of section 3.2), netlists, SPEF
+and GDS of 1.2 and builds its tree and hold repair again. The figures that
+change are listed below.
 
 ==============================================  ===================  ===================
-Figure                                          Release 1.1.1 (r19)  Release 1.0 (r10)
+Figure                                          Release 1.2 (r29)    Release 1.0 (r10)
 ==============================================  ===================  ===================
 port windows and model checks                   section 3            section 3
-insertion delay of ``clk``, SS                  156.8-205.4 ps       155.7-204.8 ps
-mean clock arrival at the registers, SS         208 ps               205 ps
-scan flops on ``clk``                           6,833                6,744
-longest scan chain                              300 flops            294 flops
-power at TT with the hot-spot workload          67.5 mW (estimate)   67.2 mW (estimate)
+insertion delay of ``clk``, SS                  166.1-213.8 ps       155.7-204.8 ps
+insertion delay of ``clk``, TT                  125.3-161.5 ps       118.3-152.1 ps
+insertion delay of ``clk``, FF                  102.3-133.6 ps       96.6-122.2 ps
+insertion delay of ``tclk``, SS                 20.2-24.5 ps         20.6-22.5 ps
+mean clock arrival at the registers, SS         199 ps               205 ps
+scan flops on ``clk``                           6,984                6,744
+longest scan chain                              292 flops            294 flops
+power at TT with the hot-spot workload          67.3 mW (estimate)   67.2 mW (estimate)
 static drop of the block, worst rail            1.66% (11.6 mV)      1.66% (11.6 mV)
 ==============================================  ===================  ===================
 
-The drop left to the chip's grid stays 1.34% (9.4 mV) on each rail.
+The hold check of section 8.2 and the routed harness of section 8.1 were not
+run on the 1.2 views.
 
-The views of release 1.1 (run r15) carried the windows of one build, and a
-rebuild of the same commit gave another layout (release notes, section 5.3).
-Those views are withdrawn. The layout of 1.1.1 is the same from every clean
-build (release notes, section 6), so the windows of section 3 hold for any
-build of it, and its view check fails where they do not.
+12.1 Port windows of release 1.2
+================================
 
-At a top of two copies 11.76 um apart (section 8.2), built from the 1.1.1
-views by ``make handoff-hold BUILD=build/eco1``, the top's tree was built at SS
-and its hold repaired at FF with the top's own buffers. Before repair, the
-worst hold slack at FF was +4.0 ps, under the 10 ps margin of the repair,
-which added 107 hold buffers on the top's nets. Each corner was then timed in
-a session of its own:
+The windows of release 1.2 are listed below. They are counted as in section
+3.2, and a top that places 1.2 takes them instead of the columns of that
+section. ``scan_in[23]`` is timed on ``clk`` (section 6). The figures come
+from the view check of the working build of run r29.
 
-::
+=============================  =====  =================  =================
+Ports                          Clock  1.2 latest, SS     1.2 hold or
+                                                         change, FF
+=============================  =====  =================  =================
+``enq_*`` inputs               clk    788.6 ps arrival   89.9 ps hold
+``gnt_*`` inputs               clk    1,126.5 ps         90.8 ps hold
+                                      arrival
+``time_gray``                  tclk   3,081.1 ps         9.0 ps hold
+                                      arrival
+``scan_in[0]`` to ``[22]``     clk    1,021.8 ps         89.5 ps hold
+                                      arrival
+``scan_in[23]``                clk    1,059.7 ps         73.9 ps hold
+                                      arrival
+``enq_ready``                  clk    569.0 ps valid     246.1 ps change
+``adv_*``                      clk    474.9 ps valid     185.3 ps change
+``desc_*``                     clk    594.6 ps valid     202.0 ps change
+``scan_out[0]`` to ``[22]``    clk    660.0 ps valid     193.3 ps change
+``scan_out[23]``               tclk   265.9 ps valid     108.5 ps change
+=============================  =====  =================  =================
 
-    FF  hold WNS  +16.2 ps   (+53.8 ps into the blocks, +29.8 ps out of them)
-    FF  setup WNS +745.8 ps
-    SS  setup WNS +449.9 ps, hold WNS +49.9 ps
-
-The views of 1.0 at the same top needed no hold buffer (run r13), and their
-hold at FF was +16.1 ps, +38.4 ps out of the blocks. The outputs of 1.1.1
-leave 8.6 ps less hold margin at the next block. The harness ran on the views
-of run r17, whose LEF and models are byte-identical to those of run r19.
+The view check of 1.2 fails two of its 48 checks: the functional and shift
+models at SS read the setup of ``enq_cfg`` and ``enq_valid`` up to 34.8 ps more
+pessimistic than the flat block, against the bound of 25.0 ps of section 1.
+A top that times those inputs from the models keeps that much margin in hand.
 
 
 ------------------------------------------------------------------------------
@@ -800,241 +835,241 @@ sign-off with the block fed over its own M9 pins, as in section 7.
 
 
 ------------------------------------------------------------------------------
-14. Release 2.1
+14. Release 2.2
 ------------------------------------------------------------------------------
 
-Release 2.1 is release 2.0 laid out again with spare cells in its base, so
-that a later fix changes only metal and via layers. Its RTL, function,
-outline, pins, pin order and LEF abstract are those of 2.0, and a chip places
-it in the footprint of 2.0. The layout is new, so 2.1 has timing models and
-port windows of its own. ``make compact`` builds release 2.1 into
+Release 2.2 is the compact derivative with the patched RTL of the release
+notes, section 11, laid out anew in the footprint of 2.0 and 2.1 with the
+spares of 2.1. Its outline, pins, pin order and LEF abstract are those of 2.0,
+and a chip places it in that footprint. The layout is new, so 2.2 has timing
+models and port windows of its own. ``make compact`` builds release 2.2 into
 ``build/compact``, and ``make compact-signoff`` builds and checks its views
-after its sign-off. Release 2.0 is built from its release commit 6788d62.
+after its sign-off. Releases 2.0 and 2.1 are built from their release commits
+6788d62 and f49bb57.
 
-The view check of 2.1 runs the checks of section 1 and the edge order check
+The view check of 2.2 runs the checks of section 1 and the edge order check
 of section 13, and holds the views to release 2.0 as follows.
 
 * The sha256 of ``pifo.lef`` and of ``pifo.pins`` must equal those of 2.0,
   which ``flow/views_2.0.txt`` holds from the release run r21. Note that the
   first line of the LEF gives the version of the tool that wrote it, so a new
   version of that tool fails this check even where the abstract is unchanged.
-* Each window of 2.1, computed from the flat block, must be no tighter than
+* Each window of 2.2, computed from the flat block, must be no tighter than
   the 2.0 column of section 3.2. An input's latest arrival at SS must be no
   earlier and its hold time at FF no larger, and an output's latest valid
   time at SS no later and its earliest change at FF no earlier. Both figures
   are compared to 0.1 ps, as the notes print them. The check prints every
-  row with the 2.0 and 2.1 figures, their difference and whether it is
+  row with the 2.0 and 2.2 figures, their difference and whether it is
   tighter.
 
-14.1 Port windows of release 2.1
+14.1 Port windows of release 2.2
 ================================
 
-The windows of release 2.1 are listed below. They are counted as in section
-3.2, and a top that places 2.1 takes them instead of the 2.0 columns. The
-figures come from the view check of the working build of run r24.
+The windows of release 2.2 are listed below. They are counted as in section
+3.2, and a top that places 2.2 takes them instead of the 2.0 columns. The
+figures come from the view check of the working build of run r29.
 
 =============================  =====  =================  =================
-Ports                          Clock  2.1 latest, SS     2.1 hold or
+Ports                          Clock  2.2 latest, SS     2.2 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    793.6 ps arrival   72.8 ps hold
-``gnt_*`` inputs               clk    1,082.9 ps         78.9 ps hold
+``enq_*`` inputs               clk    821.5 ps arrival   85.6 ps hold
+``gnt_*`` inputs               clk    1,125.4 ps         90.4 ps hold
                                       arrival
-``time_gray``                  tclk   3,090.3 ps         12.9 ps hold
+``time_gray``                  tclk   3,111.7 ps         15.0 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    968.5 ps arrival   81.3 ps hold
-``scan_in[23]``                tclk   3,100.4 ps         6.5 ps hold
+``scan_in[0]`` to ``[22]``     clk    1,003.8 ps         91.6 ps hold
                                       arrival
-``enq_ready``                  clk    550.0 ps valid     239.8 ps change
-``adv_*``                      clk    398.9 ps valid     169.9 ps change
-``desc_*``                     clk    560.4 ps valid     212.7 ps change
-``scan_out[0]`` to ``[22]``    clk    645.3 ps valid     204.6 ps change
-``scan_out[23]``               tclk   270.1 ps valid     114.4 ps change
+``scan_in[23]``                clk    1,115.6 ps         81.3 ps hold
+                                      arrival
+``enq_ready``                  clk    507.2 ps valid     229.3 ps change
+``adv_*``                      clk    451.3 ps valid     183.3 ps change
+``desc_*``                     clk    584.0 ps valid     195.2 ps change
+``scan_out[0]`` to ``[22]``    clk    624.1 ps valid     206.0 ps change
+``scan_out[23]``               tclk   316.1 ps valid     131.5 ps change
 =============================  =====  =================  =================
 
-The view check holds each window to the 2.0 column of section 3.2. Ten
-windows of 2.1 are tighter than those of 2.0, because the spare islands and
-the new placement moved the port paths, and they are listed below. Each port
-still meets the budget of the specification, which the sign-off of 2.1
-checks, so a top that holds the budgets holds these windows. On the 2.1
-views, at a pitch of 13.152 um between two blocks, the routed harness of
-section 8.1 and the hold check of section 8.2 passed (run r24).
+The view check holds each window to the 2.0 column of section 3.2. Eleven
+windows of 2.2 are tighter than those of 2.0, and they are listed below. Each
+port still meets the budget of the specification, which the sign-off of 2.2
+checks, so a top that holds the budgets holds these windows. ``scan_in[23]``
+now feeds a ``clk`` flop at the head of chain 23 (section 6), so its window
+counts from ``clk``, and the window entries of the pick make the
+advertisement valid later. The routed harness of section 8.1 and the hold
+check of section 8.2 were run on the 2.2 views at a pitch of 13.152 um
+between two blocks (run r29).
 
 =============================  ==================  ==========  ======================================
 Ports                          Window              Tighter by  Reason
 =============================  ==================  ==========  ======================================
-``enq_*`` inputs               latest, SS          22.3 ps     Inside the budget of section 3.2;
+``enq_*`` inputs               hold or change, FF  12.2 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``gnt_*`` inputs               latest, SS          10.6 ps     Inside the budget of section 3.2;
+                                                               r29)
+``gnt_*`` inputs               hold or change, FF  14.9 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``gnt_*`` inputs               hold or change, FF  3.4 ps      Inside the budget of section 3.2;
+                                                               r29)
+``time_gray``                  latest, SS          7.8 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``time_gray``                  latest, SS          29.2 ps     Inside the budget of section 3.2;
+                                                               r29)
+``scan_in[0]`` to ``[22]``     hold or change, FF  8.1 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``scan_in[0]`` to ``[22]``     latest, SS          26.3 ps     Inside the budget of section 3.2;
+                                                               r29)
+``scan_in[23]``                latest, SS          1974.8 ps   Timed on ``clk`` from 2.2 (section 6);
+                                                               inside the budget of section 3.2
+``scan_in[23]``                hold or change, FF  77.8 ps     Timed on ``clk`` from 2.2 (section 6);
+                                                               inside the budget of section 3.2
+``adv_*``                      latest, SS          64.7 ps     Window select behind the pick;
+                                                               inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``scan_in[23]``                hold or change, FF  3.0 ps      Inside the budget of section 3.2;
+                                                               r29)
+``desc_*``                     latest, SS          18.0 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``enq_ready``                  latest, SS          36.0 ps     Inside the budget of section 3.2;
+                                                               r29)
+``desc_*``                     hold or change, FF  5.5 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``adv_*``                      latest, SS          12.3 ps     Inside the budget of section 3.2;
+                                                               r29)
+``scan_out[0]`` to ``[22]``    latest, SS          20.2 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``scan_out[0]`` to ``[22]``    latest, SS          41.4 ps     Inside the budget of section 3.2;
+                                                               r29)
+``scan_out[23]``               hold or change, FF  7.2 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r24)
-``scan_out[23]``               hold or change, FF  24.3 ps     Inside the budget of section 3.2;
-                                                               harness and FF hold check pass (run
-                                                               r24)
+                                                               r29)
 =============================  ==================  ==========  ======================================
 
-A window of 2.1 that is tighter than that of 2.0 fails the view check unless
+A window of 2.2 that is tighter than that of 2.0 fails the view check unless
 this subsection lists it in the table above. Ports is the row's name as in
 the window table, Window is ``latest, SS`` or ``hold or change, FF``, Tighter
 by is the amount that the check prints and Reason says why the window can
 stand. A window is listed only after the routed harness of section 8.1 and
-the hold check of section 8.2 have passed on the 2.1 views. A listed window
+the hold check of section 8.2 have passed on the 2.2 views. A listed window
 that is not tighter by exactly that amount also fails.
 
 14.2 What changes for the chip
 ==============================
 
-Release 2.1 takes the footprint, pins, pin order and LEF abstract of 2.0, so
-a top that places 2.0 places 2.1 in the same places. A top takes the timing
-models, port windows (section 14.1), netlists, SPEF and GDS of 2.1 with it,
-and its tree and hold repair are built again from the new models. The other
-figures that change are listed below against release 2.0. The insertion
-delays are those of the models, with an ideal clock edge at the pin.
+Release 2.2 takes the footprint, pins, pin order and LEF abstract of 2.0, so
+a top that places 2.0 or 2.1 places 2.2 in the same places. A top takes the
+timing models, port windows (section 14.1), netlists, SPEF and GDS of 2.2
+with it, and its tree and hold repair are built again from the new models.
+Its test program takes the 2.2 chain order (``pifo_scan_chains.txt``) and the
+chain 23 of section 6. The other figures that change are listed below
+against release 2.1. The insertion delays are those of the models, with an
+ideal clock edge at the pin.
 
 ==============================================  ==================  ===================
-Figure                                          Release 2.1 (r24)   Release 2.0 (r20)
+Figure                                          Release 2.2 (r29)   Release 2.1 (r24)
 ==============================================  ==================  ===================
-insertion delay of ``clk``, SS                  147.1-183.9 ps      138.0-177.2 ps
-insertion delay of ``clk``, TT                  112.1-140.1 ps      104.9-134.5 ps
-insertion delay of ``clk``, FF                  92.5-115.4 ps       87.0-111.4 ps
-insertion delay of ``tclk``, SS                 22.8-25.1 ps        40.3-43.6 ps
-insertion delay of ``tclk``, TT                 18.5-20.5 ps        31.5-33.8 ps
-insertion delay of ``tclk``, FF                 16.1-17.9 ps        26.4-28.3 ps
-scan flops on ``clk``                           6,868, 35 spares    6,833
-longest scan chain                              299 flops           298 flops
-leakage of the TT model                         1.321 mW            1.328 mW
-power at TT with the hot-spot workload          67.8 mW (estimate)  67.3 mW (estimate)
-power of the spares at TT                       40.5 uW, 1.3 uW     none
-                                                of it leakage
-static drop of the block, VDD / VSS             1.35% / 0.71%       1.35% / 0.71%
+insertion delay of ``clk``, SS                  150.0-189.5 ps      147.1-183.9 ps
+insertion delay of ``clk``, TT                  115.0-147.3 ps      112.1-140.1 ps
+insertion delay of ``clk``, FF                  94.9-124.2 ps       92.5-115.4 ps
+insertion delay of ``tclk``, SS                 29.7-34.7 ps        22.8-25.1 ps
+insertion delay of ``tclk``, TT                 24.9-28.6 ps        18.5-20.5 ps
+insertion delay of ``tclk``, FF                 22.0-25.0 ps        16.1-17.9 ps
+scan flops on ``clk``                           7,019, 35 spares    6,868, 35 spares
+longest scan chain                              294 flops           299 flops
+leakage of the TT model                         1.328 mW            1.321 mW
+power at TT with the hot-spot workload          67.3 mW (estimate)  67.8 mW (estimate)
+static drop of the block, VDD / VSS             1.36% / 0.71%       1.35% / 0.71%
 ==============================================  ==================  ===================
 
-The ``clk`` tree of 2.1 reaches its registers about 6 to 9 ps later than that
-of 2.0, and the ``tclk`` tree about 18 ps earlier, so a top balances its trees
-again from the 2.1 models. At a pitch of 13.152 um between two blocks, the
-hold check of section 8.2 read +15.4 ps of hold at FF after 89 top buffers
-(2.0: +16.3 ps after 107), and +449.7 ps of setup at SS (run r24). The
-routed harness of section 8.1 connected the pair through the gap with no
-router marker and no pin shapes closer than their spacing, and read +525.0 ps
-of setup and +50.1 ps of hold at SS with ideal clocks. With the tree
-builder's default tree, not repaired, it misses hold by 51.5 ps, as 2.0 did
-by 47.8 ps, so a top repairs its tree as in section 8.2. The spare
-flops sit on the ``clk`` tree and in the scan chains, so the scan ports,
-chains and test modes of section 6 are unchanged but for the chain lengths,
-and a top's test program takes the 2.1 chain order (``pifo_scan_chains.txt``).
+At a pitch of 13.152 um between two blocks, the hold check of section 8.2
+read +15.6 ps of hold at FF after 37 top buffers and +464.8 ps of setup at SS
+(run r29). The routed harness of section 8.1 at the same pitch connected the
+pair through the gap with no router marker and no pin shapes closer than their
+spacing, and read +523.1 ps of setup and +51.0 ps of hold at SS with ideal
+clocks. With the tree builder's default tree, not repaired, it misses hold by
+106.1 ps on its global routes, so a top repairs its tree as in section 8.2. The view check of 2.2 fails four of its 48 checks: the
+functional and shift models at SS and TT read the hold of ``scan_in[8]``
+3.4 ps and 3.2 ps more optimistic than the flat block, against the bound of
+3.0 ps of section 1. A top that takes the hold of that port from the models
+should keep 0.4 ps more margin there.
 
 
 ------------------------------------------------------------------------------
-15. Release 3.0
+15. Release 3.1
 ------------------------------------------------------------------------------
 
-Release 3.0 is the 1 GHz speed grade of the compact derivative: the function
-of release 1.1.1 in the footprint of release 2.1, laid out anew from
-synthesis at a ``clk`` period of 1.000 ns. A chip places it in the footprint
-of 2.0 and 2.1, with the same pins, pin order and LEF abstract, and takes the
-grade whose clock its traffic manager runs. ``make grade`` builds release 3.0
-into ``build/compact_1g``, and ``make grade-signoff`` builds and checks its
-views after its sign-off.
+Release 3.1 is the 1 GHz speed grade of the compact derivative: the patched
+RTL of release 2.2 in the same footprint, laid out anew from synthesis at a
+``clk`` period of 1.000 ns. A chip places it in the footprint of 2.0, 2.1 and
+2.2, with the same pins, pin order and LEF abstract, and takes the grade whose
+clock its traffic manager runs. ``make grade`` builds release 3.1 into
+``build/compact_1g``, and ``make grade-signoff`` builds and checks its views
+after its sign-off. Release 3.0 is built from its release commit a71ccb0.
 
-The view check of 3.0 runs the checks of section 1 and the edge order check
+The view check of 3.1 runs the checks of section 1 and the edge order check
 of section 13, and holds the sha256 of ``pifo.lef`` and ``pifo.pins`` to those
-of 2.0 (``flow/views_2.0.txt``), as for 2.1. Its windows are those of its own
-period, so they are held to the 3.0 columns of section 15.1 alone and not
+of 2.0 (``flow/views_2.0.txt``), as for 2.2. Its windows are those of its own
+period, so they are held to the 3.1 columns of section 15.1 alone and not
 compared with those of 2.0.
 
-15.1 Port windows of release 3.0
+15.1 Port windows of release 3.1
 ================================
 
-The windows of release 3.0 are listed below. They are counted as in section
+The windows of release 3.1 are listed below. They are counted as in section
 3.2 with the port budgets of 1 GHz: 650 ps outside for the grant and
 advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``, the time
 base and the scan inputs, and 400 ps for the descriptor and scan outputs.
 The ``time_gray`` budget follows the core period, so it is 450 ps against
-504 ps at 893 MHz, although ``tclk`` stays at 3.2 ns. The figures come from
-the view check of the working build of run r26.
+504 ps at 893 MHz, although ``tclk`` stays at 3.2 ns. ``scan_in[23]`` is
+timed on ``clk`` (section 6). The figures come from the view check of the
+working build of run r29.
 
 =============================  =====  =================  =================
-Ports                          Clock  3.0 latest, SS     3.0 hold or
+Ports                          Clock  3.1 latest, SS     3.1 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    734.8 ps arrival   82.5 ps hold
-``gnt_*`` inputs               clk    992.9 ps arrival   82.1 ps hold
-``time_gray``                  tclk   3,097.7 ps         23.0 ps hold
+``enq_*`` inputs               clk    727.2 ps arrival   82.4 ps hold
+``gnt_*`` inputs               clk    993.0 ps arrival   80.6 ps hold
+``time_gray``                  tclk   3,108.9 ps         14.4 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    889.5 ps arrival   85.8 ps hold
-``scan_in[23]``                tclk   3,112.8 ps         12.8 ps hold
-                                      arrival
-``enq_ready``                  clk    541.2 ps valid     238.1 ps change
-``adv_*``                      clk    442.8 ps valid     182.8 ps change
-``desc_*``                     clk    554.8 ps valid     203.8 ps change
-``scan_out[0]`` to ``[22]``    clk    595.8 ps valid     200.4 ps change
-``scan_out[23]``               tclk   357.9 ps valid     152.4 ps change
+``scan_in[0]`` to ``[22]``     clk    888.5 ps arrival   82.2 ps hold
+``scan_in[23]``                clk    961.9 ps arrival   72.4 ps hold
+``enq_ready``                  clk    509.1 ps valid     226.0 ps change
+``adv_*``                      clk    389.3 ps valid     160.9 ps change
+``desc_*``                     clk    568.6 ps valid     201.0 ps change
+``scan_out[0]`` to ``[22]``    clk    550.0 ps valid     203.0 ps change
+``scan_out[23]``               tclk   244.3 ps valid     106.8 ps change
 =============================  =====  =================  =================
+
+The view check of 3.1 fails four of its 47 checks: the functional and shift
+models at SS and TT read the hold of ``scan_in[12]`` up to 4.1 ps, and that of
+``scan_in[19]`` up to 3.6 ps, more optimistic than the flat block, against
+the bound of 3.0 ps of section 1. A top that takes the hold of those ports
+from the models should keep 1.1 ps more margin there.
 
 15.2 What changes for the chip
 ==============================
 
-A top that places 2.1 places 3.0 in the same places, with the same pins, pin
+A top that places 2.2 places 3.1 in the same places, with the same pins, pin
 order and LEF abstract. It takes the timing models, port windows (section
-15.1), netlists, SPEF and GDS of 3.0, runs ``clk`` at 1.000 ns, and builds its
-tree and hold repair again from the 3.0 models. The port budgets of the top
+15.1), netlists, SPEF and GDS of 3.1, runs ``clk`` at 1.000 ns, and builds its
+tree and hold repair again from the 3.1 models. The port budgets of the top
 are the shares of the period of section 3.1 at 1 GHz: 650 ps outside for the
 grant and advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``
-and ``time_gray``, and 400 ps for the descriptor outputs. The ``time_gray``
-budget shrinks from 504 to 450 ps although ``tclk`` stays at 3.2 ns. The
-other figures that change are listed below against release 2.1. The insertion
-delays are those of the models, with an ideal clock edge at the pin.
+and ``time_gray``, and 400 ps for the descriptor outputs. The other figures
+that change are listed below against release 2.2. The insertion delays are
+those of the models, with an ideal clock edge at the pin.
 
 ==============================================  ==================  ===================
-Figure                                          Release 3.0 (r26)   Release 2.1 (r24)
+Figure                                          Release 3.1 (r29)   Release 2.2 (r29)
 ==============================================  ==================  ===================
 ``clk`` period                                  1.000 ns            1.1198 ns
-insertion delay of ``clk``, SS                  149.0-181.7 ps      147.1-183.9 ps
-insertion delay of ``clk``, TT                  114.4-137.7 ps      112.1-140.1 ps
-insertion delay of ``clk``, FF                  94.8-113.0 ps       92.5-115.4 ps
-insertion delay of ``tclk``, SS                 43.7-47.2 ps        22.8-25.1 ps
-insertion delay of ``tclk``, TT                 33.9-36.7 ps        18.5-20.5 ps
-insertion delay of ``tclk``, FF                 28.4-30.7 ps        16.1-17.9 ps
-leakage of the TT model                         1.386 mW            1.321 mW
-power at TT with the hot-spot workload          75.6 mW (estimate)  67.8 mW (estimate)
-memory power in the drop analysis               59.5 mW             53.3 mW
-static drop of the block, VDD / VSS             1.52% / 0.80%       1.35% / 0.71%
-drop left to the chip's grid, VDD               1.48%               1.65%
-SLVT share of the standard cells                18.13%              4.41%
+insertion delay of ``clk``, SS                  146.2-193.7 ps      150.0-189.5 ps
+insertion delay of ``clk``, TT                  113.4-150.4 ps      115.0-147.3 ps
+insertion delay of ``clk``, FF                  94.2-126.2 ps       94.9-124.2 ps
+insertion delay of ``tclk``, SS                 24.0-28.2 ps        29.7-34.7 ps
+insertion delay of ``tclk``, TT                 19.6-22.2 ps        24.9-28.6 ps
+insertion delay of ``tclk``, FF                 17.2-19.1 ps        22.0-25.0 ps
+leakage of the TT model                         1.337 mW            1.328 mW
+power at TT with the hot-spot workload          75.6 mW (estimate)  67.3 mW (estimate)
+static drop of the block, VDD / VSS             1.51% / 0.79%       1.36% / 0.71%
+SLVT share of the standard cells                6.97%               5.90%
 ==============================================  ==================  ===================
 
 The drop analysis adds the memory power of the limits (2.8 mW a bank and
 1.68 mW a table at 1 GHz) to each memory's own power at the workload's
-activity. The ``tclk`` tree of 3.0 reaches its 18 registers about 20 ps
-later than that of 2.1, so a top balances its timer tree again from the 3.0
-models. At a pitch of 13.152 um between two blocks, the hold check of section
-8.2 read +15.3 ps of hold at FF after 50 top buffers, and +404.8 ps of setup at
-SS, at 1 GHz (run r26). The routed harness of section 8.1 at the same pitch connected the pair
-through the gap with no router marker and no pin shapes closer than their
-spacing, and read +457.0 ps of setup and +51.2 ps of hold at SS with ideal
-clocks. With the tree builder's default tree, not repaired, it misses hold by
-44.8 ps (2.1: 51.5 ps), so a top repairs its tree as in section 8.2. Release 2.1 stays the grade for a chip at
-893 MHz: 3.0 also meets 893 MHz, but its models, windows and leakage are
+activity. The hold check of section 8.2 and the routed harness of section 8.1
+were not run on the 3.1 views. Release 2.2 stays the grade for a chip at
+893 MHz: 3.1 also meets 893 MHz, but its models, windows and leakage are
 those of its own layout, and it has not been signed off at that clock.

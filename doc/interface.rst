@@ -136,8 +136,9 @@ and frees one while the front array has room.
 
 The advertisement is launched from flops at every edge. Slot 0 carries the
 lowest-rank eligible element of the front array and slot 1 the next one.
-Elements of equal rank are taken in arrival order. Elements that wait in
-buckets are never advertised.
+Elements of equal rank are taken in arrival order. While the front array holds
+no eligible entry, the slots carry the next elements of the buckets instead,
+in their departure order and as far as they are eligible (section 6).
 
 ===============  =====  =====================================================
 Signal           Bits   Meaning
@@ -374,9 +375,12 @@ Configuration packets are not events, so they do not restart the count. These
 relations then hold:
 
 * ``FRONT_COUNT`` + ``BUCKET_COUNT`` = ``ENQ_COUNT`` - ``GNT_COUNT``, counted
-  modulo 2^24 and since the last core reset;
+  modulo 2^24 and since the last core reset, where ``BUCKET_COUNT`` includes
+  the elements in the window of section 6;
 * ``BUCKET_COUNT`` + ``FREE_CELLS`` = 2,048;
-* ``BUCKET_COUNT`` = ``APPEND_COUNT`` + ``EVICT_COUNT`` - ``REFILL_COUNT``.
+* ``BUCKET_COUNT`` = ``APPEND_COUNT`` + ``EVICT_COUNT`` - ``REFILL_COUNT``, where
+  ``REFILL_COUNT`` counts every element that leaves the window, into the array
+  or by its grant, and every other refill.
 
 
 5.5 Parity
@@ -443,10 +447,22 @@ Elements are ordered by these rules:
   last three advertisements. An enqueue that would land above every such entry
   goes to its bucket instead. An element therefore never falls behind a
   younger element of its own rank.
+* While the array holds entries but none that is eligible, the next two
+  elements of the buckets in departure order (front array first, then buckets
+  from the lowest, each in arrival order) are read into a window of two
+  entries. The first is advertised when it is eligible, and the second when
+  both are. A window element leaves by its grant, or enters the array as a
+  refill once a refill is wanted again. While the window holds an element,
+  an enqueue of its bucket or a higher one goes to its bucket, and nothing is
+  evicted.
 
-The advertisement shows the two lowest-rank eligible entries of the front array.
-An element can therefore leave ahead of a lower-ranked one that is not yet
-eligible, or that waits in a bucket.
+The advertisement shows the two lowest-rank eligible entries of the front array,
+or the window's while the array has none. An element can therefore leave ahead
+of a lower-ranked one that is not yet eligible, or that waits in a bucket. A
+bucket element is never advertised ahead of one that precedes it in departure
+order, so the port still waits while the next bucket element is not yet
+eligible. With one eligible entry in the array, slot 1 stays empty until that
+entry leaves.
 
 The rules that place an element in the front array or a bucket, the eviction
 and the refill are defined in the specification (sections 4 and 8). They are
@@ -468,7 +484,7 @@ binary count, here called now. now follows ``time_gray`` by at most four ticks.
 The count must advance by at most one between two ``clk`` samples. In silicon
 the bits of one sample can differ in age by one ``clk`` period plus the spread
 of the clock trees, so the ``tclk`` period must be at least 2.30 ns at 893 MHz
-and 2.04 ns at 1 GHz (specification, section 11.3). In simulation the bits
+and 2.06 ns at 1 GHz (specification, section 11.3). In simulation the bits
 have no skew, and ``tclk`` only needs to stay slower than ``clk``.
 
 now is used only while the time is valid. The time becomes invalid at a core
@@ -697,9 +713,12 @@ shift       1              1            both at 10 ns
 ==========  =============  ===========  =======================================
 
 Full scan uses 24 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each at
-most 300 flops long. Chains 0 to 22 hold the ``clk`` domain and chain 23 the
-``tclk`` domain. The chains are stitched by location after placement, and their
-order is handed over with the layout. While ``scan_en`` is high every clock
+most 300 flops long. Chains 0 to 22 hold the ``clk`` domain and chain 23 ends on
+the ``tclk`` domain. In releases 1.2, 2.2 and 3.1 chain 23 starts with ``clk``
+flops as well, so both clocks must pulse together at each shift edge, or
+``tclk`` ahead of ``clk``, and ``scan_in[23]`` is sampled on ``clk``. The chains
+are stitched by location after placement, and their order is handed over with
+the layout. While ``scan_en`` is high every clock
 gate is open. While ``test_mode`` is high the reset synchronizers are bypassed,
 so ``rst_n`` and ``trst_n`` drive the internal resets directly, and they must be
 held high during shift.

@@ -2,19 +2,23 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
+Releases 3.1, 2.2 and 1.2 of the ``pifo`` block are the releases to take
+(section 11). They carry the RTL of release 1.1.1 with a patch that mends
+three faults of every earlier release: 3.1 for a chip that clocks the block
+at 1 GHz in the compact footprint, 2.2 for the compact footprint at 893 MHz,
+and 1.2 for a chip that keeps the outline and pins of 1.0. The releases below
+are no longer offered, because each carries those faults, and their sections
+stay as the record of their release.
+
 Release 3.0 of the ``pifo`` block is commit a71ccb0 (section 9). It is the
 1 GHz speed grade of the compact derivative, with the function of release
-1.1.1 in the footprint of release 2.1, and it is the release to take for a
-chip that clocks the block at 1 GHz in the compact outline. Release 2.1 is
+1.1.1 in the footprint of release 2.1. Release 2.1 is
 commit f49bb57 (section 8). It is release 2.0 laid out again with spare cells
-in its base, so that a fix after tape-out changes only metal and via layers,
-and it is the release to take for a chip that places the block in the compact
-outline at 893 MHz. Release 2.0 is commit
+in its base, so that a fix after tape-out changes only metal and via layers. Release 2.0 is commit
 6788d62 (section 7). It holds the RTL and function of release 1.1.1, laid out
 anew from synthesis in a die of 19,991.6 um2, and 2.1 replaces it in the same
-footprint. Release 1.1.1 of the ``pifo`` block is commit a454ab1, and it is
-the release to take for a chip that keeps the outline and pins of 1.0
-(section 6). It holds the RTL of release 1.1, commit 1ba2729, a functional ECO
+footprint. Release 1.1.1 of the ``pifo`` block is commit a454ab1, for a chip that
+keeps the outline and pins of 1.0 (section 6). It holds the RTL of release 1.1, commit 1ba2729, a functional ECO
 on release 1.0 (section 5), and replaces its layout and views.
 Release 1.0 is commit b1f9f6e. It holds the RTL with
 ``FRONT_BANKS`` = 4, the testbench, the constraints by mode, the flow from
@@ -1019,3 +1023,148 @@ Up to commit aed19df the command could run over its aim. From commit 8f84b49
 the function checks of 1.0 and 1.1.1 and the three early checks run side by
 side, and the run on a clean clone took 685 s with the release run of run r26
 beside it.
+
+
+------------------------------------------------------------------------------
+11. Releases 1.2, 2.2 and 3.1
+------------------------------------------------------------------------------
+
+Releases 1.2, 2.2 and 3.1 of the ``pifo`` block carry the RTL of release 1.1.1
+with the patch ``fix/pifo_1.2.patch``, which mends three faults of every earlier
+release. Release 1.2 is laid out from synthesis in the outline, macro places
+and pins of 1.0, and replaces 1.1.1 for a chip that keeps them. Release 2.2
+is laid out in the compact footprint with the spares of 2.1 and replaces 2.0
+and 2.1, and release 3.1 is its 1 GHz grade and replaces 3.0. The RTL, flow
+and constraints are those of commit a703c10, whose working builds gave
+SIGNOFF PASS for ``pifo_12``, ``pifo_22`` and ``pifo_31`` with ``--record``
+(run r29). Releases 1.0 to 3.0 are no longer offered, because each carries
+the three faults. Release 1.0 is still built, unchanged, as the frozen start
+of 1.2.
+
+11.1 Faults
+===========
+
+The faults and their mends are listed below. Each has a bench part of its own,
+which fails on the RTL of 1.1.1 and passes on the patched RTL (run r28).
+
+==========================================  =================================  ============
+Fault                                       Mend                               Bench part
+==========================================  =================================  ============
+A settled head read cleared the occupancy   a commit that starts the list      ``relist``
+of a list that an append had started        again keeps the bit
+again, so equal ranks left out of order
+While the front array held no eligible      the window of two entries beside   ``reach``
+entry, eligible bucket elements were        the array (specification, 4.5)
+never advertised
+Two hot lists below the refill engine       the quick list passes to the       ``pairs``
+gave one grant every 1.53 cycles            next list in the cycle of the
+                                            settled read
+==========================================  =================================  ============
+
+A fourth part, ``evictions``, kills the one mutant that survived the sign-off
+draw on the patched RTL. The window adds 150 registers and the restarted read
+one, so chain 23 now takes ``clk`` flops ahead of its ``tclk`` flops
+(specification, section 13), and ``scan_in[23]`` is timed on ``clk``. The
+interface document states the window in sections 3.1, 5.4, 6 and 11.
+
+11.2 Sign-off of the working builds
+===================================
+
+Each working build gave SIGNOFF PASS with ``--record`` (run r29), and its own
+checks and view checks passed. The figures are listed below.
+
+==============================  ===================  =====================  =====================  =====================
+Figure                          Specification        Release 3.1 (r29)      Release 2.2 (r29)      Release 1.2 (r29)
+==============================  ===================  =====================  =====================  =====================
+Clock ``clk``                   893 MHz, 1 GHz       1.000 ns               1.1198 ns              1.1198 ns
+                                (3.1)
+Die area                        <= 20,000 um2        19,991.6 um2           19,991.6 um2           23,097.6 um2
+                                (2.2, 3.1)
+Standard-cell area              (reported)           6,892.7 um2            6,842.2 um2            6,710.8 um2
+Setup slack, func / shift, SS   >= 0                 +39.4 ps / +791 ps     +69.0 ps / +879 ps     +49.6 ps / +932 ps
+Hold slack, func / shift, FF    >= 0                 +11.9 ps / +11.9 ps    +9.8 ps / +9.8 ps      +11.6 ps / +11.6 ps
+Clock slew, TT                  <= 60 ps             25.1 ps                25.5 ps                26.5 ps
+Port skew, func, SS             within limit         13.3 ps                9.1 ps                 14.5 ps
+Power, TT, workload             (reported)           75.6 mW (estimate)     67.3 mW (estimate)     67.3 mW (estimate)
+Leakage, TT                     (reported)           1.341 mW               1.331 mW               1.343 mW
+Static drop, VDD / VSS          <= 3% per rail       1.51% / 0.79%          1.36% / 0.71%          1.66% / 0.73%
+Router and DRC markers          0                    0 and 0                0 and 0                0 and 0
+Standard cells                  about 49,000         58,993, 1,812 spares   57,781, 1,812 spares   56,127
+SLVT share                      <= 32%               6.97%                  5.90%                  8.63%
+Scan chain length               <= 300 flops         294                    294                    292
+Spare reach, gates / flops      <= 11 um / 24 um     10.2 um / 20.5 um      10.3 um / 20.4 um      no spares
+Coverage, lines / branches      >= 90%               99.7% / 98.6%          99.7% / 98.6%          99.7% / 98.6%
+Mutants                         (limits)             30 of 30, 20 of 20     29 of 30, 20 of 20     30 of 30, 20 of 20
+==============================  ===================  =====================  =====================  =====================
+
+The rate goals are met in cycles at both clocks, and the two hot lists of
+specification section 18.16 give one grant every 1.3486 and 1.3559 cycles.
+The refill-rate bench gives 0.977 refills a cycle with one-element buckets in
+separate words. The mutant draw of 2.2 left one survivor, a reset stuck at 0
+in the old-tail link registers of the bucket unit, which no part resets while
+an old-tail read is in flight. The draws of 3.1 and 1.2 caught all.
+
+11.3 Views
+==========
+
+Release 1.2 keeps the LEF pins, pin order and DEF pins of 1.0, and its windows
+stand in the 1.2 columns of section 3.2 of the integration notes. Releases 2.2
+and 3.1 keep the LEF and pin order of 2.0 byte for byte. The view checks of
+2.2 and 3.1 fail four checks each, because their SS and TT models read the
+hold of a few scan inputs up to 3.4 ps and 4.1 ps more optimistic than the
+flat block, against the bound of 3.0 ps (integration notes, sections 14.2
+and 15.1). That of 1.2 fails two, because its SS models read the setup of
+``enq_cfg`` and ``enq_valid`` up to 34.8 ps more pessimistic than the flat
+block, against the bound of 25.0 ps (section 12.1). The windows of 2.2
+are held to those of 2.0, and eleven are tighter and listed (integration
+notes, section 14.1). The windows of 3.1 are its own (section 15.1). At a
+pitch of 13.152 um between two 2.2 blocks, the hold check at a top read
++15.6 ps at FF after 37 top buffers and +464.8 ps of setup at SS, and the routed
+harness had no router marker and no pin clash, with +523.1 ps of setup and
++51.0 ps of hold with ideal clocks, and missed hold by 106.1 ps on the
+top's default tree without repair.
+
+11.4 Two clean builds
+=====================
+
+A second clean checkout built releases 2.2 and 3.1 at commit dffa9b3 and
+release 1.2 at commit a703c10, which changes only the settings of 1.2, with
+``make compact``, ``make grade`` and ``make full``. Their DEF, netlist,
+database and GDS equal those of the working builds, which the sign-off read.
+
+===================  ====================================================================
+File                 sha256, working build and second build
+===================  ====================================================================
+3.1 ``final.def``    ``e92844dc6555932985b8a4b4fe223a10ba2ab0ae056787b91eeb3ba857e4aa2a``
+3.1 ``final.v``      ``4aef3f9808841ee4c885da682a10dd46313653955f6977658a6893a499a9ed4d``
+3.1 ``8_final.odb``  ``c8177a72e6d45c0b2afdea677d89da60d496a08a04289597fb1135aaa4026b47``
+3.1 ``final.gds``    ``4cb8359005017b4c0a2812a36ee68e7c410d89c9135e66d957e9e0a93f992840``
+2.2 ``final.def``    ``cf93bcdbb289148f2d63ff9374213daf0bc10b6a151fb31e2f90d29da25a132f``
+2.2 ``final.v``      ``3e88258c360d36c92e07139dea9437048c61b9eeae4361e65752a356894e0294``
+2.2 ``8_final.odb``  ``e34cdec8f740488d7508402f70b4b2a08f8b505ac16c166aff386c4645d34b80``
+2.2 ``final.gds``    ``5aeeaabc057d25d5f35ecc0d529cc0f4aab57ccf87bcd33b7cb15d7e3fb4c741``
+1.2 ``final.def``    ``73f8e2a2e3c255336c2e94685d98f2c69442165dc4b318257421b237a1a5dea1``
+1.2 ``final.v``      ``656fd17e6d697dac8e23ba2392d2122f0d12f0c0898d68afaae776c4fcfa41c8``
+1.2 ``8_final.odb``  ``b354855dfaabece364c633e2b2072fdf66fcdf31796b1525be74a94976ecd89c``
+1.2 ``final.gds``    ``161a36cfc567e3fdd7d726627b987a64d3aaeda24cad08a93cb0708c5abc7148``
+===================  ====================================================================
+
+11.5 Open
+=========
+
+* A release run from a clean checkout of the release commit has not been
+  made.
+* The mutant survivor of 2.2 (section 11.2) needs its bench part.
+* The models of 2.2 and 3.1 are more optimistic than the bound of the view
+  check on the hold of a few scan inputs (section 11.3).
+* The hold check at a top and the routed harness ran on the 2.2 views alone.
+* The window keeps the departure order of the buckets (specification, section
+  19), and a second list that becomes occupied while the quick list still
+  holds an element not read in that cycle still costs a reload.
+* Eleven port windows of 2.2 are tighter than those of 2.0 (integration
+  notes, section 14.1).
+* Open from 2.1 and 3.0 and unchanged: the timer domain has no spare flop,
+  the reset check does not observe the spare flops, the metal-only ECO stage
+  served 2.1 alone, parity, the cell count above the estimate, the memory
+  estimates, the SPEF ``*DATE`` line and the RTL compare points left to random
+  cycles.

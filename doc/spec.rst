@@ -80,6 +80,7 @@ Unit                  Function                                           Storage
 ``pifo_pick``         eligibility, two lowest eligible entries,          flops         5,000
                       advertisement registers and history
 ``pifo_grant``        grant registers, descriptor output, reply merge    flops         1,000
+``pifo_window``       two bucket elements beside the array (4.5)         flops         1,800
 ``pifo_bitmap``       512-bit occupancy, find-first-set, set and clear   512 flops     5,000
 ``pifo_bucket``       operation queue, append and refill pipelines,      8 banks,      9,000
                       list occupancy, free lists, bank arbitration,      2 tables
@@ -234,6 +235,9 @@ without that bit, with no append or push of that bucket in the pointer stage in
 the same cycle, clears the list's occupancy at once. The engine then leaves a
 word whose last list it has just read in the cycle of the read, so a run of
 one-element buckets in separate words is refilled at up to one element a cycle.
+An append or push that commits to the list while such a read waits for its
+bank starts the list again, and the bucket then stays occupied in the bitmap
+when the read returns.
 The last element of a longer list is still found by its next field when it
 returns, which costs one cycle at the end of that list. An append in the
 pointer stage in the cycle that a read of its old tail is issued links behind
@@ -271,7 +275,10 @@ leaving. The rates that it reaches are given in section
 
 The common case needs no reload. When a commit makes a list occupied in a word
 below the active word, and no other list of that word is occupied, the engine
-takes the list as its quick list. It keeps the list's bucket and its head, which
+takes the list as its quick list. It does so also in the cycle in which the
+last element of its quick list is read and settled, with that list left out of
+the test, so two hot lists that take turns pass the quick list from one to the
+other. The word of the settled read then stays masked for one more cycle. It keeps the list's bucket and its head, which
 is the cell that the commit has just written. From the next cycle, whenever a
 refill is wanted, it reads the quick list ahead of the active word, with the
 same settle and follow rules. The engine keeps one quick list, and none while a
@@ -311,12 +318,58 @@ waits because every cell is in use, and the front array holds fewer than
 leaves room in the array for every element on its way there, so such a refill
 causes no eviction.
 
-4.5 Resulting order
+4.5 Window
+==========
+
+A front array full of entries that are not yet eligible would otherwise hold
+the port, because the refill runs only below ``THRESHOLD`` and the pick sees
+only the array. ``pifo_window`` therefore keeps two entries beside the array
+for the next bucket elements in departure order, which are exactly the heads
+that refills would read. Each entry holds the element word, its bucket, a valid
+bit and a sticky eligible bit set as in the array. Entry 0 also keeps an above
+flag, set when no array entry ranks above it, and entry 1 an in-order flag, set
+when its rank is not below that of entry 0.
+
+The engine reads an element for the window, one at a time, while the window has
+a free entry, a bucket holds an element, no refill or relief refill is wanted,
+the array holds entries of which none is eligible, fewer than two elements are
+advertised, and no other read or eviction is on its way. The read is tagged
+when it is issued, and the engine reads nothing else while the window holds or
+awaits an element. The returning word crosses the insert bus without an insert,
+so the array's insert comparators set the above flag.
+
+With no eligible array entry, entry 0 takes slot 0 when it is eligible, and
+entry 1 takes slot 1 when both are eligible and entry 1 is in order. When the
+pick finds one eligible array entry, entry 0 takes slot 1 only when it is
+eligible and above every array entry. While a refill is wanted the window shows
+nothing. A grant of a window slot removes that entry, entry 1 moves up, and the
+descriptor leaves two edges later with the stored eligible time. When a refill
+is wanted again, entry 0 enters the array as a refill insert once none of the
+last three advertisements shows it, at most one every two cycles, with the
+current time if it is eligible.
+
+From the read request until the window is empty no array entry is evicted, an
+enqueue insert that would overflow the array goes to the tail of its bucket,
+and an append waits until no enqueue insert can still come back as a divert.
+While the window holds an element, an enqueue insert of the bucket of either
+entry or a higher one goes to its bucket, a ``BASE`` or ``SHIFT`` write is
+refused as busy, and a bucket commit takes a cell only while a free cell
+remains for each window element, so the capacity stays 2,080. The window's
+elements count in ``BUCKET_COUNT`` and not in ``FREE_CELLS``, and
+``REFILL_COUNT`` counts an element when it enters the array or is granted from
+the window.
+
+Nothing changes while every queued element is eligible. The window keeps the
+departure order of the buckets, so an eligible bucket element still waits
+behind one ahead of it that is not yet eligible, and with one eligible entry in
+the array slot 1 stays empty until that entry leaves.
+
+4.6 Resulting order
 ===================
 
 Ranks are exactly ordered inside the front array, and equal ranks there keep
 their arrival order. Elsewhere they are ordered by bucket, and within a bucket by
-arrival. Appends, evictions and refills of one bucket pass one ordering stage,
+arrival, and the window takes bucket elements in that order. Appends, evictions and refills of one bucket pass one ordering stage,
 where they take effect in the order eviction, refill, append, each seeing the
 result of the one before. An append that meets the refill of a bucket's last
 element therefore becomes an append to an empty bucket, and a refill that meets
@@ -354,7 +407,9 @@ critical paths together with the pick.
 
 Each bank finds its own two lowest eligible entries, which are its first two
 eligible entries in position order. A merge over the banks takes the first two
-of these in bank order and loads the advertisement registers. The pick after a
+of these in bank order and loads the advertisement registers. The window's
+entries fill the slots that the array leaves free (section 4.5), through one
+multiplexer behind the merge. The pick after a
 removal is fixed to one cycle, so the advertisement launched at edge t+1 reflects
 the grant sampled at edge t. It is the longest path of the design and is built
 for LVT from the start.
@@ -370,7 +425,7 @@ advertisement launched at edge t-2 through these tags.
 ------------------------------------------------------------------------------
 
 ``pifo_grant`` holds the grant port flops. A grant that resolves to a present
-entry removes it, and its handle, rank and eligible time are launched on the
+entry of the array or the window removes it, and its handle, rank and eligible time are launched on the
 descriptor output two edges after the grant is sampled. A grant that names an
 empty slot or a departed element pulses the drop counter. A configuration reply
 comes from ``pifo_config`` on ``reply_valid``, ``reply_tag`` and
@@ -653,6 +708,8 @@ Crossing                    Scheme                              Bound
 timer reset to ``clk``      ``sync_2ff``                        one ``clk`` period
 ``rst_n`` to ``clk``        ``pifo_reset_sync``                 one ``clk`` period
 ``trst_n`` to ``tclk``      ``pifo_reset_sync``                 one ``clk`` period
+chain 23, ``clk`` to        scan input of the first ``tclk``    one ``clk`` period
+``tclk`` (1.2, 2.2, 3.1)    flop, data in shift mode only
 ==========================  ==================================  ====================
 
 The time base crosses safely while every sample is one of two successive counts,
@@ -671,12 +728,12 @@ bounds that of the synchronizer and capture flops.
 Grade      ``clk``     ``clk``      ``tclk``      Shortest          Run
            period      spread       spread        ``tclk`` period
 =========  ==========  ===========  ============  ================  ==========
-893 MHz    1.1198 ns   48.6 ps      1.9 ps        2.30 ns           r19, 1.1.1
-893 MHz    1.1198 ns   36.8 ps      2.3 ps        2.28 ns           r24, 2.1
-1 GHz      1.000 ns    32.7 ps      3.5 ps        2.04 ns           r26, 3.0
+893 MHz    1.1198 ns   47.7 ps      4.3 ps        2.30 ns           r29, 1.2
+893 MHz    1.1198 ns   39.5 ps      5.0 ps        2.29 ns           r29, 2.2
+1 GHz      1.000 ns    47.6 ps      4.3 ps        2.06 ns           r29, 3.1
 =========  ==========  ===========  ============  ================  ==========
 
-The rated 3.2 ns leaves 0.90 ns of margin at 893 MHz and 1.16 ns at 1 GHz. A
+The rated 3.2 ns leaves 0.90 ns of margin at 893 MHz and 1.14 ns at 1 GHz. A
 ``tclk`` just slower than ``clk`` works only in simulation, where the bits have
 no skew. Sections 9 and 18.8 give the sweep's figures down to that case. The
 capture flops have no reset. The time-valid flag is set again once four
@@ -700,9 +757,15 @@ high, so every gate is open in shift mode.
 ------------------------------------------------------------------------------
 
 The two timed modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
-``shift`` (both 1, both clocks at 10 ns). Full scan uses 24 chains. Chain 23
-holds the ``tclk`` domain and chains 0 to 22 the ``clk`` domain, each at most
-300 flops. The scan ports stand in the RTL, with ``scan_out`` tied low there. The
+``shift`` (both 1, both clocks at 10 ns). Full scan uses 24 chains, each at
+most 300 flops. Chain 23 ends on the ``tclk`` domain and chains 0 to 22 hold
+the ``clk`` domain. Where the ``clk`` flops outgrow 23 chains of 300, as in
+releases 1.2, 2.2 and 3.1 (section 18.9), the chains are evened out over all 24
+and the ``clk`` flops nearest the south edge lead chain 23. Its input is then
+timed on ``clk`` and its output on ``tclk``. Its step from the last ``clk`` flop
+into the first ``tclk`` flop keeps its hold because the ``clk`` tree is the
+later one. That step carries data in shift mode alone, and the functional
+constraints of these releases bound it like the crossings of section 11.3. The scan ports stand in the RTL, with ``scan_out`` tied low there. The
 flops are swapped for scan flops after the floorplan, and the chains are stitched
 by location after global placement. A chain never ends on the first stage of a
 synchronizer, so ``scan_out`` is never driven from a possibly metastable flop.
@@ -1043,6 +1106,15 @@ which are placed together in the refill engine, cannot all join their nearest
 chains. The ECO adds each new flop to the nearest chain that still has room
 below 300, so every chain stays within the limit.
 
+The RTL of releases 1.2, 2.2 and 3.1 adds 151 registers on ``clk``: 150 for the
+window of section 4.5 (129 in its two entries, 12 in the grant tags, 9 in its
+control, the ingress and the refill engine) and one for the restarted read of
+section 4.4. With the 35 spare flops of section 21, the compact footprint holds
+7,019 flops on ``clk``, and the outline of 1.0 holds 6,984. Both exceed the
+6,900 of 23 chains, so the scan ports being fixed, chain 23 takes the overflow
+ahead of its 18 ``tclk`` flops (section 13). The chains then hold 293 or 294
+flops in the compact footprint and 291 or 292 in the outline of 1.0 (run r29).
+
 18.10 Static drop
 =================
 
@@ -1199,6 +1271,31 @@ the read sent 26 cycles after it is the first to return 24, in every burst
 the write returns 24, so a single cycle lost at any of the 115 word switches
 or list ends fails it.
 
+18.16 Two hot lists below the engine
+====================================
+
+The run ``+test=pairs`` builds the backlog of section 18.14 and then sends every
+second enqueue to two hot buckets in turn, 241 and 242 (one table word) and
+then 241 and 301 (two words), and the rest in turn to buckets 504 to 510. The
+window is 4,000 cycles after 12 cycles of warm-up, with the limit of 1.5 and
+the closing ``FRONT_COUNT`` read of section 18.12, and the figures are ``FIGURE
+pairs_grant_interval_241_242`` and the like. The quick list passes from one hot
+list to the other as each is read and settled (section 4.4), and the run gives
+one grant every 1.3486 and 1.3559 cycles, against 1.5267 and 1.5349 on the RTL
+of release 1.1.1, which reloaded at each turn (run r28).
+
+18.17 Window
+============
+
+The run ``+test=reach`` fills the front array with ranks 0 to 31 whose eligible
+times lie 5,250 ticks ahead, then enqueues 40 eligible ranks from 1000, and
+``FRONT_COUNT`` and ``BUCKET_COUNT`` read 32 and 40. Ranks 1000 and 1001 are
+advertised 18 cycles after their handshakes through the window of section 4.5,
+and the 40 leave in rank order with at most 8 cycles between grants. Eight
+ranks below them that become eligible 200 ticks later hold them back until
+then, and are advertised 9 cycles after their eligible time (run r28). The
+run fails beyond 256 cycles.
+
 
 ------------------------------------------------------------------------------
 19. Limitations
@@ -1212,10 +1309,15 @@ The design has the known limitations below.
   it drains, so its last element is found when it returns and costs one cycle
   more (section 4.4).
 * The engine keeps one quick list (section 4.4). When a second list becomes
-  occupied below its words while the quick list is held, or a list becomes
-  occupied in a word that holds another occupied list, the engine drops its
-  words and reloads from the lowest occupied word, at about six cycles a
-  return, as release 1.0 did for every such list.
+  occupied below its words while the quick list still holds an element that
+  is not read in that cycle, or a list becomes occupied in a word that holds
+  another occupied list, the engine drops its words and reloads from the
+  lowest occupied word, at about six cycles a return. Two hot lists taking
+  turns cost 6 to 17 such reloads in 4,000 cycles and keep the rate (section
+  18.16). Three or more were not run.
+* The window of section 4.5 keeps the departure order of the buckets, so an
+  eligible bucket element waits while one ahead of it is not yet eligible,
+  and with one eligible entry in the front array slot 1 stays empty.
 * The quick list and the reads of written words let the engine read a list at
   its tail more often, and an append whose old tail is being read waits one
   cycle, and a followed quick list that drains costs the cycle in which its

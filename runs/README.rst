@@ -39,6 +39,10 @@ r24   bca96d3, 2.1 layout    SIGNOFF PASS      +37.7 ps   0    +11.9 ps  0      
 r25   f49bb57, release run   SIGNOFF PASS x3   +37.7 ps   0    +11.9 ps  0         0    6,787 um2
 r26   5303228, 3.0 grade     SIGNOFF PASS      +27.2 ps   0    +12.3 ps  0         0    6,826 um2
 r27   a71ccb0, release run   SIGNOFF PASS x4   +27.2 ps   0    +12.3 ps  0         0    6,826 um2
+r28   569fcda, RTL of 1.2    bench, 4 parts    n/a        n/a  n/a       n/a       n/a  n/a
+r29   a703c10, 3.1 layout    SIGNOFF PASS      +39.4 ps   0    +11.9 ps  0         0    6,893 um2
+r29   a703c10, 2.2 layout    SIGNOFF PASS      +69.0 ps   0    +9.8 ps   0         0    6,842 um2
+r29   a703c10, 1.2 layout    SIGNOFF PASS      +49.6 ps   0    +11.6 ps  0         0    6,711 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -112,6 +116,13 @@ The records:
   checkout of commit a71ccb0 (``pifo``, ``pifo_eco1``, ``pifo_compact`` and
   ``pifo_1g`` SIGNOFF PASS), a second clean build of 3.0 with the same DEF,
   netlist, database and GDS, and the CI run with the grade.
+* ``r28_rtl_mend.rst``: three faults of the RTL of 1.0 to 3.0, their causes,
+  the patch that mends them, the window beside the front array, and the bench
+  parts ``relist``, ``reach``, ``pairs`` and ``evictions`` before and after.
+* ``r29_releases_1_2_2_2_3_1.rst``: releases 1.2, 2.2 and 3.1 laid out and
+  signed off, the mixed scan chain 23 and its constraints, the own checks,
+  the views, the hold check and routed harness of 2.2, and two clean builds
+  of each, with ``grade31_layout.png`` (``make grade-pictures``).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and

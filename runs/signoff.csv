@@ -19,56 +19,107 @@ pifo,setup_slack_ns,0.063994
 pifo,synth_cells,49699
 pifo,timed_endpoints,29024
 pifo,wire_length_um,416309
-pifo_1g,bench_advertise_latency,4
-pifo_1g,bench_appends_enqueue_interval,1.5
-pifo_1g,bench_appends_grant_interval,1.5
-pifo_1g,bench_enqueue_interval,1.0235
-pifo_1g,bench_grant_interval,1.3345
-pifo_1g,bench_hot_enqueue_interval,1.0909
-pifo_1g,bench_hot_grant_interval,1.3986
-pifo_1g,bench_refill_grant_interval,1.5
-pifo_1g,bench_refill_interval,1.5025
-pifo_1g,bench_sparse_enqueue_interval,1.2295
-pifo_1g,bench_sparse_grant_interval,1.5
-pifo_1g,cell_area_um2,6826.25
-pifo_1g,core_area_um2,18754.8
-pifo_1g,die_area_um2,19991.6
-pifo_1g,die_aspect,1.6
-pifo_1g,excepted_endpoints,79
-pifo_1g,exceptions,15
-pifo_1g,hold_slack_ns,0.012262
-pifo_1g,max_delays_ns,1
-pifo_1g,period_ns,1
-pifo_1g,power_mw,75.6396
-pifo_1g,setup_slack_ns,0.027152
-pifo_1g,synth_cells,51115
-pifo_1g,timed_endpoints,29450
-pifo_1g,wire_length_um,405471
-pifo_compact,bench_advertise_latency,4
-pifo_compact,bench_appends_enqueue_interval,1.5
-pifo_compact,bench_appends_grant_interval,1.5
-pifo_compact,bench_enqueue_interval,1.0306
-pifo_compact,bench_grant_interval,1.3345
-pifo_compact,bench_hot_enqueue_interval,1.0909
-pifo_compact,bench_hot_grant_interval,1.3986
-pifo_compact,bench_refill_grant_interval,1.5
-pifo_compact,bench_refill_interval,1.5025
-pifo_compact,bench_sparse_enqueue_interval,1.2295
-pifo_compact,bench_sparse_grant_interval,1.5
-pifo_compact,cell_area_um2,6787.15
-pifo_compact,core_area_um2,18754.8
-pifo_compact,die_area_um2,19991.6
-pifo_compact,die_aspect,1.6
-pifo_compact,excepted_endpoints,79
-pifo_compact,exceptions,15
-pifo_compact,hold_slack_ns,0.011915
-pifo_compact,max_delays_ns,1.1198
-pifo_compact,period_ns,1.1198
-pifo_compact,power_mw,67.8073
-pifo_compact,setup_slack_ns,0.037735
-pifo_compact,synth_cells,50300
-pifo_compact,timed_endpoints,29450
-pifo_compact,wire_length_um,417453
+pifo_12,bench_advertise_latency,4
+pifo_12,bench_appends_enqueue_interval,1.5
+pifo_12,bench_appends_grant_interval,1.5
+pifo_12,bench_enqueue_interval,1.0306
+pifo_12,bench_grant_interval,1.3345
+pifo_12,bench_hot_enqueue_interval,1.0909
+pifo_12,bench_hot_grant_interval,1.3986
+pifo_12,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_12,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_12,bench_pairs_grant_interval_241_242,1.3486
+pifo_12,bench_pairs_grant_interval_241_301,1.3559
+pifo_12,bench_reach_advertise_cycles,18
+pifo_12,bench_reach_below_advertise_cycles,9
+pifo_12,bench_reach_below_grant_gap_cycles,8
+pifo_12,bench_reach_grant_gap_cycles,8
+pifo_12,bench_refill_grant_interval,1.5
+pifo_12,bench_refill_interval,1.5025
+pifo_12,bench_relist_races_out_of_order,0
+pifo_12,bench_sparse_enqueue_interval,1.2295
+pifo_12,bench_sparse_grant_interval,1.5
+pifo_12,cell_area_um2,6710.75
+pifo_12,core_area_um2,21766.8
+pifo_12,die_area_um2,23097.6
+pifo_12,excepted_endpoints,81
+pifo_12,exceptions,17
+pifo_12,hold_slack_ns,0.011632
+pifo_12,max_delays_ns,1.1198
+pifo_12,period_ns,1.1198
+pifo_12,power_mw,67.3132
+pifo_12,setup_slack_ns,0.049638
+pifo_12,synth_cells,52112
+pifo_12,timed_endpoints,29982
+pifo_12,wire_length_um,410992
+pifo_22,bench_advertise_latency,4
+pifo_22,bench_appends_enqueue_interval,1.5
+pifo_22,bench_appends_grant_interval,1.5
+pifo_22,bench_enqueue_interval,1.0306
+pifo_22,bench_grant_interval,1.3345
+pifo_22,bench_hot_enqueue_interval,1.0909
+pifo_22,bench_hot_grant_interval,1.3986
+pifo_22,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_22,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_22,bench_pairs_grant_interval_241_242,1.3486
+pifo_22,bench_pairs_grant_interval_241_301,1.3559
+pifo_22,bench_reach_advertise_cycles,18
+pifo_22,bench_reach_below_advertise_cycles,9
+pifo_22,bench_reach_below_grant_gap_cycles,8
+pifo_22,bench_reach_grant_gap_cycles,8
+pifo_22,bench_refill_grant_interval,1.5
+pifo_22,bench_refill_interval,1.5025
+pifo_22,bench_relist_races_out_of_order,0
+pifo_22,bench_sparse_enqueue_interval,1.2295
+pifo_22,bench_sparse_grant_interval,1.5
+pifo_22,cell_area_um2,6842.25
+pifo_22,core_area_um2,18754.8
+pifo_22,die_area_um2,19991.6
+pifo_22,die_aspect,1.6
+pifo_22,excepted_endpoints,81
+pifo_22,exceptions,17
+pifo_22,hold_slack_ns,0.009789
+pifo_22,max_delays_ns,1.1198
+pifo_22,period_ns,1.1198
+pifo_22,power_mw,67.3319
+pifo_22,setup_slack_ns,0.068967
+pifo_22,synth_cells,52112
+pifo_22,timed_endpoints,30052
+pifo_22,wire_length_um,391365
+pifo_31,bench_advertise_latency,4
+pifo_31,bench_appends_enqueue_interval,1.5
+pifo_31,bench_appends_grant_interval,1.5
+pifo_31,bench_enqueue_interval,1.0235
+pifo_31,bench_grant_interval,1.3345
+pifo_31,bench_hot_enqueue_interval,1.0909
+pifo_31,bench_hot_grant_interval,1.3986
+pifo_31,bench_pairs_enqueue_interval_241_242,1.0121
+pifo_31,bench_pairs_enqueue_interval_241_301,1.016
+pifo_31,bench_pairs_grant_interval_241_242,1.3491
+pifo_31,bench_pairs_grant_interval_241_301,1.3482
+pifo_31,bench_reach_advertise_cycles,18
+pifo_31,bench_reach_below_advertise_cycles,9
+pifo_31,bench_reach_below_grant_gap_cycles,8
+pifo_31,bench_reach_grant_gap_cycles,8
+pifo_31,bench_refill_grant_interval,1.5
+pifo_31,bench_refill_interval,1.5025
+pifo_31,bench_relist_races_out_of_order,0
+pifo_31,bench_sparse_enqueue_interval,1.2295
+pifo_31,bench_sparse_grant_interval,1.5
+pifo_31,cell_area_um2,6892.65
+pifo_31,core_area_um2,18754.8
+pifo_31,die_area_um2,19991.6
+pifo_31,die_aspect,1.6
+pifo_31,excepted_endpoints,81
+pifo_31,exceptions,17
+pifo_31,hold_slack_ns,0.011923
+pifo_31,max_delays_ns,1
+pifo_31,period_ns,1
+pifo_31,power_mw,75.5842
+pifo_31,setup_slack_ns,0.039419
+pifo_31,synth_cells,52241
+pifo_31,timed_endpoints,30052
+pifo_31,wire_length_um,388827
 pifo_eco1,bench_advertise_latency,4
 pifo_eco1,bench_appends_enqueue_interval,1.5
 pifo_eco1,bench_appends_grant_interval,1.5

@@ -7,118 +7,129 @@ a front array of flops and the rest in 512 rank-ordered bucket FIFOs in eight
 SRAM banks, advertises its two lowest-rank eligible elements to the port's
 transmit scheduler and sends each granted handle to the buffer manager. It is
 one flat block (`pifo`) on ASAP7 under the yield-approved cell list, with ten
-SRAM macros. The block is closed at 893 MHz and, from release 3.0, also as a
-1 GHz speed grade.
+SRAM macros, closed at 893 MHz and as a 1 GHz speed grade.
 
-![Routed layout of release 3.0, the 1 GHz grade](runs/grade30_layout.png)
+![Routed layout of release 3.1, the 1 GHz grade](runs/grade31_layout.png)
 
-Release 3.0 is the grade for a chip whose traffic manager clocks the block at
-1 GHz in the compact footprint. It has the function of release 1.1.1 and the
-outline, macro places, pins, pin order, LEF abstract and spare islands of
-release 2.1, and is closed from synthesis at a 1.000 ns core clock. Release
-3.0 is commit a71ccb0, whose release run from a clean checkout (run r27) gave
-SIGNOFF PASS for `pifo_1g` beside the three earlier configurations. Release 2.1 (commit f49bb57) is for the compact footprint
-at 893 MHz, and release 1.1.1 (commit a454ab1) for a chip that keeps the
-outline and pins of 1.0. The release notes in `doc/release.rst` give 1.0 in
-sections 1 to 4, 1.1 in section 5, and 1.1.1, 2.0, 2.1 and 3.0 in sections 6
-to 9, with the figures of 2.0 in section 7.5. Section 10 holds the release
-history with the figures of 1.0, the rebuilds and the times of the CI run.
+Three releases are offered, each with the RTL of release 1.1.1 and the patch
+`fix/pifo_1.2.patch`, which mends three faults of every earlier release
+(release notes, section 11):
+
+| Release | For a chip that | Footprint | Clock |
+|---|---|---|---|
+| 3.1 | clocks the block at 1 GHz in the compact footprint | outline, pins and LEF abstract of 2.0, spares of 2.1 | 1 GHz |
+| 2.2 | places the block in the compact footprint at 893 MHz | as 3.1 | 893 MHz |
+| 1.2 | keeps the outline and pins of 1.0 | outline, macro places and pins of 1.0 | 893 MHz |
+
+The RTL, flow and constraints of the three are those of commit a703c10. Its
+working builds gave SIGNOFF PASS for `pifo_31`, `pifo_22` and `pifo_12`, and a
+second clean build of each gave the same DEF, netlist, database and GDS (run
+r29). A release run from a clean checkout, as for the earlier releases, has
+not been made. Releases 1.0 to 3.0 are no longer offered, because each
+carries the three faults: equal ranks could leave out of order after a
+settled refill read, eligible elements in the buckets were never advertised
+while the front array held no eligible entry, and two hot lists below the
+refill engine held the port below the required rate. Their release commits
+are named in the release notes, sections 1 to 10.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured in
-each release and the run that measured it. Runs are described in `runs/`.
-Release 3.0 figures come from its release run r27 on commit a71ccb0, whose
-sign-off held them equal to those that the working build of run r26 recorded
-in `runs/signoff.csv`, and whose DEF, netlist, database and GDS equal those of
-that build and of a second clean build byte for byte.
-Release 2.1 figures come from its release run r25 on commit f49bb57, whose
-sign-off held them equal to those that the working build of run r24 recorded
-in `runs/signoff.csv`, and whose DEF, netlist, database and GDS equal those of
-that build and of a second clean build byte for byte. Release 1.1.1 figures
-come from its release run r19 on commit a454ab1.
+each release and the run that measured it. Runs are described in `runs/`. The
+figures of the three releases come from their sign-off in run r29, recorded in
+`runs/signoff.csv`, and from the project's own checks of the same builds.
 
-| Target | Specification | Release 3.0 (r27, commit a71ccb0) | Release 2.1 (r25, commit f49bb57) | Release 1.1.1 (r19, commit a454ab1) |
+| Target | Specification | Release 3.1 (r29) | Release 2.2 (r29) | Release 1.2 (r29) |
 |---|---|---|---|---|
-| Die area | at most 20,000 um2 for 2.1 and 3.0 | 19,991.6 um2, as 2.1 | 19,991.6 um2, 178.848 x 111.78 um, 1.6000 | 23,097.6 um2 |
-| Utilization of the core | (reported) | 69.7% | 69.5% | 59.3% |
-| Standard-cell area | (reported) | 6,826.3 um2, 145.2 um2 of it spares | 6,787.2 um2, 146.3 um2 of it spares | 6,642.9 um2 |
-| Clock (clk) | 893 MHz (1.0 to 2.1), 1 GHz (3.0) | 1 GHz | 893 MHz | 893 MHz |
-| Setup slack at SS with OCV, func / shift | >= 0 | +27.2 ps / +692 ps | +37.7 ps / +930 ps | +18.3 ps / +830 ps |
-| Hold slack at FF, func / shift | >= 0 | +12.3 ps / +12.3 ps | +11.9 ps / +11.9 ps | +15.0 ps / +6.7 ps |
-| Enqueue / grant interval, appends behind old tails | at most 1.5 cycles each | 1.5000 / 1.5000 | 1.5000 / 1.5000 | 1.5000 / 1.5000 (`test=appends`) |
-| Enqueue / grant interval, hot bucket in a sparse backlog | at most 1.5 cycles each | 1.0909 / 1.3986 | 1.0909 / 1.3986 | 1.0909 / 1.3986 (`test=hot`) |
+| Die area | at most 20,000 um2 for 2.2 and 3.1 | 19,991.6 um2, as 2.2 | 19,991.6 um2, 178.848 x 111.78 um, 1.6000 | 23,097.6 um2, as 1.0 |
+| Utilization of the core | (reported) | 70.1% | 69.8% | 59.6% |
+| Standard-cell area | (reported) | 6,892.7 um2 | 6,842.2 um2 | 6,710.8 um2 |
+| Clock (clk) | 893 MHz, 1 GHz (3.1) | 1 GHz | 893 MHz | 893 MHz |
+| Setup slack at SS with OCV, func / shift | >= 0 | +39.4 ps / +791 ps | +69.0 ps / +879 ps | +49.6 ps / +932 ps |
+| Hold slack at FF, func / shift | >= 0 | +11.9 ps / +11.9 ps | +9.8 ps / +9.8 ps | +11.6 ps / +11.6 ps |
+| Enqueue / grant interval, appends behind old tails | at most 1.5 cycles each | 1.5000 / 1.5000 | 1.5000 / 1.5000 | 1.5000 / 1.5000 |
+| Enqueue / grant interval, hot bucket in a sparse backlog | at most 1.5 cycles each | 1.0909 / 1.3986 | 1.0909 / 1.3986 | 1.0909 / 1.3986 |
+| Enqueue / grant interval, two hot lists (241, 242 / 241, 301) | at most 1.5 cycles each | 1.0147 / 1.3486, 1.0137 / 1.3559 | 1.0147 / 1.3486, 1.0137 / 1.3559 | 1.0147 / 1.3486, 1.0137 / 1.3559 |
 | Enqueue / grant interval, hot-spot workload | at most 1.5 cycles each | 1.0235 / 1.3345 | 1.0306 / 1.3345 | 1.0306 / 1.3345 |
 | Enqueue / grant interval, sparse backlog | at most 1.5 cycles each | 1.2295 / 1.5000 | 1.2295 / 1.5000 | 1.2295 / 1.5000 |
-| Refill rate, one-element buckets in separate words | at least 0.667 a cycle | 0.977 (`make grade-checks`) | 0.977 (`make compact-checks`) | 0.977 (r19, `make eco-checks`) |
-| Refill bursts of 23 across table words | 24 entries read at most 26 cycles after the write | 26 cycles (`test=switch`) | 26 cycles (`test=switch`) | 26 cycles in each of five bursts (`test=switch`) |
+| Refill rate, one-element buckets in separate words | at least 0.667 a cycle | 0.977 (`make grade-checks`) | 0.977 (`make compact-checks`) | 0.977 (`make full-checks`) |
+| Refill bursts of 23 across table words | 24 entries read at most 26 cycles after the write | 26 cycles (`test=switch`) | 26 cycles | 26 cycles |
+| Eligible bucket elements behind a front array that holds none eligible | advertised | 18 cycles after the handshake (`test=reach`) | 18 cycles | 18 cycles |
+| Equal ranks that meet a settled head read | in arrival order | 0 of 32 races out of order (`test=relist`) | 0 of 32 | 0 of 32 |
 | Grant to handle out | at most 3 cycles | 2 cycles | 2 cycles | 2 cycles |
 | Enqueue to advertisement | at most 6 cycles | 4 cycles | 4 cycles | 4 cycles |
-| Clock slew at TT | at most 60 ps | 24.5 ps | 25.0 ps | 35.0 ps |
-| Static drop per rail, VDD / VSS | at most 3% | 1.52% / 0.80% (10.6 mV) | 1.35% / 0.71% (9.5 mV) | 1.66% (11.6 mV) / 0.73% |
-| Power, TT, workload | (reported) | 75.6 mW, 1.40 mW of it leakage (estimate) | 67.8 mW, 1.32 mW of it leakage (estimate) | 67.5 mW (estimate) |
-| Cells | about 49,000 | 58,550 standard cells, 1,812 of them spares | 57,171 standard cells, 1,812 of them spares | 55,703 standard cells (13,845 not in 1.0) |
-| Spare reach, gates / flops | at most 11 um / 24 um (2.1 and 3.0, specification 21.2) | 10.2 um / 20.4 um (`make grade-checks`) | 10.3 um / 20.7 um (`make compact-checks`) | no spares |
-| SLVT share | at most 32% | 18.13% | 4.41% | 7.11% |
+| Clock slew at TT | at most 60 ps | 25.1 ps | 25.5 ps | 26.5 ps |
+| Static drop per rail, VDD / VSS | at most 3% | 1.51% / 0.79% (10.6 mV) | 1.36% / 0.71% (9.5 mV) | 1.66% / 0.73% (11.6 mV) |
+| Power, TT, workload | (reported) | 75.6 mW, 1.34 mW of it leakage (estimate) | 67.3 mW, 1.33 mW of it leakage (estimate) | 67.3 mW, 1.34 mW of it leakage (estimate) |
+| Cells | about 49,000 | 58,993 standard cells, 1,812 of them spares | 57,781 standard cells, 1,812 of them spares | 56,127 standard cells |
+| Spare reach, gates / flops | at most 11 um / 24 um (2.2 and 3.1, specification 21.2) | 10.2 um / 20.5 um (`make grade-checks`) | 10.3 um / 20.4 um (`make compact-checks`) | no spares |
+| SLVT share | at most 32% | 6.97% | 5.90% | 8.63% |
 | Excluded cells | none | none | none | none |
-| Scan chains | at most 300 flops | 299 (clk), 18 (tclk) | 298 to 299 (clk), 18 (tclk) | 293 to 300 (clk), 18 (tclk) |
-| Outline | 1.6:1 at 52% (1.1.1), the area goal (2.1), the outline of 2.1 (3.0) | as 2.1 | 1.6:1 from the area goal | as 1.0, frozen, 59.3% utilization |
-| Ports, pins, pin order | as 1.0 (1.1.1 and 2.1), as 2.1 (3.0) | LEF abstract and pin order of the compact footprint byte for byte (view check) | LEF abstract and pin order of the compact footprint byte for byte (view check) | identical (sign-off `frozen`, view check) |
+| Scan chains | at most 300 flops | 293 to 294, as 2.2 | 293 to 294, chain 23 with 275 clk and 18 tclk flops | 291 to 292, chain 23 with 273 clk and 18 tclk flops |
+| Outline | the area goal (2.2), the outline of 2.2 (3.1), as 1.0 (1.2) | as 2.2 | 1.6:1 from the area goal | as 1.0, frozen |
+| Ports, pins, pin order | as 2.0 (2.2 and 3.1), as 1.0 (1.2) | LEF abstract and pin order of the compact footprint byte for byte (view check) | as 3.1 | ports, pins and pin order of 1.0 (sign-off `frozen`, view check) |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Coverage, lines / branches | at least 90% | 99.8% / 99.1% | 99.8% / 99.1% | 99.8% / 99.1% |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage, lines / branches | at least 90% | 99.7% / 98.6% | 99.7% / 98.6% | 99.7% / 98.6% |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent (patched RTL) |
-| Two clean builds | the same files | DEF, netlist, database and GDS identical (r27, and the working build of r26) | DEF, netlist, database and GDS identical (r25, and the working build of r24) | DEF, netlist, database and GDS identical (r19) |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r29) | identical (r29) | identical (r29) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
-level, so flat timing across a hierarchy does not apply. The mutant draws of
-1.1.1 are their own, from the changed units. The 26 cycles of the burst row
-are the design's own figure, which the specification states in section 18.15.
+level, so flat timing across a hierarchy does not apply. The 26 cycles of the
+burst row are the design's own figure, which the specification states in
+section 18.15.
 
 ## Status
 
-Closed in releases 1.1.1 and 2.1:
+Closed in releases 3.1, 2.2 and 1.2:
 
-- Each gave SIGNOFF PASS in one `make signoff` from a clean checkout (runs r19
-  and r25), own checks and views included. Two clean builds of each gave the
-  same DEF, netlist, database and GDS. Neither stands in `signoff/pending`.
-- The required rate holds in every pattern of the specification, and the bench
-  catches every mutant of the 1.1.1 draws.
-- The spares of 2.1 meet their reach limits, and the metal-only ECO stage was
-  tried on the routed 2.1 layout with no cell changed (run r23).
+- Each gave SIGNOFF PASS on its working build with its own checks, and two
+  clean builds of each gave the same DEF, netlist, database and GDS (run r29).
+  None stands in `signoff/pending`.
+- The three faults of the earlier releases are mended at their causes, each
+  with a bench part that fails on the RTL of 1.1.1 and passes now (run r28).
+- The required rate holds in every pattern of the specification, two hot
+  lists below the refill engine included.
 
-Open in releases 1.1.1 and 2.1:
+Open:
 
-- The placed cell count is above the estimate of 49,000 (55,703 in 1.1.1,
-  57,171 in 2.1 with 1,812 spares).
+- A release run from a clean checkout of the release commit has not been
+  made.
+- The mutant draw of the sign-off of 2.2 left one survivor: a reset stuck at
+  0 in the old-tail link registers of the bucket unit. It needs a bench part
+  that resets the core while an old-tail read is in flight. The draws of 3.1
+  and 1.2 caught 30 of 30. The survivor of the first draw, an eviction into
+  the lowest bitmap group, has its part (`evictions`).
+- The window keeps the departure order of the buckets, so an eligible bucket
+  element still waits behind one ahead of it that is not yet eligible, and
+  with one eligible entry in the front array slot 1 stays empty
+  (specification, section 19).
+- A second list that becomes occupied while the quick list still holds an
+  element not read in that cycle still costs a reload, and three hot lists
+  below the engine were not run.
+- Eleven port windows of 2.2 are tighter than those of 2.0, among them the
+  advertisement, valid 64.7 ps later, and `scan_in[23]`, now timed on `clk`
+  (integration notes, section 14.1).
+- The view checks of 2.2 and 3.1 fail four checks each: their SS and TT
+  models, functional and shift, read the hold of a few scan inputs up to
+  3.4 ps (2.2) and 4.1 ps (3.1) more optimistic than the flat block, against
+  the check's bound of 3.0 ps (integration notes, sections 14.2 and 15.1).
+  The view check of 1.2 fails two: its SS models read the setup of
+  `enq_cfg` and `enq_valid` up to 34.8 ps more pessimistic than the flat
+  block, against the bound of 25.0 ps (integration notes, section 12.1). The
+  other checks pass (run r29).
+- The placed cell count is above the estimate of 49,000.
 - Parity detects a single flipped bit but corrects nothing.
-- A second list that becomes occupied below the engine's words while the quick
-  list is held still costs a reload (specification, section 19).
 - The approved list keeps the five-input NAND and NOR, which the requirements
   do not bar (specification, section 14).
-- Channel 3 of 2.1 carries 298 nets, 20 more than a channel of 1.0, and its
-  busiest mouth reads 74% global-route usage against 68% in 1.0 (runs r24
-  and r20).
-- Ten port windows of 2.1 are tighter than those of 2.0 (integration notes,
-  section 14.1).
-- On the worst paths of 2.1, a metal-only fix of one gate level closes only
-  with a light load, and one of two levels does not (specification, section
-  21.2). The timer domain of 2.1 has no spare flop.
-
-Release 3.0 gave SIGNOFF PASS at 1 GHz in one `make signoff` from a clean
-checkout with the three earlier releases (run r27), with its own checks, its
-47 view checks (the LEF and pin order of 2.0) and the hold check at a top, no
-RTL change and the spares of 2.1 in place. Two clean builds gave the same DEF,
-netlist, database and GDS. Open in release 3.0, besides the points of 2.1
-that it shares:
-
-- On the pointer walk of 3.0 (+27.2 ps at sign-off) no metal-only fix closes
-  at the reach of the spare islands, and the metal-only ECO stage serves 2.1
-  alone (specification, section 22.7).
-- The shift-mode hold repair of the routed ECO holds only the worst
-  functional path to each endpoint. The functional timing of the finished
-  block, which `make grade` runs, stands behind it.
+- On the worst paths of the compact footprint, a metal-only fix of one gate
+  level closes only with a light load, and the metal-only ECO stage ran on
+  release 2.1 alone (specification, sections 21.2 and 22.7). The timer domain
+  has no spare flop, and the reset check does not observe the spare flops.
+- The shift-mode hold repair of the routed ECO of 3.1 holds only the worst
+  functional path to each endpoint, and the functional timing of the
+  finished block, which `make grade` runs, stands behind it.
 
 ## Building and testing
 
@@ -126,50 +137,47 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, and the
-flow through global placement, which stops on unmatched constraints,
-unconstrained endpoints and cells off the approved list. The placed design
-then goes through the floorplan and scan check, the equivalence with the RTL
-and the sign-off command's early check. Release 2.1 takes the same steps with
-the reach of its placed spares, and the function checks of 1.1.1 (lock,
-design, bench, coverage and mutants of `signoff/pifo_eco1.toml`) run on the
-patched sources. The 1 GHz grade is also taken through placement with its
-early check and equivalence. CI runs `make ci` from `.ci/run` on a clean
-checkout with an empty `HOME`. On a clean clone of commit 8f84b49 it took
-685 s (17 of 17 steps passed) against an aim of 20 minutes, with the release
-run beside it, since the function checks and the early checks now run side
-by side.
+It runs the sign-off command's lock, design, bench and mutant checks on the
+RTL of 1.0 and on the patched RTL, and takes releases 1.0, 1.2, 2.2 and 3.1
+through global placement, which stops on unmatched constraints, unconstrained
+endpoints and cells off the approved list. Each placed design then goes
+through the floorplan and scan check, the equivalence with the RTL and the
+sign-off command's early check, and those of 2.2 and 3.1 through the reach of
+their spares. CI runs `make ci` from `.ci/run` on a clean checkout with an
+empty `HOME`. On a clean clone of commit 8f84b49, before the steps of 1.2
+were added, it took 685 s against an aim of 20 minutes. The present script
+was not run as a whole before it landed, and its early check of 1.2 passed
+alone.
 
-`make final` builds the routed database, DEF, netlist and GDS of the block
-from the committed files.
+`make final` builds the routed database, DEF, netlist and GDS of release 1.0,
+the base of the others, from the committed files.
 
 `make signoff` rebuilds everything and runs the whole sign-off, the project's
 own checks (`make checks`: scan shift through every chain, the four-state
 reset simulation on the RTL and three netlists, the cell-list audit, the
 layout measurement and the refill-rate bench) and the hand-off views
-(`make handoff`) of release 1.0. It then does the same for 1.1.1
-(`make eco-signoff`), 2.1 (`make compact-signoff`) and 3.0
+(`make handoff`) of release 1.0. It then does the same for 1.2
+(`make full-signoff`), 2.2 (`make compact-signoff`) and 3.1
 (`make grade-signoff`), in that order.
 
-`make compact` builds release 2.1 from synthesis in `build/compact` and proves
-its final netlist equal to the synthesized one. Release 2.0 is built from its
-release commit 6788d62.
+`make full`, `make compact` and `make grade` build releases 1.2, 2.2 and 3.1
+from synthesis in `build/full`, `build/compact` and `build/compact_1g`, and
+prove each final netlist equal to the synthesized one. `make grade` also
+times the finished block again in the functional mode. The patched sources
+are built in `build/fix/src` by `make fix-sources`.
 
-`make grade` builds release 3.0 from synthesis at 1.000 ns in
-`build/compact_1g`, times the finished block again in the functional mode,
-and proves its final netlist equal to the synthesized one.
-`make grade-signoff` runs the sign-off of `signoff/pifo_1g.toml`, the own
-checks of the grade (`make grade-checks`) and its hand-off views.
-
-`make eco-metal-signoff` tries the metal-only ECO stage on the routed 2.1
-layout with the change of `tests/cases/repeated_grant.change` and signs off
-the trial in `build/eco_trial`. The trial is not released.
-
-`make handoff-hold` (with `BUILD=build/eco1` for 1.1.1) times two copies at a
-top with the top's tree built and hold repaired at FF.
+`make handoff-hold BUILD=build/compact HOLD_GAP=13.152` times two copies of a
+release at a top with the top's tree built and hold repaired at FF, and
+`make handoff-harness` routes such a pair.
 
 `make pictures` draws the routed layout, the global-route congestion and the
 clock tree. Results go to `build/`, which is not committed.
+
+The functional ECO of release 1.1.1 (`eco/`, `scripts/eco_patch.py`,
+`flow/eco_functional.tcl`, `signoff/pifo_eco1.toml`) and the metal-only ECO
+stage of release 2.1 (`flow/eco_metal.*`, `signoff/pifo_compact_trial.toml`,
+`tests/cases/`) are no longer part of the build or of CI. They run at commit
+046a597 (`make eco-signoff`, `make eco-metal-signoff`).
 
 ## Required tools
 
@@ -185,15 +193,16 @@ clock tree. Results go to `build/`, which is not committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | RTL, one module per file, and the memory models |
-| `tb/` | top-level testbench and reference model |
+| `rtl/` | RTL of release 1.0, one module per file, and the memory models |
+| `tb/` | top-level testbench and reference model of release 1.0 |
+| `fix/` | the patch of releases 1.2, 2.2 and 3.1 on the RTL and bench of 1.1.1, its make include and the design description of the patched sources |
 | `tests/` | scan shift and reset checks, refill-rate bench, timing harness of the views |
-| `constraints/` | SDC by mode, and in `constraints/1g` the SDC of the 1 GHz grade by mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and picture scripts; settings of the block, of the derivative and of the 1 GHz grade; the pin places of 1.0 |
+| `constraints/` | SDC by mode of 1.2 and 2.2, in `constraints/1g` of 3.1 and in `constraints/1.0` of 1.0 |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and picture scripts; settings of the block, of 1.2, of the derivative and of the 1 GHz grade; the pin places of 1.0 |
 | `grade/` | design description of the 1 GHz grade |
 | `scripts/` | cell-list cut, floorplan check, cell audit, layout measurement, view checks, CI steps |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configurations of 1.0, 1.1.1, the derivative (2.1 at the head) and the 1 GHz grade, and the locked limits; a pending list when an item stands open |
-| `eco/` | the functional ECO of release 1.1.1: its patch, make include and design description |
+| `signoff/` | sign-off configurations of 1.0, 1.2, 2.2 and 3.1, of the ECOs of 1.1.1 and 2.1, and the locked limits; a pending list when an item stands open |
+| `eco/` | the functional ECO of release 1.1.1 and the locked patch of 1.1, which the patched sources apply first |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table and records |
