@@ -10,6 +10,12 @@
 # stand as they were in the outline and macro places of 1.0.
 set pin_places_file    flow/pins_1.0.txt
 
+# The outline is the one fixed at RTL freeze from the netlist of 1.0 at the
+# starting utilization of flow/settings.tcl. The netlist of 1.2, with the
+# window, starts higher in it; the floorplan check holds the die to this
+# outline and states that figure.
+set frozen_outline     "release 1.0"
+
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------

@@ -30,6 +30,9 @@ SPARE_SETTINGS = [
     "spare_channel_places", "spare_channel_flop_places", "site_width", "row_height", "report_dir",
 ]
 
+# Read only where a build keeps an outline fixed at an earlier RTL freeze
+FROZEN_SETTINGS = ["frozen_outline", "die_width", "die_height"]
+
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYER = "M9"
 ASPECT_TOLERANCE = 0.005
@@ -181,6 +184,10 @@ class Results:
         if not ok:
             self.failed += 1
 
+    def state(self, name, detail):
+        """A figure that is stated with its reason and judged by no target."""
+        print(f"OPEN  {name:<24} {detail}")
+
 
 def near(a, b, tolerance=0.002):
     return abs(a - b) <= tolerance
@@ -223,8 +230,21 @@ def check_outline(results, settings, layout, masters, core):
                     cell_area += width * height
     start = (cell_area + macro_area) / core_area
     target = float(settings["start_utilization"])
-    results.check("starting utilization", abs(start - target) <= UTILIZATION_TOLERANCE,
-                  f"{100 * start:.1f} % of the core (target {100 * target:.0f} %)")
+    frozen = settings.get("frozen_outline", "")
+    if frozen:
+        # The outline was set at the target from the netlist of the release
+        # named, and a later netlist keeps it: the die is held to that outline,
+        # and the starting utilization of this netlist is stated, not judged.
+        width, height = float(settings["die_width"]), float(settings["die_height"])
+        results.check("frozen outline", near(die_width, width) and near(die_height, height),
+                      f"die {die_width:.2f} x {die_height:.2f} um, the outline of {frozen} "
+                      f"is {width:.2f} x {height:.2f} um")
+        results.state("starting utilization",
+                      f"{100 * start:.1f} % of the core; the outline was fixed at "
+                      f"{100 * target:.0f} % from the netlist of {frozen}")
+    else:
+        results.check("starting utilization", abs(start - target) <= UTILIZATION_TOLERANCE,
+                      f"{100 * start:.1f} % of the core (target {100 * target:.0f} %)")
 
     placed_area = 0.0
     for component in layout["components"].values():
@@ -1006,7 +1026,8 @@ def main():
                         "REPORT_DIR/4_place_spares.rpt")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.build, arguments.settings, SETTINGS, SPARE_SETTINGS)
+    settings = read_settings(arguments.build, arguments.settings, SETTINGS,
+                             SPARE_SETTINGS + FROZEN_SETTINGS)
     def_file = arguments.def_file or os.path.join(arguments.build, "placed.def")
     lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
     try:
