@@ -656,8 +656,14 @@ power at TT with the hot-spot workload          67.3 mW (estimate)   67.2 mW (es
 static drop of the block, worst rail            1.66% (11.6 mV)      1.66% (11.6 mV)
 ==============================================  ===================  ===================
 
-The hold check of section 8.2 and the routed harness of section 8.1 were not
-run on the 1.2 views.
+At the pitch of section 8, 11.76 um between two blocks, the hold check of
+section 8.2 read +16.1 ps of hold at FF after 22 top buffers and +419.4 ps of
+setup at SS (run r30). The routed harness of section 8.1 at the same pitch
+connected the pair through the gap with no router marker and no pin shapes
+closer than their spacing, and read +487.0 ps of setup and +50.6 ps of hold
+at SS with ideal clocks. With the tree builder's default tree, not repaired,
+it misses hold by 171.6 ps on its global routes, so a top repairs its tree
+as in section 8.2.
 
 12.1 Port windows of release 1.2
 ================================
@@ -1069,7 +1075,13 @@ SLVT share of the standard cells                6.97%               5.90%
 
 The drop analysis adds the memory power of the limits (2.8 mW a bank and
 1.68 mW a table at 1 GHz) to each memory's own power at the workload's
-activity. The hold check of section 8.2 and the routed harness of section 8.1
-were not run on the 3.1 views. Release 2.2 stays the grade for a chip at
+activity. At a pitch of 13.152 um between two blocks and at 1 GHz, the hold
+check of section 8.2 read +15.4 ps of hold at FF after 98 top buffers and
++360.6 ps of setup at SS (run r30). The routed harness of section 8.1 at the
+same pitch connected the pair through the gap with no router marker and no
+pin shapes closer than their spacing, and read +432.9 ps of setup and
++55.2 ps of hold at SS with ideal clocks. With the tree builder's default
+tree, not repaired, it misses hold by 107.3 ps on its global routes, so a top
+repairs its tree as in section 8.2. Release 2.2 stays the grade for a chip at
 893 MHz: 3.1 also meets 893 MHz, but its models, windows and leakage are
 those of its own layout, and it has not been signed off at that clock.

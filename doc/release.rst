@@ -1037,7 +1037,10 @@ is laid out in the compact footprint with the spares of 2.1 and replaces 2.0
 and 2.1, and release 3.1 is its 1 GHz grade and replaces 3.0. The RTL, flow
 and constraints are those of commit a703c10, whose working builds gave
 SIGNOFF PASS for ``pifo_12``, ``pifo_22`` and ``pifo_31`` with ``--record``
-(run r29). Releases 1.0 to 3.0 are no longer offered, because each carries
+(run r29). The release run from a clean checkout of commit 4a87645, which
+adds only the floorplan check of the frozen outline of 1.2, gave SIGNOFF PASS
+for ``pifo``, ``pifo_12``, ``pifo_22`` and ``pifo_31`` and the same files
+(run r30, section 11.4). Releases 1.0 to 3.0 are no longer offered, because each carries
 the three faults. Release 1.0 is still built, unchanged, as the frozen start
 of 1.2.
 
@@ -1100,9 +1103,16 @@ Mutants                         (limits)             30 of 30, 20 of 20     29 o
 The rate goals are met in cycles at both clocks, and the two hot lists of
 specification section 18.16 give one grant every 1.3486 and 1.3559 cycles.
 The refill-rate bench gives 0.977 refills a cycle with one-element buckets in
-separate words. The mutant draw of 2.2 left one survivor, a reset stuck at 0
-in the old-tail link registers of the bucket unit, which no part resets while
-an old-tail read is in flight. The draws of 3.1 and 1.2 caught all.
+separate words. The mutant draw of 2.2 left one survivor, the reset of the
+sent flag of the bucket unit's old-tail links (``link_sent``) lost. By
+reasoning, not by a tool's proof, it changes no output: the flag stays set
+only when the reset falls in the cycle that grants that link's old-tail read,
+the link is then invalid with no read in flight, every use of the flag is
+gated by the link's valid bit or by its read's return, and the commit that
+next fills the link clears it. No bench part can catch it. The sign-off's
+proof did not decide it in its time in run r29, and found it equivalent in
+the release run, whose draw of 2.2 caught 30 of 30 (run r30). The draws of 3.1
+and 1.2 caught all in both runs.
 
 11.3 Views
 ==========
@@ -1122,10 +1132,24 @@ pitch of 13.152 um between two 2.2 blocks, the hold check at a top read
 +15.6 ps at FF after 37 top buffers and +464.8 ps of setup at SS, and the routed
 harness had no router marker and no pin clash, with +523.1 ps of setup and
 +51.0 ps of hold with ideal clocks, and missed hold by 106.1 ps on the
-top's default tree without repair.
+top's default tree without repair. The same two checks on the views of 3.1
+(13.152 um apart, at 1 GHz) and of 1.2 (11.76 um apart) passed in run r30:
++15.4 ps and +16.1 ps of hold at FF after 98 and 22 top buffers, +360.6 ps
+and +419.4 ps of setup at SS, and routed harnesses with no marker and no pin
+clash (integration notes, sections 12 and 15.2).
 
-11.4 Two clean builds
-=====================
+11.4 Two clean builds and the release run
+=========================================
+
+One ``make signoff`` from a clean checkout of commit 4a87645, with an empty
+``HOME`` and an empty build folder, took 9,996 s (run r30). It rebuilt
+release 1.0 and releases 1.2, 2.2 and 3.1 from synthesis, gave SIGNOFF PASS
+for ``pifo``, ``pifo_12``, ``pifo_22`` and ``pifo_31``, passed the own checks
+of the four final netlists, and built and checked the views of all four. It
+ended with exit status 2, because the view checks of 1.2, 2.2 and 3.1 failed
+the model checks of section 11.3 and no others. Its DEF, netlist, database
+and GDS of each release equal those below, and the DEF and GDS of 1.0 equal
+those of section 6.4.
 
 A second clean checkout built releases 2.2 and 3.1 at commit dffa9b3 and
 release 1.2 at commit a703c10, which changes only the settings of 1.2, with
@@ -1152,15 +1176,16 @@ File                 sha256, working build and second build
 11.5 Open
 =========
 
-* A release run from a clean checkout of the release commit has not been
-  made.
-* The mutant survivor of 2.2 (section 11.2) needs its bench part.
 * The models of 2.2 and 3.1 are more optimistic than the bound of the view
-  check on the hold of a few scan inputs (section 11.3).
-* The hold check at a top and the routed harness ran on the 2.2 views alone.
+  check on the hold of a few scan inputs, and those of 1.2 more pessimistic
+  on the setup of two enqueue inputs (section 11.3), so ``make signoff``
+  ends with exit status 2.
+* Release 1.2 keeps the outline fixed at RTL freeze from the netlist of 1.0
+  at 52% starting utilization; its own netlist starts at 55.2% of that core.
 * The window keeps the departure order of the buckets (specification, section
   19), and a second list that becomes occupied while the quick list still
-  holds an element not read in that cycle still costs a reload.
+  holds an element not read in that cycle still costs a reload. Three hot
+  lists ran only in a probe outside the bench (run r30).
 * Eleven port windows of 2.2 are tighter than those of 2.0 (integration
   notes, section 14.1).
 * Open from 2.1 and 3.0 and unchanged: the timer domain has no spare flop,

@@ -1314,7 +1314,8 @@ The design has the known limitations below.
   another occupied list, the engine drops its words and reloads from the
   lowest occupied word, at about six cycles a return. Two hot lists taking
   turns cost 6 to 17 such reloads in 4,000 cycles and keep the rate (section
-  18.16). Three or more were not run.
+  18.16). Three taking turns gave one grant every 1.351 to 1.368 cycles in a
+  probe outside the bench (run r30); more were not run.
 * The window of section 4.5 keeps the departure order of the buckets, so an
   eligible bucket element waits while one ahead of it is not yet eligible,
   and with one eligible entry in the front array slot 1 stays empty.

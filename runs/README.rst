@@ -43,6 +43,7 @@ r28   569fcda, RTL of 1.2    bench, 4 parts    n/a        n/a  n/a       n/a    
 r29   a703c10, 3.1 layout    SIGNOFF PASS      +39.4 ps   0    +11.9 ps  0         0    6,893 um2
 r29   a703c10, 2.2 layout    SIGNOFF PASS      +69.0 ps   0    +9.8 ps   0         0    6,842 um2
 r29   a703c10, 1.2 layout    SIGNOFF PASS      +49.6 ps   0    +11.6 ps  0         0    6,711 um2
+r30   4a87645, release run   SIGNOFF PASS x4   +39.4 ps   0    +11.9 ps  0         0    6,893 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -123,6 +124,11 @@ The records:
   signed off, the mixed scan chain 23 and its constraints, the own checks,
   the views, the hold check and routed harness of 2.2, and two clean builds
   of each, with ``grade31_layout.png`` (``make grade-pictures``).
+* ``r30_release_run_1_2_2_2_3_1.rst``: CI's floorplan check of 1.2 in its
+  frozen outline, ``.ci/run`` on a clean clone, the release run of 1.2, 2.2
+  and 3.1 with the same files as r29, the hold check at a top and routed
+  harness of 1.2 and 3.1, three hot lists as a probe
+  (``r30_three_hot_lists.patch``) and the mutant survivor of 2.2.
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and

@@ -22,10 +22,13 @@ Three releases are offered, each with the RTL of release 1.1.1 and the patch
 | 1.2 | keeps the outline and pins of 1.0 | outline, macro places and pins of 1.0 | 893 MHz |
 
 The RTL, flow and constraints of the three are those of commit a703c10. Its
-working builds gave SIGNOFF PASS for `pifo_31`, `pifo_22` and `pifo_12`, and a
-second clean build of each gave the same DEF, netlist, database and GDS (run
-r29). A release run from a clean checkout, as for the earlier releases, has
-not been made. Releases 1.0 to 3.0 are no longer offered, because each
+working builds gave SIGNOFF PASS for `pifo_31`, `pifo_22` and `pifo_12` (run
+r29). The release run, one `make signoff` from a clean checkout of commit
+4a87645, which adds only the floorplan check of 1.2's frozen outline, gave
+SIGNOFF PASS for `pifo`, `pifo_12`, `pifo_22` and `pifo_31` and rebuilt the
+same DEF, netlist, database and GDS of each release as the working builds
+(run r30). It ended with exit status 2 on the view checks listed below.
+Releases 1.0 to 3.0 are no longer offered, because each
 carries the three faults: equal ranks could leave out of order after a
 settled refill read, eligible elements in the buckets were never advertised
 while the front array held no eligible entry, and two hot lists below the
@@ -66,13 +69,13 @@ figures of the three releases come from their sign-off in run r29, recorded in
 | SLVT share | at most 32% | 6.97% | 5.90% | 8.63% |
 | Excluded cells | none | none | none | none |
 | Scan chains | at most 300 flops | 293 to 294, as 2.2 | 293 to 294, chain 23 with 275 clk and 18 tclk flops | 291 to 292, chain 23 with 273 clk and 18 tclk flops |
-| Outline | the area goal (2.2), the outline of 2.2 (3.1), as 1.0 (1.2) | as 2.2 | 1.6:1 from the area goal | as 1.0, frozen |
+| Outline | the area goal (2.2), the outline of 2.2 (3.1), as 1.0 (1.2) | as 2.2 | 1.6:1 from the area goal | as 1.0, frozen; the netlist of 1.2 starts at 55.2% of the core fixed at 52% for 1.0 (floorplan check) |
 | Ports, pins, pin order | as 2.0 (2.2 and 3.1), as 1.0 (1.2) | LEF abstract and pin order of the compact footprint byte for byte (view check) | as 3.1 | ports, pins and pin order of 1.0 (sign-off `frozen`, view check) |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | Coverage, lines / branches | at least 90% | 99.7% / 98.6% | 99.7% / 98.6% | 99.7% / 98.6% |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 (r29); 30 of 30, 20 of 20 in the release run r30 | 30 of 30, 20 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent (patched RTL) |
-| Two clean builds | the same files | DEF, netlist, database and GDS identical (r29) | identical (r29) | identical (r29) |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r29, and the release run r30) | identical (r29, r30) | identical (r29, r30) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
@@ -87,27 +90,38 @@ Closed in releases 3.1, 2.2 and 1.2:
 - Each gave SIGNOFF PASS on its working build with its own checks, and two
   clean builds of each gave the same DEF, netlist, database and GDS (run r29).
   None stands in `signoff/pending`.
+- The release run from a clean checkout gave SIGNOFF PASS for all four
+  configurations and the same files (run r30).
+- The hold check at a top and the routed harness passed on the views of all
+  three (runs r29 and r30).
 - The three faults of the earlier releases are mended at their causes, each
   with a bench part that fails on the RTL of 1.1.1 and passes now (run r28).
 - The required rate holds in every pattern of the specification, two hot
   lists below the refill engine included.
+- The one survivor of the mutant draw of 2.2 in run r29, the reset of
+  `link_sent` (the sent flag of the bucket unit's two old-tail links) lost,
+  changes no output: the flag stays set after a reset only when the reset
+  falls in the cycle that grants that link's old-tail read, every use of the
+  flag is gated by the link's valid bit or by its read's return, and the
+  commit that next fills the link clears it. The sign-off's proof had not
+  decided it in its time in run r29; in the release run it found it
+  equivalent, and the draw caught 30 of 30 (run r30).
 
 Open:
 
-- A release run from a clean checkout of the release commit has not been
-  made.
-- The mutant draw of the sign-off of 2.2 left one survivor: a reset stuck at
-  0 in the old-tail link registers of the bucket unit. It needs a bench part
-  that resets the core while an old-tail read is in flight. The draws of 3.1
-  and 1.2 caught 30 of 30. The survivor of the first draw, an eviction into
-  the lowest bitmap group, has its part (`evictions`).
+- Release 1.2 keeps the outline that was fixed at RTL freeze from the netlist
+  of 1.0 at 52% starting utilization. Its own netlist, with the window,
+  starts at 55.2% of that core and is placed at 59.0%, inside the limit of
+  70%. The floorplan check holds the die to the frozen outline and states
+  the 55.2% as an open figure.
 - The window keeps the departure order of the buckets, so an eligible bucket
   element still waits behind one ahead of it that is not yet eligible, and
   with one eligible entry in the front array slot 1 stays empty
   (specification, section 19).
 - A second list that becomes occupied while the quick list still holds an
-  element not read in that cycle still costs a reload, and three hot lists
-  below the engine were not run.
+  element not read in that cycle still costs a reload. Three hot lists below
+  the engine gave one grant every 1.351 to 1.368 cycles in a probe that is
+  not a part of the bench (run r30); four or more were not run.
 - Eleven port windows of 2.2 are tighter than those of 2.0, among them the
   advertisement, valid 64.7 ps later, and `scan_in[23]`, now timed on `clk`
   (integration notes, section 14.1).
@@ -118,7 +132,7 @@ Open:
   The view check of 1.2 fails two: its SS models read the setup of
   `enq_cfg` and `enq_valid` up to 34.8 ps more pessimistic than the flat
   block, against the bound of 25.0 ps (integration notes, section 12.1). The
-  other checks pass (run r29).
+  other checks pass (runs r29 and r30).
 - The placed cell count is above the estimate of 49,000.
 - Parity detects a single flipped bit but corrects nothing.
 - The approved list keeps the five-input NAND and NOR, which the requirements
