@@ -1017,12 +1017,17 @@ aed19df   ``.ci/run``, clean clone, with   1,399 s                 12 of 12
 8f84b49   ``.ci/run``, clean clone, with   685 s                   17 of 17
           the 1 GHz grade, steps side by
           side
+f6a6a86   CI, releases 1.2, 2.2 and 3.1    587 s                   20 of 21
+4a87645   ``.ci/run``, clean clone, with   542 s                   21 of 21
+          the release run r30 beside it
+b5fc503   ``.ci/run``, clean clone, alone  596 s                   21 of 21
 ========  ===============================  ======================  ============
 
 Up to commit aed19df the command could run over its aim. From commit 8f84b49
 the function checks of 1.0 and 1.1.1 and the three early checks run side by
 side, and the run on a clean clone took 685 s with the release run of run r26
-beside it.
+beside it. CI on commit f6a6a86 failed its floorplan step of 1.2, which
+commit 4a87645 mends (run r30).
 
 
 ------------------------------------------------------------------------------
