@@ -678,7 +678,7 @@ index b452b5c..0b10709 100644
      drain();
    endtask
  
-@@ -1987,6 +2030,350 @@ module pifo_tb;
+@@ -1987,6 +2030,356 @@ module pifo_tb;
      for (int offset = 0; offset < 4; offset++) refill_burst(offset);
    endtask
  
@@ -839,6 +839,8 @@ index b452b5c..0b10709 100644
 +    wait_sent();
 +    cycles(40);
 +
++    // Every element eligible first, so the grant order shows the engine's order alone
++    cycles(8 * FILLER_WAIT);
 +    drain();
 +    order = {quick[0], below[0], quick[1], active[0], active[1]};
 +    expect_served_in_order(order, "quick list left after a read");
@@ -874,6 +876,8 @@ index b452b5c..0b10709 100644
 +    wait_sent();
 +    cycles(40);
 +
++    // Every element eligible first, so the grant order shows the engine's order alone
++    cycles(8 * FILLER_WAIT);
 +    drain();
 +    order = {active[0], below[0], below[1], active[1], active[2]};
 +    expect_served_in_order(order, "active word left after a read");
@@ -907,6 +911,8 @@ index b452b5c..0b10709 100644
 +    wait_sent();
 +    cycles(40);
 +
++    // Every element eligible first, so the grant order shows the engine's order alone
++    cycles(8 * FILLER_WAIT);
 +    drain();
 +    order = {active[0], below[0], active[1], active[2], active[3], active[4]};
 +    expect_served_in_order(order, "quick list below held words");
@@ -1029,7 +1035,7 @@ index b452b5c..0b10709 100644
    // ---------------------------------------------------------------------------
    // Run: banks
    // ---------------------------------------------------------------------------
-@@ -2115,7 +2502,7 @@ module pifo_tb;
+@@ -2115,7 +2508,7 @@ module pifo_tb;
    function automatic bit known_test(string name);
      return name inside {"workload", "latency", "grants", "fill", "order", "refill", "config", "reset_core",
                          "reset_timer", "reset_both", "aging", "random", "parity", "sparse", "burst", "banks",
@@ -1038,7 +1044,7 @@ index b452b5c..0b10709 100644
    endfunction
  
    task automatic run_part(string name);
-@@ -2136,8 +2523,11 @@ module pifo_tb;
+@@ -2136,8 +2529,11 @@ module pifo_tb;
        "sparse":      run_sparse();
        "burst":       run_burst();
        "hot":         run_hot();
