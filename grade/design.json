@@ -53,17 +53,17 @@
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=latency+appends+evictions",
+      "+test=latency+appends+evictions+give_way+tie",
       "+test=grants+sparse",
       "+test=fill+banks",
-      "+test=order+hot+quick",
+      "+test=order+hot+quick+pass",
       "+test=refill+burst+switch+pairs+relist+reach",
       "+test=config+parity",
       "+test=reset_core",
       "+test=reset_timer",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=aging+aging_busy",
-      "+test=random +seed=1"
+      "+test=random+capacity +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
