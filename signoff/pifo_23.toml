@@ -1,5 +1,5 @@
 # ==============================================================================
-# pifo_22.toml    Sign-off configuration of release 2.2
+# pifo_23.toml    Sign-off configuration of release 2.3
 # ==============================================================================
 
 include = "signoff/pifo_compact.limits.toml"
@@ -80,7 +80,7 @@ reason = "test_mode bypasses both reset synchronizers, so the pins drive the res
 
 
 # ------------------------------------------------------------------------------
-# Cases that the RTL of releases 1.2, 2.2 and 3.1 mends
+# Cases that the RTL of releases 1.3, 2.3 and 3.2 mends
 # ------------------------------------------------------------------------------
 
 # Two hot lists below the refill engine, in cycles per transfer
@@ -114,3 +114,18 @@ max    = 256
 [[goal]]
 figure = "bench_reach_below_advertise_cycles"
 max    = 256
+
+# Eligible elements behind buckets whose elements are not yet eligible, and
+# an eligible enqueue of low rank while the window is in use, the bench's own
+# bounds and the enqueue latency of the interface document
+[[goal]]
+figure = "bench_pass_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_many_advertise_cycles"
+max    = 576
+
+[[goal]]
+figure = "bench_give_way_advertise_cycles"
+max    = 6

@@ -1,9 +1,9 @@
 # ==============================================================================
-# pifo_31.toml    Sign-off configuration of release 3.1, the 1 GHz grade
+# pifo_13.toml    Sign-off configuration of release 1.3
 # ==============================================================================
 
-include = "signoff/pifo_1g.limits.toml"
-design  = "grade/design.json"
+include = "signoff/pifo.limits.toml"
+design  = "fix/design.json"
 patience = 3
 
 # ------------------------------------------------------------------------------
@@ -11,7 +11,7 @@ patience = 3
 # ------------------------------------------------------------------------------
 
 [vars]
-build = "build/compact_1g"
+build = "build/full"
 
 [files]
 synth = "$build/synth.v"
@@ -19,16 +19,28 @@ def   = "$build/final.def"
 gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------------------
+# Frozen layout of release 1.0
+# ------------------------------------------------------------------------------
+
+# The logic, netlist, placement and clock tree are laid out anew from the
+# patched RTL. Macros have no kind of their own: they keep their places under
+# ports and outline.
+[frozen]
+start  = "build/pifo/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 lays out the patched RTL from synthesis in the outline, macro places and pins of 1.0"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/1g/pifo_func.sdc"]
+sdc  = ["constraints/pifo_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/1g/pifo_shift.sdc"]
+sdc  = ["constraints/pifo_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -78,9 +90,28 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the pins drive the resets directly while the chains shift"
 
+# ------------------------------------------------------------------------------
+# Throughput of the cases that the patches since 1.0 mend, in cycles per transfer
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_appends_enqueue_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_appends_grant_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_hot_enqueue_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_hot_grant_interval"
+max    = 1.5
 
 # ------------------------------------------------------------------------------
-# Cases that the RTL of releases 1.2, 2.2 and 3.1 mends
+# Cases that the RTL of releases 1.3, 2.3 and 3.2 mends
 # ------------------------------------------------------------------------------
 
 # Two hot lists below the refill engine, in cycles per transfer
@@ -114,3 +145,18 @@ max    = 256
 [[goal]]
 figure = "bench_reach_below_advertise_cycles"
 max    = 256
+
+# Eligible elements behind buckets whose elements are not yet eligible, and
+# an eligible enqueue of low rank while the window is in use, the bench's own
+# bounds and the enqueue latency of the interface document
+[[goal]]
+figure = "bench_pass_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_many_advertise_cycles"
+max    = 576
+
+[[goal]]
+figure = "bench_give_way_advertise_cycles"
+max    = 6
