@@ -122,8 +122,12 @@ set spare_reach_flop   24.0
 # ------------------------------------------------------------------------------
 
 # The hold of the reset pins in shift mode is repaired on the routed block. In
-# 2.0 it met by 6.2 ps with no repair (run r21).
+# 2.0 it met by 6.2 ps with no repair (run r21). That repair turned a buffer
+# on a bank address into a hold buffer and failed setup at sign-off by
+# 17.1 ps (run r31), so the nets of functional paths within 100 ps of setup
+# are held, as in release 1.3 and the 1 GHz grade.
 set eco_shift_constraints constraints/pifo_shift.sdc
+set eco_shift_keep_slack  100.0
 
 # ------------------------------------------------------------------------------
 # Hand-off

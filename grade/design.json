@@ -56,7 +56,7 @@
       "+test=latency+appends+evictions+give_way+tie",
       "+test=grants+sparse",
       "+test=fill+banks",
-      "+test=order+hot+quick+pass",
+      "+test=order+hot+quick+pass+pass_busy",
       "+test=refill+burst+switch+pairs+relist+reach",
       "+test=config+parity",
       "+test=reset_core",
