@@ -53,12 +53,12 @@
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=latency+appends+evictions+give_way+tie",
+      "+test=latency+appends+evictions+give_way+tie+grant_insert",
       "+test=grants+sparse",
       "+test=fill+banks",
-      "+test=order+hot+quick+pass+pass_busy",
+      "+test=order+hot+quick+pass+pass_busy+evict_tie+give_way_lower",
       "+test=refill+burst+switch+pairs+relist+reach",
-      "+test=config+parity",
+      "+test=config+parity+move_timer",
       "+test=reset_core",
       "+test=reset_timer",
       "+test=reset_both +verilator+rand+reset+2",
