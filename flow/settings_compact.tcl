@@ -60,6 +60,11 @@ set pin_regions {
 # The cells of 1.1.1 fill about 69% of this core once routed.
 set place_util_max     0.72
 
+# The patch of 1.3 takes the cells and taps to 66.4% of the area left between
+# the macros and channels of the frozen outline (67.1% at 1 GHz, run r31), so
+# the target density of global placement rises from 0.66 to 0.68.
+set place_density      0.68
+
 # Placement repairs to 35 ps, because the clock tree took 29 ps of the placed
 # slack in 1.0 and routing starts only from +30 ps. Repaired to zero, the
 # placed figure is only the worst path that no repair touched.
@@ -116,6 +121,17 @@ set spare_channel_flop_places {0.25 0.75}
 # logic cell or register to the nearest spare of a kind. No stage reads it.
 set spare_reach_gate   11.0
 set spare_reach_flop   24.0
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+# Releases 2.3 and 3.2 keep the outline and LEF abstract of 2.0, which were
+# fixed from the netlist of 2.0 at the starting utilization above. The netlist
+# of the patch of 1.3 starts higher in that core; the floorplan check holds the
+# die to the outline and states that figure. No layout stage reads this
+# section.
+set frozen_outline     "release 2.0"
 
 # ------------------------------------------------------------------------------
 # ECO
