@@ -137,8 +137,14 @@ and frees one while the front array has room.
 The advertisement is launched from flops at every edge. Slot 0 carries the
 lowest-rank eligible element of the front array and slot 1 the next one.
 Elements of equal rank are taken in arrival order. While the front array holds
-no eligible entry, the slots carry the next elements of the buckets instead,
-in their departure order and as far as they are eligible (section 6).
+no eligible entry, the slots carry the first eligible elements of the buckets
+instead, from the window of section 6.
+
+A window element leaves the slots without a grant while a refill is wanted,
+in the cycle after the window's first element enters the front array, and
+while the window gives its elements back to their buckets because an element
+that it passed may have become eligible. It is shown again from the array, or
+from the window once it is read again.
 
 ===============  =====  =====================================================
 Signal           Bits   Meaning
@@ -157,14 +163,18 @@ not specified while its valid bit is low.
 The transmit scheduler registers the advertisement and launches its grant from
 a flop. A grant sampled at edge t (``gnt_valid`` high) therefore names slot
 ``gnt_sel`` of the advertisement launched at edge t-2. The block keeps the last
-two advertisements, with each slot tagged by its front-array entry, and follows
-those entries through every shift of the array.
+two advertisements, with each slot tagged by its front-array entry or its
+window entry (section 6), and follows those entries through every shift of
+the array and of the window.
 
 The outcome of a grant sampled at edge t is as follows:
 
 * If the named slot held an element that is still in the front array, that
   element is removed. The advertisement launched at edge t+1 no longer shows it,
   and its handle is launched on the descriptor output at edge t+2.
+* If the named slot held an element of the window that is still there, that
+  element is removed in the same way, and its handle is launched at edge t+2
+  with the eligible time that the window holds.
 * If the named slot was empty (its ``adv_valid`` bit low at edge t-2), or the
   element has already left because it was granted earlier, the grant is dropped
   and counted in ``DROP_COUNT``. Nothing else changes.
@@ -172,7 +182,9 @@ The outcome of a grant sampled at edge t is as follows:
 Because every grant is reflected one cycle after it is sampled, grants may
 arrive at every edge. An element evicted at edge e is in none of the
 advertisements launched at edges e-2, e-1 and e, so no grant is ever dropped
-because of an eviction. A grant is served even when inserts and removals have
+because of an eviction. For the same reason a window element leaves the window
+other than by its grant only when none of those three advertisements shows
+it. A grant is served even when inserts and removals have
 moved its entry since the advertisement, because the tag follows the entry.
 
 3.3 Scheduler rule and grant rate
@@ -447,22 +459,27 @@ Elements are ordered by these rules:
   last three advertisements. An enqueue that would land above every such entry
   goes to its bucket instead. An element therefore never falls behind a
   younger element of its own rank.
-* While the array holds entries but none that is eligible, the next two
-  elements of the buckets in departure order (front array first, then buckets
-  from the lowest, each in arrival order) are read into a window of two
-  entries. The first is advertised when it is eligible, and the second when
-  both are. A window element leaves by its grant, or enters the array as a
-  refill once a refill is wanted again. While the window holds an element,
-  an enqueue of its bucket or a higher one goes to its bucket, and nothing is
-  evicted.
+* While the array holds entries but none that is eligible, the first two
+  eligible elements of the buckets in departure order (front array first,
+  then buckets from the lowest, each in arrival order) are read into a window
+  of two entries. A bucket whose elements are all not yet eligible is passed.
+  A bucket that holds an eligible element behind one that is not yet eligible
+  is not passed, and the window takes nothing from it or from any bucket
+  above it. A window element leaves by its grant, enters the array as a
+  refill once a refill is wanted again, or goes back to the head of its
+  bucket when an element that the window passed may have become eligible, or
+  when an eligible element arrives in a lower bucket. While the window holds
+  an element or reads one, an enqueue of its bucket or a higher one goes to
+  its bucket, and only an entry that is not yet eligible and below the ranks
+  of the window's elements is evicted.
 
 The advertisement shows the two lowest-rank eligible entries of the front array,
 or the window's while the array has none. An element can therefore leave ahead
-of a lower-ranked one that is not yet eligible, or that waits in a bucket. A
-bucket element is never advertised ahead of one that precedes it in departure
-order, so the port still waits while the next bucket element is not yet
-eligible. With one eligible entry in the array, slot 1 stays empty until that
-entry leaves.
+of a lower-ranked one that is not yet eligible, or that waits in a bucket.
+The window never takes an element ahead of an older one of its bucket, so
+the port waits while the first element of a bucket that the window reaches is
+not yet eligible and an eligible one waits behind it. With one eligible
+entry in the array, slot 1 stays empty until that entry leaves.
 
 The rules that place an element in the front array or a bucket, the eviction
 and the refill are defined in the specification (sections 4 and 8). They are
@@ -714,8 +731,8 @@ shift       1              1            both at 10 ns
 
 Full scan uses 24 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each at
 most 300 flops long. Chains 0 to 22 hold the ``clk`` domain and chain 23 ends on
-the ``tclk`` domain. In releases 1.2, 2.2 and 3.1 chain 23 starts with ``clk``
-flops as well, so both clocks must pulse together at each shift edge, or
+the ``tclk`` domain. From releases 1.2, 2.2 and 3.1 on, chain 23 starts with
+``clk`` flops as well, so both clocks must pulse together at each shift edge, or
 ``tclk`` ahead of ``clk``, and ``scan_in[23]`` is sampled on ``clk``. The chains
 are stitched by location after placement, and their order is handed over with
 the layout. While ``scan_en`` is high every clock
