@@ -12,8 +12,10 @@ later by the testbench, not by a review, and are kept in section 3 in the same
 form.
 A change of the refill engine after the RTL freeze was reviewed in the same way
 (section 4), and so were the change of release 1.1 (section 5), the
-floorplan plan of the compact derivative (section 6) and the spare-cell plan
-of release 2.1 (section 7).
+floorplan plan of the compact derivative (section 6), the spare-cell plan
+of release 2.1 (section 7) and the 1 GHz speed grade (section 8). The window
+of release 1.3 was reviewed in the same way once its RTL had passed the
+bench, and section 9 gives what that review found and what was done.
 
 Every finding of sections 1 to 6 held for the plan and led to a fix in it,
 except R9, which was not adopted. Each of those fixes is part of the
@@ -842,3 +844,70 @@ once more on the RTL of the grade with both clocks at 1.0 ns
 fault the arithmetic of sections 22.1 and 22.2, the grade's constraints
 against its limits, the trial tables against their reports, the area and
 SLVT figures, the scan chains and the hold at FF of both layouts.
+
+
+------------------------------------------------------------------------------
+9. Review of the window of 1.3
+------------------------------------------------------------------------------
+
+The window of specification section 4.5 changed in release 1.3: it passes
+buckets whose elements are not yet eligible, gives its entries back when a
+passed element may have become eligible, and lets evictions go on. The review
+read the requirements, the specification and the interface document alone,
+once the RTL of the change had passed the bench, and worked cases through the
+window cycle by cycle. Its fourteen findings are listed below. Each case uses
+``BASE`` = ``SHIFT`` = 0, ``THRESHOLD`` = 24 and 32 entries unless it says
+otherwise.
+
+===  ====================================  ========  ======================================  ========================
+No.  Failing case                          Severity  Fix, or reason for none                 Covered by
+===  ====================================  ========  ======================================  ========================
+W1   Array entry X (rank 100) and window   high      Taken in the RTL: no eviction while     Bench part
+     element W (rank 100, younger): an               the window holds an element that an     ``evict_tie``, which
+     enqueue of rank 50 evicts X into                array entry ranked at or above when     failed before (W ahead
+     bucket 100, and W then leaves                   it was read (its tie flag), nor         of X in the slots)
+     ahead of it.                                    while a read is out.
+W2   A refill wanted while the window      high      No RTL change: the engine reads         Section 4.5 states it;
+     holds W0 and W1 of bucket 100 would             nothing while the window holds or       ``tie``, ``capacity``
+     take the younger G1 of that bucket              awaits an element, so entry 0 enters
+     first.                                          the array first. The plan had dropped
+                                                     that sentence.
+W3   With A (200) and B (201) in the       high      Taken in the RTL: an eligible commit    Bench part
+     window, an eligible enqueue E (100)             below the bucket of entry 0 makes the   ``give_way_lower``,
+     waits behind them.                              window give way.                        which failed before
+W4   An enqueue insert into a full array   high      Taken in the RTL: the granted window    Bench part
+     in the cycle of a window grant was              element's descriptor has registers of   ``grant_insert``, which
+     diverted, and rank 5 was shown 15               its own, so the eviction goes on. The   failed before at one
+     cycles after its transfer.                      plan's rule did not hold for an array   offset
+                                                     that is not full.
+W5   Returns need an empty queue, but an   high      No RTL change: such a wait moves        ``capacity`` at 2,080
+     append waiting for a kept cell                  entry 0 into the array, ahead of any    elements; section 4.5
+     stands in it.                                   return. The plan now says so.           states it
+W6   A bucket passed in another table      high      No RTL change: words wholly below the   ``pass``, ``pass_many``
+     word shows as a list below the held             floor are left out of that test and     (21 buckets in 6 words)
+     words and makes the engine reload               of the search. The plan now says so.
+     in a loop.
+W7   A window element that enters the      high      Taken in the RTL: the element keeps     Bench part
+     array while the time is invalid                 its eligible bit.                       ``move_timer``, which
+     loses its eligible bit.                                                                 failed before
+W8   Which set-backs of the floor make     medium    The plan names them: only the two       Section 4.5
+     the window give way is undefined.               eligibility causes and a commit below
+                                                     entry 0.
+W9   A return is not said to refresh its   medium    No RTL change: a return writes the      Section 4.5
+     eligible time.                                  current time when the entry is
+                                                     eligible. The plan now says so.
+W10  The above flag is set once and may    medium    No RTL change: while the window holds   Section 4.5
+     go stale.                                       an element, no insert of its bucket
+                                                     or above and no engine refill enters
+                                                     the array, and entry 1 keeps a flag
+                                                     of its own.
+W11  Section 18.17 says eight lower        medium    The section is a table of the runs      Section 18.17
+     ranks hold the 40 back.                         with their bounds.
+W12  Section 2 sums the units to 46,500    medium    The sum is that of release 1.0, and     Section 2
+     cells with the window in the table.             the window adds 1,800.
+W13  The releases with the mixed chain     medium    Chain 23 mixes the domains from 1.2     Sections 11.3 and 13;
+     23 disagree between the documents.              on, and the documents now say so.       interface section 11
+W14  Window slots have no tag rule.        low       The plan gives it: each slot is         Section 4.5; interface
+                                                     tagged with its window entry, and the   section 3.2
+                                                     tags follow the entries.
+===  ====================================  ========  ======================================  ========================
