@@ -22,12 +22,12 @@ be rebuilt. They were built and checked in run r19, the release run of 1.1.1,
 whose figures the release notes keep. Release 2.0 holds the RTL of 1.1.1, laid out anew in a smaller outline
 of 178.848 x 111.78 um, and section 13 lists what changes for the chip.
 
-The releases offered now are 1.2, 2.2 and 3.1, which carry the patched RTL of
-the release notes, section 11, laid out in run r29. Release 1.2 keeps the
-outline, pins and views of 1.0 (section 12), release 2.2 the footprint of 2.0
-(section 14) and release 3.1 the same footprint at 1 GHz (section 15). Where
-this document gives a figure of 1.0, 1.1.1, 2.0, 2.1 or 3.0 alone, it
-describes that release, which is no longer offered.
+The releases offered now are 1.3, 2.3 and 3.2, which carry the patched RTL of
+the release notes, section 12, laid out in run r31. Release 1.3 keeps the
+outline, pins and views of 1.0 (section 12), release 2.3 the footprint of 2.0
+(section 14) and release 3.2 the same footprint at 1 GHz (section 15). Where
+this document gives a figure of 1.0, 1.1.1, 2.0, 2.1, 3.0, 1.2, 2.2 or 3.1
+alone, it describes that release, which is no longer offered.
 
 
 ------------------------------------------------------------------------------
@@ -255,6 +255,17 @@ are derived as follows.
   bound of 10 ps. This only costs margin, so it is bounded at 25 ps, about 2%
   of the 1,119.8 ps period. Release 2.0 writes its models without the term
   (section 13).
+
+An input with a long net to its first cell breaks the bound of 3 ps in the
+compact layouts (sections 14.2 and 15.1). At each such port the model reads
+about as much less setup slack as it reads more hold slack (``scan_in[17]``
+of 3.2 at SS, 5.96 ps less and 5.36 ps more), so its data arrive later in
+both checks. This points to the top's driver, which the timer loads with the
+model's lumped pin capacitance (11.1 to 14.9 fF on the failing ports,
+against 7.7 fF on ``scan_in[3]`` of 2.3), where in the flat block the
+resistance of the wired net shields part of that load. The cause was read
+from the port tables of the view checks of run r31, and no change of the
+models or the layout was tried.
 
 The results of run r10 are listed below, with the worst pessimistic and the
 worst optimistic port check at each corner. ``rst_n`` and ``trst_n`` are not
@@ -625,78 +636,76 @@ the bench runs ``+test=appends`` and ``+test=hot`` on the RTL of release 1.0
 
 
 ------------------------------------------------------------------------------
-12. Release 1.2
+12. Release 1.3
 ------------------------------------------------------------------------------
 
-Release 1.2 carries the patched RTL of the release notes, section 11, laid
+Release 1.3 carries the patched RTL of the release notes, section 12, laid
 out from synthesis in the outline, macro places and pins of release 1.0, so
-a chip that places 1.0 or 1.1.1 places 1.2 in the same places. ``make full``
+a chip that places 1.0 or 1.1.1 places 1.3 in the same places. ``make full``
 builds it into ``build/full`` and ``make full-signoff`` builds and checks its
 views after its sign-off, with the same files and checks as in section 1. The
 check also holds the LEF pins, the pin order, the DEF pins and the abstract
-to those of release 1.0, and all are identical (run r29). Sections
-2 (pins), 5 (resets), 8 (pitch and origins) and 9 (neighbours) hold for 1.2
+to those of release 1.0, and all are identical (run r31). Sections
+2 (pins), 5 (resets), 8 (pitch and origins) and 9 (neighbours) hold for 1.3
 unchanged, and section 6 gives its chains. The layout is new, so a top takes
-the timing models, windows (the 1.2 columns of section 3.2), netlists, SPEF
-and GDS of 1.2 and builds its tree and hold repair again. The figures that
+the timing models, windows (the 1.3 columns of section 3.2), netlists, SPEF
+and GDS of 1.3 and builds its tree and hold repair again. The figures that
 change are listed below.
 
 ==============================================  ===================  ===================
-Figure                                          Release 1.2 (r29)    Release 1.0 (r10)
+Figure                                          Release 1.3 (r31)    Release 1.0 (r10)
 ==============================================  ===================  ===================
-port windows and model checks                   section 3            section 3
-insertion delay of ``clk``, SS                  166.1-213.8 ps       155.7-204.8 ps
-insertion delay of ``clk``, TT                  125.3-161.5 ps       118.3-152.1 ps
-insertion delay of ``clk``, FF                  102.3-133.6 ps       96.6-122.2 ps
-insertion delay of ``tclk``, SS                 20.2-24.5 ps         20.6-22.5 ps
-mean clock arrival at the registers, SS         199 ps               205 ps
-scan flops on ``clk``                           6,984                6,744
-longest scan chain                              292 flops            294 flops
-power at TT with the hot-spot workload          67.3 mW (estimate)   67.2 mW (estimate)
+port windows and model checks                   section 12.1         section 3
+insertion delay of ``clk``, SS                  171.7-216.3 ps       155.7-204.8 ps
+insertion delay of ``clk``, TT                  131.5-162.1 ps       118.3-152.1 ps
+insertion delay of ``clk``, FF                  107.8-132.8 ps       96.6-122.2 ps
+insertion delay of ``tclk``, SS                 21.6-25.6 ps         20.6-22.5 ps
+mean clock arrival at the registers, SS         202 ps               205 ps
+scan flops on ``clk``                           7,117                6,744
+longest scan chain                              298 flops            294 flops
+power at TT with the hot-spot workload          68.2 mW (estimate)   67.2 mW (estimate)
 static drop of the block, worst rail            1.66% (11.6 mV)      1.66% (11.6 mV)
 ==============================================  ===================  ===================
 
 At the pitch of section 8, 11.76 um between two blocks, the hold check of
-section 8.2 read +16.1 ps of hold at FF after 22 top buffers and +419.4 ps of
-setup at SS (run r30). The routed harness of section 8.1 at the same pitch
+section 8.2 read +16.2 ps of hold at FF after 107 top buffers and +395.6 ps of
+setup at SS (run r31). The routed harness of section 8.1 at the same pitch
 connected the pair through the gap with no router marker and no pin shapes
-closer than their spacing, and read +487.0 ps of setup and +50.6 ps of hold
+closer than their spacing, and read +489.5 ps of setup and +50.7 ps of hold
 at SS with ideal clocks. With the tree builder's default tree, not repaired,
-it misses hold by 171.6 ps on its global routes, so a top repairs its tree
+it misses hold by 171.4 ps on its global routes, so a top repairs its tree
 as in section 8.2.
 
-12.1 Port windows of release 1.2
+12.1 Port windows of release 1.3
 ================================
 
-The windows of release 1.2 are listed below. They are counted as in section
-3.2, and a top that places 1.2 takes them instead of the columns of that
+The windows of release 1.3 are listed below. They are counted as in section
+3.2, and a top that places 1.3 takes them instead of the columns of that
 section. ``scan_in[23]`` is timed on ``clk`` (section 6). The figures come
-from the view check of the working build of run r29.
+from the view check of the working build of run r31.
 
 =============================  =====  =================  =================
-Ports                          Clock  1.2 latest, SS     1.2 hold or
+Ports                          Clock  1.3 latest, SS     1.3 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    788.6 ps arrival   89.9 ps hold
-``gnt_*`` inputs               clk    1,126.5 ps         90.8 ps hold
+``enq_*`` inputs               clk    769.0 ps arrival   89.1 ps hold
+``gnt_*`` inputs               clk    1,099.7 ps         82.9 ps hold
                                       arrival
-``time_gray``                  tclk   3,081.1 ps         9.0 ps hold
+``time_gray``                  tclk   3,029.9 ps         -0.7 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    1,021.8 ps         89.5 ps hold
+``scan_in[0]`` to ``[22]``     clk    965.4 ps arrival   90.2 ps hold
+``scan_in[23]``                clk    1,108.8 ps         91.9 ps hold
                                       arrival
-``scan_in[23]``                clk    1,059.7 ps         73.9 ps hold
-                                      arrival
-``enq_ready``                  clk    569.0 ps valid     246.1 ps change
-``adv_*``                      clk    474.9 ps valid     185.3 ps change
-``desc_*``                     clk    594.6 ps valid     202.0 ps change
-``scan_out[0]`` to ``[22]``    clk    660.0 ps valid     193.3 ps change
-``scan_out[23]``               tclk   265.9 ps valid     108.5 ps change
+``enq_ready``                  clk    445.4 ps valid     205.8 ps change
+``adv_*``                      clk    445.7 ps valid     174.7 ps change
+``desc_*``                     clk    689.0 ps valid     208.5 ps change
+``scan_out[0]`` to ``[22]``    clk    632.4 ps valid     212.2 ps change
+``scan_out[23]``               tclk   297.9 ps valid     121.9 ps change
 =============================  =====  =================  =================
 
-The view check of 1.2 fails two of its 48 checks: the functional and shift
-models at SS read the setup of ``enq_cfg`` and ``enq_valid`` up to 34.8 ps more
-pessimistic than the flat block, against the bound of 25.0 ps of section 1.
-A top that times those inputs from the models keeps that much margin in hand.
+The view check of 1.3 passes all of its 48 checks (run r31). The ``desc_*``
+outputs are valid 94.4 ps later than in release 1.2, inside the budget of
+section 3.2, which the sign-off of 1.3 checks.
 
 
 ------------------------------------------------------------------------------
@@ -841,247 +850,259 @@ sign-off with the block fed over its own M9 pins, as in section 7.
 
 
 ------------------------------------------------------------------------------
-14. Release 2.2
+14. Release 2.3
 ------------------------------------------------------------------------------
 
-Release 2.2 is the compact derivative with the patched RTL of the release
-notes, section 11, laid out anew in the footprint of 2.0 and 2.1 with the
+Release 2.3 is the compact derivative with the patched RTL of the release
+notes, section 12, laid out anew in the footprint of 2.0 and 2.1 with the
 spares of 2.1. Its outline, pins, pin order and LEF abstract are those of 2.0,
-and a chip places it in that footprint. The layout is new, so 2.2 has timing
-models and port windows of its own. ``make compact`` builds release 2.2 into
+and a chip places it in that footprint. The layout is new, so 2.3 has timing
+models and port windows of its own. ``make compact`` builds release 2.3 into
 ``build/compact``, and ``make compact-signoff`` builds and checks its views
 after its sign-off. Releases 2.0 and 2.1 are built from their release commits
 6788d62 and f49bb57.
 
-The view check of 2.2 runs the checks of section 1 and the edge order check
+The view check of 2.3 runs the checks of section 1 and the edge order check
 of section 13, and holds the views to release 2.0 as follows.
 
 * The sha256 of ``pifo.lef`` and of ``pifo.pins`` must equal those of 2.0,
   which ``flow/views_2.0.txt`` holds from the release run r21. Note that the
   first line of the LEF gives the version of the tool that wrote it, so a new
   version of that tool fails this check even where the abstract is unchanged.
-* Each window of 2.2, computed from the flat block, must be no tighter than
+* Each window of 2.3, computed from the flat block, must be no tighter than
   the 2.0 column of section 3.2. An input's latest arrival at SS must be no
   earlier and its hold time at FF no larger, and an output's latest valid
   time at SS no later and its earliest change at FF no earlier. Both figures
   are compared to 0.1 ps, as the notes print them. The check prints every
-  row with the 2.0 and 2.2 figures, their difference and whether it is
+  row with the 2.0 and 2.3 figures, their difference and whether it is
   tighter.
 
-14.1 Port windows of release 2.2
+14.1 Port windows of release 2.3
 ================================
 
-The windows of release 2.2 are listed below. They are counted as in section
-3.2, and a top that places 2.2 takes them instead of the 2.0 columns. The
-figures come from the view check of the working build of run r29.
+The windows of release 2.3 are listed below. They are counted as in section
+3.2, and a top that places 2.3 takes them instead of the 2.0 columns. The
+figures come from the view check of the working build of run r31.
 
 =============================  =====  =================  =================
-Ports                          Clock  2.2 latest, SS     2.2 hold or
+Ports                          Clock  2.3 latest, SS     2.3 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    821.5 ps arrival   85.6 ps hold
-``gnt_*`` inputs               clk    1,125.4 ps         90.4 ps hold
+``enq_*`` inputs               clk    803.1 ps arrival   95.3 ps hold
+``gnt_*`` inputs               clk    1,134.2 ps         86.9 ps hold
                                       arrival
-``time_gray``                  tclk   3,111.7 ps         15.0 ps hold
+``time_gray``                  tclk   3,096.6 ps         13.4 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    1,003.8 ps         91.6 ps hold
+``scan_in[0]`` to ``[22]``     clk    977.1 ps arrival   93.8 ps hold
+``scan_in[23]``                clk    1,142.1 ps         93.7 ps hold
                                       arrival
-``scan_in[23]``                clk    1,115.6 ps         81.3 ps hold
-                                      arrival
-``enq_ready``                  clk    507.2 ps valid     229.3 ps change
-``adv_*``                      clk    451.3 ps valid     183.3 ps change
-``desc_*``                     clk    584.0 ps valid     195.2 ps change
-``scan_out[0]`` to ``[22]``    clk    624.1 ps valid     206.0 ps change
-``scan_out[23]``               tclk   316.1 ps valid     131.5 ps change
+``enq_ready``                  clk    490.0 ps valid     209.1 ps change
+``adv_*``                      clk    387.8 ps valid     161.1 ps change
+``desc_*``                     clk    697.0 ps valid     202.9 ps change
+``scan_out[0]`` to ``[22]``    clk    606.6 ps valid     202.1 ps change
+``scan_out[23]``               tclk   276.0 ps valid     118.5 ps change
 =============================  =====  =================  =================
 
-The view check holds each window to the 2.0 column of section 3.2. Eleven
-windows of 2.2 are tighter than those of 2.0, and they are listed below. Each
-port still meets the budget of the specification, which the sign-off of 2.2
+The view check holds each window to the 2.0 column of section 3.2. Fourteen
+windows of 2.3 are tighter than those of 2.0, and they are listed below. Each
+port still meets the budget of the specification, which the sign-off of 2.3
 checks, so a top that holds the budgets holds these windows. ``scan_in[23]``
-now feeds a ``clk`` flop at the head of chain 23 (section 6), so its window
-counts from ``clk``, and the window entries of the pick make the
-advertisement valid later. The routed harness of section 8.1 and the hold
-check of section 8.2 were run on the 2.2 views at a pitch of 13.152 um
-between two blocks (run r29).
+feeds a ``clk`` flop at the head of chain 23 (section 6), so its window
+counts from ``clk``. The ``desc_*`` outputs are valid 131.0 ps later than in
+2.0, inside the budget of section 3.2. The routed harness of section 8.1 and the hold
+check of section 8.2 were run on the 2.3 views at a pitch of 13.152 um
+between two blocks (run r31).
 
 =============================  ==================  ==========  ======================================
 Ports                          Window              Tighter by  Reason
 =============================  ==================  ==========  ======================================
-``enq_*`` inputs               hold or change, FF  12.2 ps     Inside the budget of section 3.2;
+``enq_*`` inputs               latest, SS          12.8 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``gnt_*`` inputs               hold or change, FF  14.9 ps     Inside the budget of section 3.2;
+                                                               r31)
+``enq_*`` inputs               hold or change, FF  21.9 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``time_gray``                  latest, SS          7.8 ps      Inside the budget of section 3.2;
+                                                               r31)
+``gnt_*`` inputs               hold or change, FF  11.4 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``scan_in[0]`` to ``[22]``     hold or change, FF  8.1 ps      Inside the budget of section 3.2;
+                                                               r31)
+``time_gray``                  latest, SS          22.9 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``scan_in[23]``                latest, SS          1974.8 ps   Timed on ``clk`` from 2.2 (section 6);
+                                                               r31)
+``scan_in[0]`` to ``[22]``     latest, SS          17.7 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r31)
+``scan_in[0]`` to ``[22]``     hold or change, FF  10.3 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r31)
+``scan_in[23]``                latest, SS          1948.3 ps   Timed on ``clk`` from 2.2 (section 6);
                                                                inside the budget of section 3.2
-``scan_in[23]``                hold or change, FF  77.8 ps     Timed on ``clk`` from 2.2 (section 6);
+``scan_in[23]``                hold or change, FF  90.2 ps     Timed on ``clk`` from 2.2 (section 6);
                                                                inside the budget of section 3.2
-``adv_*``                      latest, SS          64.7 ps     Window select behind the pick;
-                                                               inside the budget of section 3.2;
+``enq_ready``                  hold or change, FF  15.8 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``desc_*``                     latest, SS          18.0 ps     Inside the budget of section 3.2;
+                                                               r31)
+``adv_*``                      latest, SS          1.2 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``desc_*``                     hold or change, FF  5.5 ps      Inside the budget of section 3.2;
+                                                               r31)
+``adv_*``                      hold or change, FF  3.4 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``scan_out[0]`` to ``[22]``    latest, SS          20.2 ps     Inside the budget of section 3.2;
+                                                               r31)
+``desc_*``                     latest, SS          131.0 ps    Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
-``scan_out[23]``               hold or change, FF  7.2 ps      Inside the budget of section 3.2;
+                                                               r31)
+``scan_out[0]`` to ``[22]``    latest, SS          2.7 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r29)
+                                                               r31)
+``scan_out[23]``               hold or change, FF  20.2 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r31)
 =============================  ==================  ==========  ======================================
 
-A window of 2.2 that is tighter than that of 2.0 fails the view check unless
+A window of 2.3 that is tighter than that of 2.0 fails the view check unless
 this subsection lists it in the table above. Ports is the row's name as in
 the window table, Window is ``latest, SS`` or ``hold or change, FF``, Tighter
 by is the amount that the check prints and Reason says why the window can
 stand. A window is listed only after the routed harness of section 8.1 and
-the hold check of section 8.2 have passed on the 2.2 views. A listed window
+the hold check of section 8.2 have passed on the 2.3 views. A listed window
 that is not tighter by exactly that amount also fails.
 
 14.2 What changes for the chip
 ==============================
 
-Release 2.2 takes the footprint, pins, pin order and LEF abstract of 2.0, so
-a top that places 2.0 or 2.1 places 2.2 in the same places. A top takes the
-timing models, port windows (section 14.1), netlists, SPEF and GDS of 2.2
+Release 2.3 takes the footprint, pins, pin order and LEF abstract of 2.0, so
+a top that places 2.0 or 2.1 places 2.3 in the same places. A top takes the
+timing models, port windows (section 14.1), netlists, SPEF and GDS of 2.3
 with it, and its tree and hold repair are built again from the new models.
-Its test program takes the 2.2 chain order (``pifo_scan_chains.txt``) and the
+Its test program takes the 2.3 chain order (``pifo_scan_chains.txt``) and the
 chain 23 of section 6. The other figures that change are listed below
 against release 2.1. The insertion delays are those of the models, with an
 ideal clock edge at the pin.
 
 ==============================================  ==================  ===================
-Figure                                          Release 2.2 (r29)   Release 2.1 (r24)
+Figure                                          Release 2.3 (r31)   Release 2.1 (r24)
 ==============================================  ==================  ===================
-insertion delay of ``clk``, SS                  150.0-189.5 ps      147.1-183.9 ps
-insertion delay of ``clk``, TT                  115.0-147.3 ps      112.1-140.1 ps
-insertion delay of ``clk``, FF                  94.9-124.2 ps       92.5-115.4 ps
-insertion delay of ``tclk``, SS                 29.7-34.7 ps        22.8-25.1 ps
-insertion delay of ``tclk``, TT                 24.9-28.6 ps        18.5-20.5 ps
-insertion delay of ``tclk``, FF                 22.0-25.0 ps        16.1-17.9 ps
-scan flops on ``clk``                           7,019, 35 spares    6,868, 35 spares
-longest scan chain                              294 flops           299 flops
-leakage of the TT model                         1.328 mW            1.321 mW
-power at TT with the hot-spot workload          67.3 mW (estimate)  67.8 mW (estimate)
+insertion delay of ``clk``, SS                  142.6-194.6 ps      147.1-183.9 ps
+insertion delay of ``clk``, TT                  109.0-151.3 ps      112.1-140.1 ps
+insertion delay of ``clk``, FF                  88.8-127.4 ps       92.5-115.4 ps
+insertion delay of ``tclk``, SS                 25.6-30.5 ps        22.8-25.1 ps
+insertion delay of ``tclk``, TT                 21.1-24.3 ps        18.5-20.5 ps
+insertion delay of ``tclk``, FF                 18.6-21.1 ps        16.1-17.9 ps
+scan flops on ``clk``                           7,152, 35 spares    6,868, 35 spares
+longest scan chain                              299 flops           299 flops
+leakage of the TT model                         1.349 mW            1.321 mW
+power at TT with the hot-spot workload          67.9 mW (estimate)  67.8 mW (estimate)
 static drop of the block, VDD / VSS             1.36% / 0.71%       1.35% / 0.71%
 ==============================================  ==================  ===================
 
 At a pitch of 13.152 um between two blocks, the hold check of section 8.2
-read +15.6 ps of hold at FF after 37 top buffers and +464.8 ps of setup at SS
-(run r29). The routed harness of section 8.1 at the same pitch connected the
+read +15.4 ps of hold at FF after 90 top buffers and +457.9 ps of setup at SS
+(run r31). The routed harness of section 8.1 at the same pitch connected the
 pair through the gap with no router marker and no pin shapes closer than their
-spacing, and read +523.1 ps of setup and +51.0 ps of hold at SS with ideal
+spacing, and read +526.2 ps of setup and +51.4 ps of hold at SS with ideal
 clocks. With the tree builder's default tree, not repaired, it misses hold by
-106.1 ps on its global routes, so a top repairs its tree as in section 8.2. The view check of 2.2 fails four of its 48 checks: the
-functional and shift models at SS and TT read the hold of ``scan_in[8]``
-3.4 ps and 3.2 ps more optimistic than the flat block, against the bound of
-3.0 ps of section 1. A top that takes the hold of that port from the models
-should keep 0.4 ps more margin there.
+162.2 ps on its global routes, so a top repairs its tree as in section 8.2.
+
+The view check of 2.3 fails four of its 48 checks: the functional and shift
+models at SS and TT read the hold of ``scan_in[20]`` 3.5 ps and 3.2 ps, and
+that of ``time_gray[15]`` 3.4 ps, more optimistic than the flat block, against
+the bound of 3.0 ps of section 3.3 (run r31), for the cause that section 3.3
+gives. A top that takes the hold of those ports from the models should keep
+0.5 ps more margin there.
 
 
 ------------------------------------------------------------------------------
-15. Release 3.1
+15. Release 3.2
 ------------------------------------------------------------------------------
 
-Release 3.1 is the 1 GHz speed grade of the compact derivative: the patched
-RTL of release 2.2 in the same footprint, laid out anew from synthesis at a
+Release 3.2 is the 1 GHz speed grade of the compact derivative: the patched
+RTL of release 2.3 in the same footprint, laid out anew from synthesis at a
 ``clk`` period of 1.000 ns. A chip places it in the footprint of 2.0, 2.1 and
-2.2, with the same pins, pin order and LEF abstract, and takes the grade whose
-clock its traffic manager runs. ``make grade`` builds release 3.1 into
+2.3, with the same pins, pin order and LEF abstract, and takes the grade whose
+clock its traffic manager runs. ``make grade`` builds release 3.2 into
 ``build/compact_1g``, and ``make grade-signoff`` builds and checks its views
 after its sign-off. Release 3.0 is built from its release commit a71ccb0.
 
-The view check of 3.1 runs the checks of section 1 and the edge order check
+The view check of 3.2 runs the checks of section 1 and the edge order check
 of section 13, and holds the sha256 of ``pifo.lef`` and ``pifo.pins`` to those
-of 2.0 (``flow/views_2.0.txt``), as for 2.2. Its windows are those of its own
-period, so they are held to the 3.1 columns of section 15.1 alone and not
+of 2.0 (``flow/views_2.0.txt``), as for 2.3. Its windows are those of its own
+period, so they are held to the 3.2 columns of section 15.1 alone and not
 compared with those of 2.0.
 
-15.1 Port windows of release 3.1
+15.1 Port windows of release 3.2
 ================================
 
-The windows of release 3.1 are listed below. They are counted as in section
+The windows of release 3.2 are listed below. They are counted as in section
 3.2 with the port budgets of 1 GHz: 650 ps outside for the grant and
 advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``, the time
 base and the scan inputs, and 400 ps for the descriptor and scan outputs.
 The ``time_gray`` budget follows the core period, so it is 450 ps against
 504 ps at 893 MHz, although ``tclk`` stays at 3.2 ns. ``scan_in[23]`` is
 timed on ``clk`` (section 6). The figures come from the view check of the
-working build of run r29.
+working build of run r31.
 
 =============================  =====  =================  =================
-Ports                          Clock  3.1 latest, SS     3.1 hold or
+Ports                          Clock  3.2 latest, SS     3.2 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    727.2 ps arrival   82.4 ps hold
-``gnt_*`` inputs               clk    993.0 ps arrival   80.6 ps hold
-``time_gray``                  tclk   3,108.9 ps         14.4 ps hold
+``enq_*`` inputs               clk    734.9 ps arrival   86.3 ps hold
+``gnt_*`` inputs               clk    1,012.3 ps         94.0 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    888.5 ps arrival   82.2 ps hold
-``scan_in[23]``                clk    961.9 ps arrival   72.4 ps hold
-``enq_ready``                  clk    509.1 ps valid     226.0 ps change
-``adv_*``                      clk    389.3 ps valid     160.9 ps change
-``desc_*``                     clk    568.6 ps valid     201.0 ps change
-``scan_out[0]`` to ``[22]``    clk    550.0 ps valid     203.0 ps change
-``scan_out[23]``               tclk   244.3 ps valid     106.8 ps change
+``time_gray``                  tclk   3,106.9 ps         14.3 ps hold
+                                      arrival
+``scan_in[0]`` to ``[22]``     clk    895.4 ps arrival   90.8 ps hold
+``scan_in[23]``                clk    995.2 ps arrival   84.8 ps hold
+``enq_ready``                  clk    515.1 ps valid     226.9 ps change
+``adv_*``                      clk    469.3 ps valid     182.0 ps change
+``desc_*``                     clk    546.1 ps valid     207.1 ps change
+``scan_out[0]`` to ``[22]``    clk    573.5 ps valid     192.7 ps change
+``scan_out[23]``               tclk   297.5 ps valid     125.7 ps change
 =============================  =====  =================  =================
 
-The view check of 3.1 fails four of its 47 checks: the functional and shift
-models at SS and TT read the hold of ``scan_in[12]`` up to 4.1 ps, and that of
-``scan_in[19]`` up to 3.6 ps, more optimistic than the flat block, against
-the bound of 3.0 ps of section 1. A top that takes the hold of those ports
-from the models should keep 1.1 ps more margin there.
+The view check of 3.2 fails six of its 47 checks: the functional and shift
+models at SS, TT and FF read the hold of seven scan inputs more optimistic
+than the flat block, against the bound of 3.0 ps of section 3.3, at most by
+5.4 ps (``scan_in[17]``, SS) and at FF only at ``scan_in[15]`` (3.0 ps), in
+run r31. A top that takes the hold of those ports from the models should
+keep 2.4 ps more margin there.
 
 15.2 What changes for the chip
 ==============================
 
-A top that places 2.2 places 3.1 in the same places, with the same pins, pin
+A top that places 2.3 places 3.2 in the same places, with the same pins, pin
 order and LEF abstract. It takes the timing models, port windows (section
-15.1), netlists, SPEF and GDS of 3.1, runs ``clk`` at 1.000 ns, and builds its
-tree and hold repair again from the 3.1 models. The port budgets of the top
-are the shares of the period of section 3.1 at 1 GHz: 650 ps outside for the
+15.1), netlists, SPEF and GDS of 3.2, runs ``clk`` at 1.000 ns, and builds its
+tree and hold repair again from the 3.2 models. The port budgets of the top
+are the shares of the period of section 3.2 at 1 GHz: 650 ps outside for the
 grant and advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``
 and ``time_gray``, and 400 ps for the descriptor outputs. The other figures
-that change are listed below against release 2.2. The insertion delays are
+that change are listed below against release 2.3. The insertion delays are
 those of the models, with an ideal clock edge at the pin.
 
 ==============================================  ==================  ===================
-Figure                                          Release 3.1 (r29)   Release 2.2 (r29)
+Figure                                          Release 3.2 (r31)   Release 2.3 (r31)
 ==============================================  ==================  ===================
 ``clk`` period                                  1.000 ns            1.1198 ns
-insertion delay of ``clk``, SS                  146.2-193.7 ps      150.0-189.5 ps
-insertion delay of ``clk``, TT                  113.4-150.4 ps      115.0-147.3 ps
-insertion delay of ``clk``, FF                  94.2-126.2 ps       94.9-124.2 ps
-insertion delay of ``tclk``, SS                 24.0-28.2 ps        29.7-34.7 ps
-insertion delay of ``tclk``, TT                 19.6-22.2 ps        24.9-28.6 ps
-insertion delay of ``tclk``, FF                 17.2-19.1 ps        22.0-25.0 ps
-leakage of the TT model                         1.337 mW            1.328 mW
-power at TT with the hot-spot workload          75.6 mW (estimate)  67.3 mW (estimate)
-static drop of the block, VDD / VSS             1.51% / 0.79%       1.36% / 0.71%
-SLVT share of the standard cells                6.97%               5.90%
+insertion delay of ``clk``, SS                  146.7-187.6 ps      142.6-194.6 ps
+insertion delay of ``clk``, TT                  112.6-144.8 ps      109.0-151.3 ps
+insertion delay of ``clk``, FF                  93.1-120.9 ps       88.8-127.4 ps
+insertion delay of ``tclk``, SS                 29.0-34.0 ps        25.6-30.5 ps
+insertion delay of ``tclk``, TT                 24.3-28.0 ps        21.1-24.3 ps
+insertion delay of ``tclk``, FF                 21.5-24.5 ps        18.6-21.1 ps
+leakage of the TT model                         1.366 mW            1.349 mW
+power at TT with the hot-spot workload          76.4 mW (estimate)  67.9 mW (estimate)
+static drop of the block, VDD / VSS             1.52% / 0.80%       1.36% / 0.71%
+SLVT share of the standard cells                12.00%               9.26%
 ==============================================  ==================  ===================
 
 The drop analysis adds the memory power of the limits (2.8 mW a bank and
 1.68 mW a table at 1 GHz) to each memory's own power at the workload's
 activity. At a pitch of 13.152 um between two blocks and at 1 GHz, the hold
-check of section 8.2 read +15.4 ps of hold at FF after 98 top buffers and
-+360.6 ps of setup at SS (run r30). The routed harness of section 8.1 at the
+check of section 8.2 read +15.2 ps of hold at FF after 31 top buffers and
++355.1 ps of setup at SS (run r31). The routed harness of section 8.1 at the
 same pitch connected the pair through the gap with no router marker and no
-pin shapes closer than their spacing, and read +432.9 ps of setup and
-+55.2 ps of hold at SS with ideal clocks. With the tree builder's default
-tree, not repaired, it misses hold by 107.3 ps on its global routes, so a top
-repairs its tree as in section 8.2. Release 2.2 stays the grade for a chip at
-893 MHz: 3.1 also meets 893 MHz, but its models, windows and leakage are
+pin shapes closer than their spacing, and read +423.6 ps of setup and
++53.1 ps of hold at SS with ideal clocks. With the tree builder's default
+tree, not repaired, it misses hold by 112.0 ps on its global routes, so a top
+repairs its tree as in section 8.2. Release 2.3 stays the grade for a chip at
+893 MHz: 3.2 also meets 893 MHz, but its models, windows and leakage are
 those of its own layout, and it has not been signed off at that clock.
