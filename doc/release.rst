@@ -2,13 +2,15 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Releases 3.1, 2.2 and 1.2 of the ``pifo`` block are the releases to take
-(section 11). They carry the RTL of release 1.1.1 with a patch that mends
-three faults of every earlier release: 3.1 for a chip that clocks the block
-at 1 GHz in the compact footprint, 2.2 for the compact footprint at 893 MHz,
-and 1.2 for a chip that keeps the outline and pins of 1.0. The releases below
-are no longer offered, because each carries those faults, and their sections
-stay as the record of their release.
+Releases 3.2, 2.3 and 1.3 of the ``pifo`` block are the releases to take
+(section 12). They carry the RTL of release 1.1.1 with two patches, the first
+of which mends three faults of every earlier release and the second eight
+faults of the window that the first added: 3.2 for a chip that clocks the
+block at 1 GHz in the compact footprint, 2.3 for the compact footprint at
+893 MHz, and 1.3 for a chip that keeps the outline and pins of 1.0. The
+releases below are no longer offered, because each carries some of those
+faults, and their sections stay as the record of their release. Releases
+3.1, 2.2 and 1.2 are commit 4a87645 (section 11).
 
 Release 3.0 of the ``pifo`` block is commit a71ccb0 (section 9). It is the
 1 GHz speed grade of the compact derivative, with the function of release
@@ -1021,6 +1023,8 @@ f6a6a86   CI, releases 1.2, 2.2 and 3.1    587 s                   20 of 21
 4a87645   ``.ci/run``, clean clone, with   542 s                   21 of 21
           the release run r30 beside it
 b5fc503   ``.ci/run``, clean clone, alone  596 s                   21 of 21
+dc57f13   ``.ci/run``, clean clone, with   956 s                   21 of 21
+          sign-offs beside it
 ========  ===============================  ======================  ============
 
 Up to commit aed19df the command could run over its aim. From commit 8f84b49
@@ -1047,7 +1051,9 @@ adds only the floorplan check of the frozen outline of 1.2, gave SIGNOFF PASS
 for ``pifo``, ``pifo_12``, ``pifo_22`` and ``pifo_31`` and the same files
 (run r30, section 11.4). Releases 1.0 to 3.0 are no longer offered, because each carries
 the three faults. Release 1.0 is still built, unchanged, as the frozen start
-of 1.2.
+of 1.2. Releases 1.2, 2.2 and 3.1 are no longer offered either, because their
+window carries the faults of section 12.1, and releases 1.3, 2.3 and 3.2
+replace them.
 
 11.1 Faults
 ===========
@@ -1198,3 +1204,160 @@ File                 sha256, working build and second build
   served 2.1 alone, parity, the cell count above the estimate, the memory
   estimates, the SPEF ``*DATE`` line and the RTL compare points left to random
   cycles.
+
+
+------------------------------------------------------------------------------
+12. Releases 1.3, 2.3 and 3.2
+------------------------------------------------------------------------------
+
+Releases 1.3, 2.3 and 3.2 of the ``pifo`` block carry the RTL of release 1.1.1
+with the patches ``fix/pifo_1.2.patch`` and ``fix/pifo_1.3.patch``. The second
+mends four faults of the window that the first added, and four more that a
+review of the window found (design review, section 9). Release 1.3 is laid
+out from synthesis in the outline, macro places and pins of 1.0, release 2.3
+in the compact footprint of 2.0 with the spares of 2.1, and release 3.2 is
+its 1 GHz grade. They replace 1.2, 2.2 and 3.1. Each working build gave
+SIGNOFF PASS with ``--record`` (run r31), and two clean builds of each gave
+the same DEF, netlist, database and GDS. No release run from a clean checkout
+was made for them.
+
+12.1 Faults
+===========
+
+The faults and their mends are listed below. Each has a bench part of its
+own, which fails on the RTL of 1.2 and passes on the patched RTL (run r31).
+
+==========================================  =================================  ==================
+Fault                                       Mend                               Bench part
+==========================================  =================================  ==================
+One element not yet eligible ahead in       the window checks heads and walks  ``pass``,
+departure order stopped the port            lists without changing them, and   ``reach_below``
+                                            passes buckets with no eligible
+                                            element
+A relief refill landed in a full array      a wait for a kept cell moves the   ``capacity``
+                                            window's head, with room checked
+The window's next entry of a rank was       nothing is shown in the cycle      ``tie``
+shown while its head moved                  after a move
+A full array evicted nothing while the      evictions of entries that are not  ``give_way``
+window held an element                      yet eligible go on
+An entry evicted into the bucket of a       no eviction while a window         ``evict_tie``
+window element of its rank fell behind it   element was tied to an entry
+An eligible enqueue below the window's      the window gives way to it         ``give_way_lower``
+entries waited behind them
+An insert that met a window grant in a      the granted element has registers  ``grant_insert``
+full array was diverted                     of its own
+A window element lost its eligible bit in   the bit is kept                    ``move_timer``
+the array while the time was invalid
+==========================================  =================================  ==================
+
+Three more cases (``pass_below``, ``pass_soon`` and ``pass_busy``) kill the
+survivors that the sign-off's mutant draws left in the new logic. Eligible
+elements behind an older one of their own bucket that is not yet eligible
+still wait, and the run ``pass_same``, which shows it, fails and is not one of
+the sign-off's runs (specification, section 19). The patch adds 133
+registers on ``clk`` to those of 1.2, and chain 23 takes more of the overflow
+(specification, section 18.9).
+
+12.2 Sign-off of the working builds
+===================================
+
+Each working build gave SIGNOFF PASS with ``--record`` (run r31), and its own
+checks passed. The figures are listed below.
+
+==============================  ===================  =====================  =====================  =====================
+Figure                          Specification        Release 3.2 (r31)      Release 2.3 (r31)      Release 1.3 (r31)
+==============================  ===================  =====================  =====================  =====================
+Clock ``clk``                   893 MHz, 1 GHz       1.000 ns               1.1198 ns              1.1198 ns
+                                (3.2)
+Die area                        <= 20,000 um2        19,991.6 um2           19,991.6 um2           23,097.6 um2
+                                (2.3, 3.2)
+Standard-cell area              (reported)           7,290.2 um2            7,237.0 um2            7,103.2 um2
+Setup slack, func / shift, SS   >= 0                 +35.6 ps / +772 ps     +48.3 ps / +939 ps     +33.4 ps / +825 ps
+Hold slack, func / shift, FF    >= 0                 +11.0 ps / +9.4 ps     +10.8 ps / +10.8 ps    +12.8 ps / +12.8 ps
+Clock slew, TT                  <= 60 ps             23.1 ps                27.6 ps                25.1 ps
+Port skew, func, SS             within limit         12.4 ps                13.9 ps                10.5 ps
+Power, TT, workload             (reported)           76.4 mW (estimate)     67.9 mW (estimate)     68.2 mW (estimate)
+Leakage, TT                     (reported)           1.374 mW               1.355 mW               1.352 mW
+Static drop, worst rail         <= 3% per rail       1.52% (10.7 mV)        1.36% (9.5 mV)         1.66% (11.6 mV)
+Router and DRC markers          0                    0 and 0                0 and 0                0 and 0
+Standard cells                  about 49,000         62,683, 1,812 spares   62,435, 1,812 spares   60,609
+SLVT share                      <= 32%               12.00%                 9.26%                  9.31%
+Scan chain length               <= 300 flops         299                    299                    298
+Coverage, lines / branches      >= 90%               99.9% / 98.9%          99.9% / 98.9%          99.9% / 98.9%
+Mutants                         (limits)             29 of 30, 20 of 20     29 of 30, 19 of 20     29 of 30, 19 of 20
+==============================  ===================  =====================  =====================  =====================
+
+
+The rate goals are met in cycles at both clocks. The refill-rate bench gives
+0.977 refills a cycle with one-element buckets in separate words, and the
+spares of 2.3 and 3.2 stay within their reach (``make compact-checks``,
+``make grade-checks``).
+
+12.3 Views
+==========
+
+Release 1.3 keeps the LEF pins, pin order and DEF pins of 1.0, and its view
+check passed all 48 checks. Its windows stand in section 12.1 of the
+integration notes. At a pitch of 11.76 um between two 1.3 blocks, the hold
+check at a top read +16.2 ps at FF after 107 top buffers and +395.6 ps of
+setup at SS, and the routed harness had no router marker and no pin clash,
+with +489.5 ps of setup and +50.7 ps of hold with ideal clocks (run r31).
+
+Releases 2.3 and 3.2 keep the LEF and pin order of 2.0 byte for byte. The
+view check of 2.3 fails four of its 48 checks and that of 3.2 six of its 47,
+because their models read the hold of a few scan inputs, and of
+``time_gray[15]`` in 2.3, up to 3.5 ps and 5.4 ps more optimistic than the
+flat block, against the bound of 3.0 ps (integration notes, sections 3.3,
+14.2 and 15.1). Their other checks pass. Fourteen windows of 2.3 are tighter
+than those of 2.0, each inside the budget of the specification (integration
+notes, section 14.1). At 13.152 um between two blocks, the hold check read
++15.4 ps at FF after 90 top buffers for 2.3 and +15.2 ps after 31 for 3.2,
+and the routed harness of each had no router marker and no pin clash (run
+r31).
+
+12.4 Two clean builds
+=====================
+
+A second clean checkout built release 1.3 at commit 0991a0d and releases 2.3
+and 3.2 at commit dc57f13, which changes only the compact settings, with
+``make full``, ``make compact`` and ``make grade``. Their DEF, netlist,
+database and GDS equal those of the working builds, which the sign-off read.
+
+===================  ====================================================================
+File                 sha256, working build and second build
+===================  ====================================================================
+3.2 ``final.def``    ``1d7a2b79249a63a665879f2feb007968475993ef8847694251f99420b8ae6b3d``
+3.2 ``final.v``      ``6ef1214680e82d4ec213ca555282d1e5cc7e5fa7679e3ca94505e2e88a1272d9``
+3.2 ``8_final.odb``  ``ab47d468986f3691bbc05676f387af49bd2ccb0acc1c2a69ba44770fce41a538``
+3.2 ``final.gds``    ``6ff2a93b72052609e11107b2d43a63246997cfafd4a64661cda8daa21f5d6560``
+2.3 ``final.def``    ``37bf9fa92f67b5bfabc4ac1f9cbcf4dd854d6c6438485c9f4c1be0067fa7d97d``
+2.3 ``final.v``      ``cd470a0b3d5b9da49ef2e24930b2e556a96148d06601f98fe90636bb8e79e041``
+2.3 ``8_final.odb``  ``b290725ea578557f12cca2c537a95a8818c852dcbc6547fa7296fcbfc1509cf0``
+2.3 ``final.gds``    ``a08a3afdca799027fd8f13b56306cf2519561b610667850e310188234a85f487``
+1.3 ``final.def``    ``ff994e6137c82766c50a881600c355ec5afd7c9f04d9bb37445c908630779352``
+1.3 ``final.v``      ``9dd2154f79090e25c711e04b69ed94a302fb3eadbc48c9a7b3239c5dddf52f01``
+1.3 ``8_final.odb``  ``ad93cc73859bc2c81f5ffc66fbc7ef5892b1e49b314b995120de7c9a4630bed9``
+1.3 ``final.gds``    ``cd111a407ddf1a7518e27042941c2ad234a49d01adf18fa2ea9ee57604a6a85d``
+===================  ====================================================================
+
+No release run from a clean checkout, one ``make signoff`` that rebuilds every
+release and signs each off, was made for these releases.
+
+12.5 Open
+=========
+
+* No release run was made (section 12.4).
+* Eligible elements behind an older element of their own bucket that is not
+  yet eligible wait, and the window takes nothing above that bucket meanwhile
+  (specification, section 19). With ``SHIFT`` above 0, an entry evicted while
+  the window is in use can fall behind a window element of its bucket with a
+  higher rank.
+* The view checks of 2.3 and 3.2 fail on the hold that their models read at
+  a few inputs (section 12.3).
+* Releases 2.3 and 3.2 start at 65.5% and 65.4% of the core of the frozen
+  outline of 2.0, fixed at 63%, and are placed at 71.1% and 71.9% against the
+  limit of 72%, with the placer's target density at 0.68. Release 1.3 starts
+  at 56.4% of the core of 1.0, fixed at 52%.
+* Open from 1.2 and unchanged: a second list occupied below the engine while
+  the quick list holds an unread element costs a reload, three hot lists ran
+  only in a probe, and the items of section 11.5 from 2.1 and 3.0.

@@ -44,6 +44,9 @@ r29   a703c10, 3.1 layout    SIGNOFF PASS      +39.4 ps   0    +11.9 ps  0      
 r29   a703c10, 2.2 layout    SIGNOFF PASS      +69.0 ps   0    +9.8 ps   0         0    6,842 um2
 r29   a703c10, 1.2 layout    SIGNOFF PASS      +49.6 ps   0    +11.6 ps  0         0    6,711 um2
 r30   4a87645, release run   SIGNOFF PASS x4   +39.4 ps   0    +11.9 ps  0         0    6,893 um2
+r31   dc57f13, 3.2 layout    SIGNOFF PASS      +35.6 ps   0    +9.4 ps   0         0    7,290 um2
+r31   dc57f13, 2.3 layout    SIGNOFF PASS      +48.3 ps   0    +10.8 ps  0         0    7,237 um2
+r31   0991a0d, 1.3 layout    SIGNOFF PASS      +33.4 ps   0    +12.8 ps  0         0    7,103 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -123,12 +126,18 @@ The records:
 * ``r29_releases_1_2_2_2_3_1.rst``: releases 1.2, 2.2 and 3.1 laid out and
   signed off, the mixed scan chain 23 and its constraints, the own checks,
   the views, the hold check and routed harness of 2.2, and two clean builds
-  of each, with ``grade31_layout.png`` (``make grade-pictures``).
+  of each. Its picture of 3.1 was replaced by that of 3.2 (run r31).
 * ``r30_release_run_1_2_2_2_3_1.rst``: CI's floorplan check of 1.2 in its
   frozen outline, ``.ci/run`` on a clean clone, the release run of 1.2, 2.2
   and 3.1 with the same files as r29, the hold check at a top and routed
   harness of 1.2 and 3.1, three hot lists as a probe
   (``r30_three_hot_lists.patch``) and the mutant survivor of 2.2.
+* ``r31_releases_1_3_2_3_3_2.rst``: the window's faults of 1.2 and of its
+  review, the designs tried, the patch of 1.3 with a bench part for each
+  fault, releases 1.3, 2.3 and 3.2 laid out and signed off with
+  ``--record``, their own checks, views, hold checks and routed harnesses,
+  and two clean builds of each, with ``grade32_layout.png`` (``make
+  grade-pictures``).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
@@ -139,8 +148,10 @@ trial A7 in run r20 recorded for ``pifo_compact`` (release 2.0), against which
 the release run r21 passed. The rows of ``pifo_compact`` now hold the figures
 that the sign-off of release 2.1 recorded in run r24, and those of 2.0 stand
 in the release notes, section 7.5. The rows of ``pifo_1g`` hold the figures
-that the sign-off of the 1 GHz grade recorded in run r26. Later sign-off runs
-are compared against them. Run r10
+that the sign-off of the 1 GHz grade recorded in run r26, and those of
+``pifo_13``, ``pifo_23`` and ``pifo_32`` the figures that the sign-offs of
+releases 1.3, 2.3 and 3.2 recorded in run r31. Later sign-off runs are
+compared against them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow

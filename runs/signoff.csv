@@ -52,6 +52,51 @@ pifo_12,setup_slack_ns,0.049638
 pifo_12,synth_cells,52112
 pifo_12,timed_endpoints,29982
 pifo_12,wire_length_um,410992
+pifo_13,bench_advertise_latency,4
+pifo_13,bench_appends_enqueue_interval,1.5
+pifo_13,bench_appends_grant_interval,1.5
+pifo_13,bench_enqueue_interval,1.0306
+pifo_13,bench_give_way_advertise_cycles,4
+pifo_13,bench_give_way_grant_gap_cycles,13
+pifo_13,bench_give_way_lower_advertise_cycles,25
+pifo_13,bench_grant_interval,1.3345
+pifo_13,bench_hot_enqueue_interval,1.0909
+pifo_13,bench_hot_grant_interval,1.3986
+pifo_13,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_13,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_13,bench_pairs_grant_interval_241_242,1.3486
+pifo_13,bench_pairs_grant_interval_241_301,1.3559
+pifo_13,bench_pass_advertise_cycles,58
+pifo_13,bench_pass_below_advertise_cycles,25
+pifo_13,bench_pass_below_grant_gap_cycles,12
+pifo_13,bench_pass_busy_advertise_cycles,17
+pifo_13,bench_pass_grant_gap_cycles,11
+pifo_13,bench_pass_many_advertise_cycles,76
+pifo_13,bench_pass_many_grant_gap_cycles,11
+pifo_13,bench_pass_soon_advertise_cycles,0
+pifo_13,bench_pass_soon_grant_gap_cycles,11
+pifo_13,bench_reach_advertise_cycles,58
+pifo_13,bench_reach_below_advertise_cycles,58
+pifo_13,bench_reach_below_grant_gap_cycles,11
+pifo_13,bench_reach_grant_gap_cycles,11
+pifo_13,bench_refill_grant_interval,1.5
+pifo_13,bench_refill_interval,1.5025
+pifo_13,bench_relist_races_out_of_order,0
+pifo_13,bench_sparse_enqueue_interval,1.2295
+pifo_13,bench_sparse_grant_interval,1.5
+pifo_13,cell_area_um2,7103.2
+pifo_13,core_area_um2,21766.8
+pifo_13,die_area_um2,23097.6
+pifo_13,excepted_endpoints,81
+pifo_13,exceptions,17
+pifo_13,hold_slack_ns,0.012751
+pifo_13,max_delays_ns,1.1198
+pifo_13,period_ns,1.1198
+pifo_13,power_mw,68.1761
+pifo_13,setup_slack_ns,0.033443
+pifo_13,synth_cells,54802
+pifo_13,timed_endpoints,30518
+pifo_13,wire_length_um,459320
 pifo_22,bench_advertise_latency,4
 pifo_22,bench_appends_enqueue_interval,1.5
 pifo_22,bench_appends_grant_interval,1.5
@@ -86,6 +131,52 @@ pifo_22,setup_slack_ns,0.068967
 pifo_22,synth_cells,52112
 pifo_22,timed_endpoints,30052
 pifo_22,wire_length_um,391365
+pifo_23,bench_advertise_latency,4
+pifo_23,bench_appends_enqueue_interval,1.5
+pifo_23,bench_appends_grant_interval,1.5
+pifo_23,bench_enqueue_interval,1.0306
+pifo_23,bench_give_way_advertise_cycles,4
+pifo_23,bench_give_way_grant_gap_cycles,13
+pifo_23,bench_give_way_lower_advertise_cycles,25
+pifo_23,bench_grant_interval,1.3345
+pifo_23,bench_hot_enqueue_interval,1.0909
+pifo_23,bench_hot_grant_interval,1.3986
+pifo_23,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_23,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_23,bench_pairs_grant_interval_241_242,1.3486
+pifo_23,bench_pairs_grant_interval_241_301,1.3559
+pifo_23,bench_pass_advertise_cycles,58
+pifo_23,bench_pass_below_advertise_cycles,25
+pifo_23,bench_pass_below_grant_gap_cycles,12
+pifo_23,bench_pass_busy_advertise_cycles,17
+pifo_23,bench_pass_grant_gap_cycles,11
+pifo_23,bench_pass_many_advertise_cycles,76
+pifo_23,bench_pass_many_grant_gap_cycles,11
+pifo_23,bench_pass_soon_advertise_cycles,0
+pifo_23,bench_pass_soon_grant_gap_cycles,11
+pifo_23,bench_reach_advertise_cycles,58
+pifo_23,bench_reach_below_advertise_cycles,58
+pifo_23,bench_reach_below_grant_gap_cycles,11
+pifo_23,bench_reach_grant_gap_cycles,11
+pifo_23,bench_refill_grant_interval,1.5
+pifo_23,bench_refill_interval,1.5025
+pifo_23,bench_relist_races_out_of_order,0
+pifo_23,bench_sparse_enqueue_interval,1.2295
+pifo_23,bench_sparse_grant_interval,1.5
+pifo_23,cell_area_um2,7236.97
+pifo_23,core_area_um2,18754.8
+pifo_23,die_area_um2,19991.6
+pifo_23,die_aspect,1.6
+pifo_23,excepted_endpoints,81
+pifo_23,exceptions,17
+pifo_23,hold_slack_ns,0.01078
+pifo_23,max_delays_ns,1.1198
+pifo_23,period_ns,1.1198
+pifo_23,power_mw,67.9026
+pifo_23,setup_slack_ns,0.048256
+pifo_23,synth_cells,54802
+pifo_23,timed_endpoints,30588
+pifo_23,wire_length_um,420880
 pifo_31,bench_advertise_latency,4
 pifo_31,bench_appends_enqueue_interval,1.5
 pifo_31,bench_appends_grant_interval,1.5
@@ -120,6 +211,52 @@ pifo_31,setup_slack_ns,0.039419
 pifo_31,synth_cells,52241
 pifo_31,timed_endpoints,30052
 pifo_31,wire_length_um,388827
+pifo_32,bench_advertise_latency,4
+pifo_32,bench_appends_enqueue_interval,1.5
+pifo_32,bench_appends_grant_interval,1.5
+pifo_32,bench_enqueue_interval,1.0235
+pifo_32,bench_give_way_advertise_cycles,4
+pifo_32,bench_give_way_grant_gap_cycles,13
+pifo_32,bench_give_way_lower_advertise_cycles,25
+pifo_32,bench_grant_interval,1.3345
+pifo_32,bench_hot_enqueue_interval,1.0909
+pifo_32,bench_hot_grant_interval,1.3986
+pifo_32,bench_pairs_enqueue_interval_241_242,1.0121
+pifo_32,bench_pairs_enqueue_interval_241_301,1.016
+pifo_32,bench_pairs_grant_interval_241_242,1.3491
+pifo_32,bench_pairs_grant_interval_241_301,1.3482
+pifo_32,bench_pass_advertise_cycles,58
+pifo_32,bench_pass_below_advertise_cycles,25
+pifo_32,bench_pass_below_grant_gap_cycles,11
+pifo_32,bench_pass_busy_advertise_cycles,17
+pifo_32,bench_pass_grant_gap_cycles,11
+pifo_32,bench_pass_many_advertise_cycles,76
+pifo_32,bench_pass_many_grant_gap_cycles,11
+pifo_32,bench_pass_soon_advertise_cycles,0
+pifo_32,bench_pass_soon_grant_gap_cycles,12
+pifo_32,bench_reach_advertise_cycles,58
+pifo_32,bench_reach_below_advertise_cycles,58
+pifo_32,bench_reach_below_grant_gap_cycles,11
+pifo_32,bench_reach_grant_gap_cycles,11
+pifo_32,bench_refill_grant_interval,1.5
+pifo_32,bench_refill_interval,1.5025
+pifo_32,bench_relist_races_out_of_order,0
+pifo_32,bench_sparse_enqueue_interval,1.2295
+pifo_32,bench_sparse_grant_interval,1.5
+pifo_32,cell_area_um2,7290.19
+pifo_32,core_area_um2,18754.8
+pifo_32,die_area_um2,19991.6
+pifo_32,die_aspect,1.6
+pifo_32,excepted_endpoints,81
+pifo_32,exceptions,17
+pifo_32,hold_slack_ns,0.009423
+pifo_32,max_delays_ns,1
+pifo_32,period_ns,1
+pifo_32,power_mw,76.4284
+pifo_32,setup_slack_ns,0.035592
+pifo_32,synth_cells,55349
+pifo_32,timed_endpoints,30588
+pifo_32,wire_length_um,425704
 pifo_eco1,bench_advertise_latency,4
 pifo_eco1,bench_appends_enqueue_interval,1.5
 pifo_eco1,bench_appends_grant_interval,1.5
