@@ -257,15 +257,17 @@ are derived as follows.
   (section 13).
 
 An input with a long net to its first cell breaks the bound of 3 ps in the
-compact layouts (sections 14.2 and 15.1). At each such port the model reads
-about as much less setup slack as it reads more hold slack (``scan_in[17]``
-of 3.2 at SS, 5.96 ps less and 5.36 ps more), so its data arrive later in
-both checks. This points to the top's driver, which the timer loads with the
-model's lumped pin capacitance (11.1 to 14.9 fF on the failing ports,
-against 7.7 fF on ``scan_in[3]`` of 2.3), where in the flat block the
-resistance of the wired net shields part of that load. The cause was read
-from the port tables of the view checks of run r31, and no change of the
-models or the layout was tried.
+compact layouts (sections 14.2 and 15.1). The hold path of ``scan_in[17]`` of
+3.2 at SS was reported in both views (run r31). The model gives the top's
+driver 7.5 ps less delay into the same 13.9 fF than the flat block gives it
+into the wired net (22.0 against 29.5 ps), and its hold arc asks for 12.8 ps
+less than the flat block's requirement counted from the pin, so the model
+reads 5.4 ps more hold slack. Along the net the slew rises from 55 to 71 ps
+before the first cell, a ``BUFx2``. On ``scan_in[3]``, whose first cell is a
+``BUFx4`` near the pin, the two terms are 3.4 and 4.2 ps and the check
+passes. The failing ports read about as much less setup slack as they read
+more hold slack. Why the hold arcs come out low behind such a net was not
+traced, and no change of the models or the layout was tried.
 
 The results of run r10 are listed below, with the worst pessimistic and the
 worst optimistic port check at each corner. ``rst_n`` and ``trst_n`` are not
@@ -1005,9 +1007,9 @@ clocks. With the tree builder's default tree, not repaired, it misses hold by
 The view check of 2.3 fails four of its 48 checks: the functional and shift
 models at SS and TT read the hold of ``scan_in[20]`` 3.5 ps and 3.2 ps, and
 that of ``time_gray[15]`` 3.4 ps, more optimistic than the flat block, against
-the bound of 3.0 ps of section 3.3 (run r31), for the cause that section 3.3
-gives. A top that takes the hold of those ports from the models should keep
-0.5 ps more margin there.
+the bound of 3.0 ps of section 3.3 (run r31), as that section describes. A
+top that takes the hold of those ports from the models should keep 0.5 ps
+more margin there.
 
 
 ------------------------------------------------------------------------------

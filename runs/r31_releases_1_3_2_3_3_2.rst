@@ -178,11 +178,17 @@ that of 3.2 6 of 47, on the hold that the models read at a few inputs:
    3.2  FAIL  timing SS, model  7 faults, such as scan_in[10] hold +4.19 ps, scan_in[11] hold +3.10 ps, ...
    3.2  port tables: scan_in[17] setup -5.96 ps, hold +5.36 ps; scan_in[15] setup -5.22 ps, hold +4.77 ps
 
-Each failing port reads about as much less setup slack as it reads more hold
-slack, and carries 11.1 to 14.9 fF in the SS model against 7.7 fF on a
-passing one, which points to the top's driver timed into the lumped pin
-capacitance (integration notes, section 3.3). No change was tried. The
-windows of 2.3 and 3.2 were written into the integration notes (sections
+The hold path of ``scan_in[17]`` of 3.2 at SS was then reported in both
+views. The model gives the top's driver 7.5 ps less delay into the same
+13.9 fF (22.0 against 29.5 ps), and its hold arc asks for 12.8 ps less than
+the flat block's requirement from the pin, behind a net whose slew rises from
+55 to 71 ps before its first cell. On ``scan_in[3]`` the two terms are 3.4
+and 4.2 ps. A first reading of the port tables alone had taken the top's
+driver to be timed into too large a load. The reports show the opposite: the
+driver is faster in the model, and the low hold arc makes the error. Why the
+arc comes out low was not traced, and no change was tried.
+
+The windows of 2.3 and 3.2 were written into the integration notes (sections
 14.1 and 15.1), and the fourteen windows of 2.3 that are tighter than those
 of 2.0 were listed with their amounts once the hold check and the routed
 harness had passed on its views:

@@ -116,10 +116,11 @@ Open:
 - The view check of 1.3 passes all 48 checks. That of 2.3 fails four of 48
   and that of 3.2 six of 47: their models read the hold of a few scan inputs
   and of `time_gray[15]` (2.3) up to 3.5 ps (2.3) and 5.4 ps (3.2) more
-  optimistic than the flat block, against the check's bound of 3.0 ps. The
-  same ports read as much less setup slack, which points to the top's driver
-  timed into the models' lumped pin capacitance (integration notes, sections
-  3.3, 14.2 and 15.1). No change of the models or the layout was tried.
+  optimistic than the flat block, against the check's bound of 3.0 ps. Each
+  has a long net from its pin to its first cell, and the models' hold arcs
+  come out low behind it for a reason not traced (integration notes,
+  sections 3.3, 14.2 and 15.1). No change of the models or the layout was
+  tried.
 - The window passes a bucket only when none of its elements is eligible. An
   eligible element behind an older element of its own bucket that is not yet
   eligible waits, and the window takes nothing above that bucket meanwhile.
