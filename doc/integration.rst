@@ -371,8 +371,8 @@ Clock     SS, min to max     TT, min to max     FF, min to max     Run
 ``tclk``  20.6-22.5 ps       16.1-17.7 ps       13.6-15.1 ps       r10
 ``clk``   156.8-205.4 ps     119.6-152.7 ps     97.7-122.7 ps      r19, 1.1.1
 ``tclk``  20.6-22.5 ps       16.1-17.8 ps       13.6-15.1 ps       r19, 1.1.1
-``clk``   166.1-213.8 ps     125.3-161.5 ps     102.3-133.6 ps     r29, 1.2
-``tclk``  20.2-24.5 ps       15.9-18.4 ps       13.5-15.3 ps       r29, 1.2
+``clk``   171.7-216.3 ps     131.5-162.1 ps     107.8-132.8 ps     r31, 1.3
+``tclk``  21.6-25.6 ps       17.3-19.6 ps       14.9-16.5 ps       r31, 1.3
 ========  =================  =================  =================  ==========
 
 ``time_gray`` must be a Gray count on ``tclk`` that advances by one count a
@@ -382,7 +382,7 @@ synchronizers. The path from the capture flops to the first stage is bounded
 by one ``clk`` period with no minimum, so the bits of one sample can differ in
 age by that period plus the spread of both trees. Every sample is then one of
 two successive counts, and the count advances by at most one between samples,
-only while the ``tclk`` period is at least 2.30 ns at 893 MHz and 2.06 ns at
+only while the ``tclk`` period is at least 2.30 ns at 893 MHz and 2.05 ns at
 1 GHz (specification, section 11.3). A ``tclk`` just slower than ``clk`` works
 only in simulation. No other timing relation between ``tclk`` and ``clk`` is
 needed at the top.
@@ -412,8 +412,9 @@ the resets directly, so the tester must hold both high during shift.
 Full scan uses 24 chains, each at most 300 flops, shifted at 100 MHz with
 ``test_mode`` and ``scan_en`` high. In release 1.0, chains 0 to 22 are on
 ``clk`` and hold 293 or 294 flops each, and chain 23 is on ``tclk`` and holds 18
-(run r10). In releases 1.2, 2.2 and 3.1 chain 23 holds ``clk`` flops ahead of
-its 18 ``tclk`` flops, and the chains hold 291 to 294 flops (run r29). Both
+(run r10). From releases 1.2, 2.2 and 3.1 on, chain 23 holds ``clk`` flops
+ahead of its 18 ``tclk`` flops, and in 1.3, 2.3 and 3.2 the chains hold 297
+to 299 flops (run r31). Both
 clocks then pulse at each shift edge, together or ``tclk`` first, and
 ``scan_in[23]`` is sampled on ``clk``. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``, and ``pifo_scan_chains.txt`` gives

@@ -501,7 +501,7 @@ binary count, here called now. now follows ``time_gray`` by at most four ticks.
 The count must advance by at most one between two ``clk`` samples. In silicon
 the bits of one sample can differ in age by one ``clk`` period plus the spread
 of the clock trees, so the ``tclk`` period must be at least 2.30 ns at 893 MHz
-and 2.06 ns at 1 GHz (specification, section 11.3). In simulation the bits
+and 2.05 ns at 1 GHz (specification, section 11.3). In simulation the bits
 have no skew, and ``tclk`` only needs to stay slower than ``clk``.
 
 now is used only while the time is valid. The time becomes invalid at a core

@@ -785,12 +785,12 @@ bounds that of the synchronizer and capture flops.
 Grade      ``clk``     ``clk``      ``tclk``      Shortest          Run
            period      spread       spread        ``tclk`` period
 =========  ==========  ===========  ============  ================  ==========
-893 MHz    1.1198 ns   47.7 ps      4.3 ps        2.30 ns           r29, 1.2
-893 MHz    1.1198 ns   39.5 ps      5.0 ps        2.29 ns           r29, 2.2
-1 GHz      1.000 ns    47.6 ps      4.3 ps        2.06 ns           r29, 3.1
+893 MHz    1.1198 ns   44.6 ps      4.0 ps        2.29 ns           r31, 1.3
+893 MHz    1.1198 ns   52.0 ps      4.9 ps        2.30 ns           r31, 2.3
+1 GHz      1.000 ns    40.9 ps      5.0 ps        2.05 ns           r31, 3.2
 =========  ==========  ===========  ============  ================  ==========
 
-The rated 3.2 ns leaves 0.90 ns of margin at 893 MHz and 1.14 ns at 1 GHz. A
+The rated 3.2 ns leaves 0.90 ns of margin at 893 MHz and 1.15 ns at 1 GHz. A
 ``tclk`` just slower than ``clk`` works only in simulation, where the bits have
 no skew. Sections 9 and 18.8 give the sweep's figures down to that case. The
 capture flops have no reset. The time-valid flag is set again once four
