@@ -56,14 +56,14 @@
       "+test=latency+appends+evictions+give_way+tie+grant_insert",
       "+test=grants+sparse",
       "+test=fill+banks",
-      "+test=order+hot+quick+pass+pass_busy+evict_tie+give_way_lower",
+      "+test=order+hot+quick+pass+pass_busy+evict_tie+give_way_lower+pass_same+pass_below_stop",
       "+test=refill+burst+switch+pairs+relist+reach",
       "+test=config+parity+move_timer",
       "+test=reset_core",
       "+test=reset_timer",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=aging+aging_busy",
-      "+test=random+capacity +seed=1"
+      "+test=random+capacity+walk +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
