@@ -1,8 +1,8 @@
 # ==============================================================================
-# pifo_23.toml    Sign-off configuration of release 2.3
+# pifo_14.toml    Sign-off configuration of release 1.4
 # ==============================================================================
 
-include = "signoff/pifo_compact.limits.toml"
+include = "signoff/pifo.limits.toml"
 design  = "fix/design.json"
 patience = 3
 
@@ -11,12 +11,24 @@ patience = 3
 # ------------------------------------------------------------------------------
 
 [vars]
-build = "build/compact"
+build = "build/full"
 
 [files]
 synth = "$build/synth.v"
 def   = "$build/final.def"
 gds   = "$build/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout of release 1.0
+# ------------------------------------------------------------------------------
+
+# The logic, netlist, placement and clock tree are laid out anew from the
+# patched RTL. Macros have no kind of their own: they keep their places under
+# ports and outline.
+[frozen]
+start  = "build/pifo/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 lays out the patched RTL from synthesis in the outline, macro places and pins of 1.0"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -78,9 +90,28 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the pins drive the resets directly while the chains shift"
 
+# ------------------------------------------------------------------------------
+# Throughput of the cases that the patches since 1.0 mend, in cycles per transfer
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_appends_enqueue_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_appends_grant_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_hot_enqueue_interval"
+max    = 1.5
+
+[[goal]]
+figure = "bench_hot_grant_interval"
+max    = 1.5
 
 # ------------------------------------------------------------------------------
-# Cases that the RTL of releases 1.3, 2.3 and 3.2 mends
+# Cases that the RTL of releases 1.4, 2.4 and 3.3 mends
 # ------------------------------------------------------------------------------
 
 # Two hot lists below the refill engine, in cycles per transfer
@@ -129,3 +160,30 @@ max    = 576
 [[goal]]
 figure = "bench_give_way_advertise_cycles"
 max    = 6
+
+# Eligible elements behind older elements of their own bucket that are not
+# yet eligible, and an eligible enqueue below a bucket that the window
+# reaches in its walk, the bench's own bounds
+[[goal]]
+figure = "bench_pass_same_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_same_above_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_same_bucket_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_behind_advertise_cycles"
+max    = 576
+
+[[goal]]
+figure = "bench_pass_busy_behind_advertise_cycles"
+max    = 1216
+
+[[goal]]
+figure = "bench_pass_below_stop_advertise_cycles"
+max    = 264

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pifo_32.toml    Sign-off configuration of release 3.2, the 1 GHz grade
+# pifo_33.toml    Sign-off configuration of release 3.3, the 1 GHz grade
 # ==============================================================================
 
 include = "signoff/pifo_1g.limits.toml"
@@ -80,7 +80,7 @@ reason = "test_mode bypasses both reset synchronizers, so the pins drive the res
 
 
 # ------------------------------------------------------------------------------
-# Cases that the RTL of releases 1.3, 2.3 and 3.2 mends
+# Cases that the RTL of releases 1.4, 2.4 and 3.3 mends
 # ------------------------------------------------------------------------------
 
 # Two hot lists below the refill engine, in cycles per transfer
@@ -129,3 +129,30 @@ max    = 576
 [[goal]]
 figure = "bench_give_way_advertise_cycles"
 max    = 6
+
+# Eligible elements behind older elements of their own bucket that are not
+# yet eligible, and an eligible enqueue below a bucket that the window
+# reaches in its walk, the bench's own bounds
+[[goal]]
+figure = "bench_pass_same_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_same_above_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_same_bucket_advertise_cycles"
+max    = 264
+
+[[goal]]
+figure = "bench_pass_behind_advertise_cycles"
+max    = 576
+
+[[goal]]
+figure = "bench_pass_busy_behind_advertise_cycles"
+max    = 1216
+
+[[goal]]
+figure = "bench_pass_below_stop_advertise_cycles"
+max    = 264
