@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=latency+appends+evictions+give_way+tie+grant_insert",
       "+test=grants+sparse",
-      "+test=fill+banks",
+      "+test=fill+banks+mark_pair+mark_tail",
       "+test=order+hot+quick+pass+pass_busy+evict_tie+give_way_lower+pass_same+pass_below_stop",
       "+test=refill+burst+switch+pairs+relist+reach",
       "+test=config+parity+move_timer",
