@@ -911,3 +911,62 @@ W14  Window slots have no tag rule.        low       The plan gives it: each slo
                                                      tagged with its window entry, and the   section 3.2
                                                      tags follow the entries.
 ===  ====================================  ========  ======================================  ========================
+
+
+------------------------------------------------------------------------------
+10. Review of the window of 1.4
+------------------------------------------------------------------------------
+
+The window of specification section 4.5 changed again in release 1.4: it
+takes an eligible element from behind elements of its own list that are not
+yet eligible and marks its cell instead of removing it, unlinks a granted
+marked element, gives way when it finds an eligible element ahead of a mark,
+reads a checked head only while the engine still chooses that list and cell,
+and voids walks that start beside a change of the engine's choice. The review
+read the requirements, the specification and the interface document alone,
+once the RTL of the change had passed the bench, and worked cases through the
+change cycle by cycle. Its eight findings are listed below. Each case uses
+``BASE`` = ``SHIFT`` = 0, ``THRESHOLD`` = 24 and 32 entries.
+
+===  ====================================  ========  ======================================  ========================
+No.  Failing case                          Severity  Fix, or reason for none                 Covered by
+===  ====================================  ========  ======================================  ========================
+X1   Two marks in one list behind X: the   high      No RTL change: the cell ahead of a      Bench part
+     cell ahead of the second goes stale             mark may be the other marked cell,      ``mark_pair`` (slot 1
+     when the first is unlinked, and a               and when a mark is unlinked, a mark     granted first, slot 0
+     grant of slot 1 first cuts the                  whose cell ahead was it takes its own   first, and appends
+     list.                                           cell ahead. The plan now says so.       after), which fails
+                                                                                             without that update
+X2   A marked tail is granted: the cell    high      No RTL change: the cell ahead links     Bench part
+     ahead becomes the tail but still                to itself, which ends the list, and     ``mark_tail`` (refill
+     points to the freed cell, so a                  the tails table names it a cycle        before and after an
+     refill sends the element again.                 later. The plan now says so.            append), which fails
+                                                                                             without the link
+X3   A walk after a refill read of its     high      No RTL change: a check or walk starts   ``walk``, ``capacity``;
+     own list is issued reads the old                only with no read in flight or          section 4.5
+     head and marks behind a cell that               waiting for its bank and no refilled
+     the refill then frees.                          element on the insert bus. The plan
+                                                     now says so.
+X4   The interface still says that a       high      Interface sections 3.1 and 6 state      Interface sections 3.1
+     bucket with an eligible element                 the passing inside a bucket, the order  and 6; specification
+     behind one not yet eligible is not              that stays, and every case in which a   section 18.17
+     passed.                                         window element leaves the slots
+                                                     without a grant.
+X5   The compact footprint's chains        medium    Taken in the RTL: each tails table      Placement's chain
+     would overflow by the marks' flops              write keeps one lane in flops, 85       check; section 18.9
+     (7,206 on ``clk`` against 7,182).               fewer, so the chains hold 297 or 298
+                                                     flops (run r33).
+X6   The first open lane of the active     low       The plan defines an open lane:          ``pass``, ``pass_many``;
+     word is undefined against the floor.            occupied, at or above the floor, and    section 4.5
+                                                     with no push in the pointer stage.
+X7   Whether the new reads check parity    low       The plan lists them: head checks,       Section 8.6; ``parity``
+     is unstated, so ``PARITY_ERRORS`` is            walk reads and the read of a marked
+     unpredictable.                                  cell are not checked, the link's read
+                                                     of the cell ahead is.
+X8   The read of a marked cell before      low       No RTL change: the unlink waits until   ``walk``, ``mark_tail``;
+     its unlink is not given the refill              no link slot holds a link of either     section 4.5
+     read's rules, so a waiting link                 cell and no new element is written
+     would be lost.                                  into the marked cell, and its read
+                                                     takes a waiting link. The plan now
+                                                     says so.
+===  ====================================  ========  ======================================  ========================

@@ -136,15 +136,22 @@ and frees one while the front array has room.
 
 The advertisement is launched from flops at every edge. Slot 0 carries the
 lowest-rank eligible element of the front array and slot 1 the next one.
-Elements of equal rank are taken in arrival order. While the front array holds
-no eligible entry, the slots carry the first eligible elements of the buckets
-instead, from the window of section 6.
+Elements of equal rank are taken in arrival order, except that an element
+can leave ahead of an older one of its rank that was not yet eligible when
+the window passed it (section 6). Slot 0 never shows an element that departs
+after the one in slot 1. While the front array holds no eligible entry, the
+slots carry the first eligible elements of the buckets instead, from the
+window of section 6.
 
-A window element leaves the slots without a grant while a refill is wanted,
-in the cycle after the window's first element enters the front array, and
-while the window gives its elements back to their buckets because an element
-that it passed may have become eligible. It is shown again from the array, or
-from the window once it is read again.
+A window element leaves the slots without a grant in the cases below. It is
+shown again from the array, or from the window once it is read again.
+
+* While a refill is wanted.
+* In the cycle after the window's first element enters the front array.
+* While the window gives its elements back, because an element that it
+  passed may have become eligible, because it found an eligible element ahead
+  of one of its own elements in the same bucket, or because an eligible
+  element arrived in a bucket below that of its first element.
 
 ===============  =====  =====================================================
 Signal           Bits   Meaning
@@ -462,24 +469,28 @@ Elements are ordered by these rules:
 * While the array holds entries but none that is eligible, the first two
   eligible elements of the buckets in departure order (front array first,
   then buckets from the lowest, each in arrival order) are read into a window
-  of two entries. A bucket whose elements are all not yet eligible is passed.
-  A bucket that holds an eligible element behind one that is not yet eligible
-  is not passed, and the window takes nothing from it or from any bucket
-  above it. A window element leaves by its grant, enters the array as a
-  refill once a refill is wanted again, or goes back to the head of its
-  bucket when an element that the window passed may have become eligible, or
-  when an eligible element arrives in a lower bucket. While the window holds
-  an element or reads one, an enqueue of its bucket or a higher one goes to
-  its bucket, and only an entry that is not yet eligible and below the ranks
-  of the window's elements is evicted.
+  of two entries. Elements that are not yet eligible are passed, whole
+  buckets of them and those inside a bucket ahead of an eligible element.
+  Passed elements keep their places and leave in arrival order among
+  themselves. A window element leaves by its grant. When a refill is wanted
+  again, an element read from the head of its bucket enters the array as a
+  refill, and one taken from behind passed elements goes back to its place
+  in its bucket. The window gives its elements back in the same way (to the
+  head of the bucket, or to the element's place) when an element that it
+  passed may have become eligible, when it finds an eligible element ahead
+  of one of its own elements in the same bucket, or when an eligible element
+  arrives in a bucket below that of its first element. While the window
+  holds an element or reads one, an enqueue of its bucket or a higher one
+  goes to its bucket, and only an entry that is not yet eligible and below
+  the ranks of the window's elements is evicted.
 
 The advertisement shows the two lowest-rank eligible entries of the front array,
 or the window's while the array has none. An element can therefore leave ahead
-of a lower-ranked one that is not yet eligible, or that waits in a bucket.
-The window never takes an element ahead of an older one of its bucket, so
-the port waits while the first element of a bucket that the window reaches is
-not yet eligible and an eligible one waits behind it. With one eligible
-entry in the array, slot 1 stays empty until that entry leaves.
+of a lower-ranked one that is not yet eligible, or that waits in a bucket, and
+ahead of an older one of its own rank that was not yet eligible when the
+window passed it. An element that was eligible at its handshake is never
+passed by a younger element of its own rank or of a higher bucket. With one
+eligible entry in the array, slot 1 stays empty until that entry leaves.
 
 The rules that place an element in the front array or a bucket, the eviction
 and the refill are defined in the specification (sections 4 and 8). They are

@@ -345,20 +345,52 @@ request, the engine first checks the head of the list that a refill would
 read. It reads the head's word on the lowest-priority port of its bank
 (section 8.4), with no change to the list. An eligible head is then read for
 the window as a refill reads it, with the read tagged when it is issued, and
-the returning word crosses the insert bus without an insert. Like a refill
-read, a walk read takes a new element or a link that still waits to be
-written, so it follows every link of its list.
+the returning word crosses the insert bus without an insert. The read is
+issued only while the engine still chooses the list and the cell that the
+check read, that is the quick list or the first open lane of the active word
+with that cell as its head; otherwise the check starts again. A lane is open
+when its list is occupied, its bucket is at or above the floor (below), and
+no push to it is in the pointer stage. A check or walk starts only while no
+read of the engine is in flight or waits for its bank and no refilled
+element is on the insert bus, so the head that it reads is the list's own.
+Like a refill read, a walk read takes a new element or a link that still
+waits to be written, so it follows every link of its list.
 
 A head that is not yet eligible stays in place, and the engine walks the rest
-of its list the same way. When no element of the list is eligible, its bucket
-is passed. The engine keeps a floor, below which window reads skip every
-bucket, and the floor moves to the bucket above the passed one. A word that
-the engine leaves with passed lists moves the floor to the word's end. Words
-wholly below the floor are left out of the engine's test for lists below the
-words that it holds, and its search for the next words starts above them, so
-a passed list never makes it reload. When the walk finds an eligible element
-behind one that is not yet eligible, the window reads nothing more, because a
-bucket keeps its arrival order (section 4.6). Refills ignore the floor.
+of its list the same way. The first eligible element that the walk finds
+behind it is taken for the window without leaving its list. The engine marks
+its cell and keeps the cell ahead of it, which may be the other marked cell,
+walks skip marked cells, and the word crosses the insert bus as a window
+read's does. The engine keeps two marks, so both entries can hold marked
+elements. When no unmarked element of
+the list is eligible, its bucket is passed. The engine keeps a floor, below
+which window reads skip every bucket, and the floor moves to the bucket above
+the passed one. A word that the engine leaves with passed lists moves the
+floor to the word's end. Words wholly below the floor are left out of the
+engine's test for lists below the words that it holds, and its search for
+the next words starts above them, so a passed list never makes it reload.
+Refills ignore the floor.
+
+A marked element keeps its place in its list, so it leaves the window only
+by its grant or by losing its mark, which puts it back where it was. It
+never enters the array. A granted marked element is unlinked, one at a
+time. The engine first waits until no link slot
+holds a link of the marked cell or of the cell ahead, and no new element is
+being written into the marked cell. It then reads the marked cell again on
+the walk's port, taking a waiting link as a walk read does, for its next
+cell. The cell ahead takes that link through an old-tail link slot (section
+8.7), which reads the word of the cell ahead and writes it back with the new
+link. When the marked element was last, the cell ahead links to itself,
+which ends the list, and the tails table names it one cycle later, with the
+bucket taken from the element's rank. The marked cell then goes to the free
+list, and a mark whose cell ahead was the unlinked cell takes that cell's
+own cell ahead. From the grant until the link is written, the engine reads
+nothing, no walk is made and the pointer stage commits nothing, so no one
+follows the old link. When a walk finds an eligible element ahead of a
+marked element of its own list, the window gives way instead of taking it
+(below), so no element ahead of a mark leaves its list while the mark
+stands. A grant may take entry 1 before entry 0, and either order unlinks
+correctly, because a cell ahead is always a cell of the list.
 
 The floor is set back to 0, and window reads start again from the lowest
 bucket, when an element that the engine found not yet eligible becomes
@@ -366,8 +398,11 @@ eligible, when an eligible element is committed to a bucket below the floor,
 when a refill is wanted, and while the time is invalid. The engine keeps the
 soonest eligible time of the elements that its walks found not yet eligible
 and of those committed while a floor or a walk stands. A walk stops without
-passing its bucket at a push to its bucket while it checks the head, and at an
-eligible commit to its bucket or a lower one. A head found eligible is read at
+passing its bucket at a push to its bucket while it checks the head, at an
+eligible commit to its bucket or a lower one, and when the floor is set back.
+A walk that starts within a cycle of an eligible commit, in a cycle that
+sets the floor back, or while the engine reloads is void, because the
+engine's choice may not yet show the change. A head found eligible is read at
 the next chance, unless a push or a newly occupied list may have changed the
 engine's choice, in which case the check starts again.
 
@@ -382,23 +417,28 @@ as with a front entry, and the tags follow the entries when entry 1 moves up.
 A grant of a window slot removes that entry, entry 1 moves up, and the
 descriptor leaves two edges later with the stored eligible time, from
 registers of its own, so that an eviction can take the removal path in the
-same cycle. Entry 0 enters the array as a refill insert when a refill is
-wanted, or when an append waits only for a cell kept for a window element
-(section 4.4), once none of the last three advertisements shows it, at most
-one every two cycles, only when the array has room after the insert on the
-bus, with the current time and with its eligible bit kept if it is eligible.
+same cycle. An unmarked entry 0 enters the array as a refill insert when a
+refill is wanted, or when an append waits only for a cell kept for a window
+element (section 4.4), once none of the last three advertisements shows it,
+at most one every two cycles, only when the array has room after the insert
+on the bus, with the current time and with its eligible bit kept if it is
+eligible. A marked entry 0 loses its mark and leaves the window at that point
+instead.
 
 The window gives way when the floor is set back while it holds an element,
 because an element that it passed became eligible or an eligible element was
-committed below the floor, and when an eligible element is committed to a
-bucket below that of entry 0. No other cause makes it give way. It hides its
-entries and returns each to the head of its bucket, entry 1 first, once none
-of the last three advertisements shows it, with the current time if it is
-eligible. A return takes the cell kept for its element and enters an empty
-operation queue while the ingress holds every enqueue, so that no append
-waiting for a cell stands ahead of it, and no window read is made until the
-returns are committed. A refill or a wait for a kept cell moves entry 0 into
-the array instead while it gives way.
+committed below the floor, when an element that a walk found not yet
+eligible becomes eligible while the window holds a marked element, when a
+walk finds an eligible element ahead of a marked element of its list, and
+when an eligible element is committed to a bucket below that of entry 0. No
+other cause makes it give way. It hides its entries, once none of the last
+three advertisements shows them. Each marked entry loses its mark, and each
+unmarked one is returned to the head of its bucket, entry 1 first, with the
+current time if it is eligible. A return takes the cell kept for its element
+and enters an empty operation queue while the ingress holds every enqueue,
+so that no append waiting for a cell stands ahead of it, and no window read
+is made until the returns are committed. A refill or a wait for a kept cell
+moves an unmarked entry 0 into the array instead while it gives way.
 
 While the window is in use, from the request of a read until the window is
 empty, only an array entry that is not yet eligible may be evicted, because
@@ -409,9 +449,10 @@ enqueue insert can still come back as a divert. While the window holds an
 element or a read for it is out, an enqueue insert of that element's bucket
 or a higher one goes to its bucket, a ``BASE`` or ``SHIFT`` write is refused
 as busy, and a bucket commit takes a cell only while a free cell remains for
-each window element, so the capacity stays 2,080. The window's elements count
-in ``BUCKET_COUNT`` and not in ``FREE_CELLS``, and ``REFILL_COUNT`` counts an
-element when it enters the array or is granted from the window.
+each unmarked window element, so the capacity stays 2,080. A marked element
+keeps its own cell. The window's elements count in ``BUCKET_COUNT``, and the
+cells of its unmarked ones do not count in ``FREE_CELLS``. ``REFILL_COUNT``
+counts an element when it enters the array or is granted from the window.
 
 Nothing changes while every queued element is eligible.
 
@@ -421,7 +462,9 @@ Nothing changes while every queued element is eligible.
 Ranks are exactly ordered inside the front array, and equal ranks there keep
 their arrival order. Elsewhere they are ordered by bucket, and within a bucket by
 arrival. The window takes the first eligible bucket elements in that order,
-passing whole buckets whose elements are not yet eligible. Appends, evictions and refills of one bucket pass one ordering stage,
+passing the elements that are not yet eligible, which keep their places and
+leave in arrival order among themselves. Appends, evictions and refills of
+one bucket pass one ordering stage,
 where they take effect in the order eviction, refill, append, each seeing the
 result of the one before. An append that meets the refill of a bucket's last
 element therefore becomes an append to an empty bucket, and a refill that meets
@@ -596,14 +639,18 @@ are listed below.
 Read                     Checked
 =======================  ==================================================
 refill                   the element word of the head read
-old-tail link            the element word of the old tail
+old-tail link            the element word of the old tail, or of the cell
+                         ahead of an unlinked window element (section 4.5)
 sweep                    the element word of the cell visited
 head-table load          each lane of the loaded word whose list is occupied
 head-table push read     the head lane of a push onto an occupied list
 tail-table read          the tail lane of an append to an occupied list
 =======================  ==================================================
 
-Lanes of empty buckets hold stale data, so they are never checked. Each failed
+The window's head checks and walk reads, and the read of a marked cell
+before its unlink, are not checked, so an injected error is counted when a
+refill, an old-tail link or the sweep reads the word. Lanes of empty buckets
+hold stale data, so they are never checked. Each failed
 check adds one to ``PARITY_ERRORS``, which saturates at 255, so several failed
 checks in one cycle add several. The data is used as read, because the block
 has no way to correct it. The interface document (section 5.5) gives the
@@ -1172,8 +1219,17 @@ section 4.5 and the return flags of the operation queue. With the 35 spare flops
 compact footprint of releases 2.3 and 3.2 holds 7,152 flops on ``clk``, and
 the outline of 1.0 holds 7,117 in release 1.3. Both exceed the 6,900 of 23
 chains, so the scan ports being fixed, chain 23 takes the overflow ahead of
-its 18 ``tclk`` flops (section 13). The chains then hold 298 or 299 flops in
+its 18 ``tclk`` flops (section 13). The chains then held 298 or 299 flops in
 the compact footprint and 297 or 298 in the outline of 1.0 (run r31).
+
+The patch of 1.4 adds 54 registers on ``clk`` for the marks of section 4.5,
+the window entries' copy in the refill engine and the walk. With them the
+compact footprint would hold 7,206 flops on ``clk``, more than the 7,182 that
+24 chains of 300 leave beside the 18 ``tclk`` flops. Every tails table write
+carries one pointer in all four lanes, so the patch keeps one lane of the
+write and one cell of the write before it in flops, 85 fewer. Releases 2.4
+and 3.3 then hold 7,121 flops on ``clk`` and release 1.4 holds 7,086, on
+chains of 297 or 298 and of 296 flops (run r33).
 
 18.10 Static drop
 =================
@@ -1417,21 +1473,26 @@ The design has the known limitations below.
   turns cost 6 to 17 such reloads in 4,000 cycles and keep the rate (section
   18.16). Three taking turns gave one grant every 1.351 to 1.368 cycles in a
   probe outside the bench (run r30); more were not run.
-* The window of section 4.5 passes a bucket only when none of its elements is
-  eligible. An eligible element behind an older element of its own bucket
-  that is not yet eligible waits until that element is eligible, and the
-  window takes nothing from a higher bucket meanwhile. With ``SHIFT`` at 0 a
-  bucket holds one rank, and the wait keeps equal ranks in arrival order. The
-  run ``+test=pass_same`` sets up the case and fails, and is not one of the
-  sign-off's runs. With one eligible entry in the front array slot 1 stays
-  empty until that entry leaves.
+* With one eligible entry in the front array slot 1 stays empty until that
+  entry leaves.
+* The window of section 4.5 takes an eligible element from behind elements
+  of its list that are not yet eligible, which then leave after it. With
+  ``SHIFT`` at 0 a bucket holds one rank, so an element of a rank can leave
+  ahead of an older element of that rank that was not yet eligible when it
+  was passed. The slots never show both with the younger one first.
+* A granted marked element of the window holds the engine, the walks and
+  the pointer stage until the link that unlinks it is written: 6 to 8 cycles
+  for one grant, and up to 12 for two grants in a row, in the bench's runs
+  (run r33).
 * With ``SHIFT`` above 0, an array entry evicted while the window is in use
   can fall behind a window element of its own bucket with a higher rank,
   because the window's tie flag compares ranks, not buckets.
 * Each element that the window passes costs one read of its bank at the
   lowest priority, and the floor is set back each time a passed element
   becomes eligible. A bucket that holds many elements with staggered eligible
-  times is therefore walked again for each of them.
+  times is therefore walked again for each of them, and a list whose eligible
+  elements stand behind elements that are not yet eligible is walked from its
+  head again for each eligible element that the window takes.
 * The quick list and the reads of written words let the engine read a list at
   its tail more often, and an append whose old tail is being read waits one
   cycle, and a followed quick list that drains costs the cycle in which its
