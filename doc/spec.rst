@@ -832,9 +832,9 @@ bounds that of the synchronizer and capture flops.
 Grade      ``clk``     ``clk``      ``tclk``      Shortest          Run
            period      spread       spread        ``tclk`` period
 =========  ==========  ===========  ============  ================  ==========
-893 MHz    1.1198 ns   44.6 ps      4.0 ps        2.29 ns           r31, 1.3
-893 MHz    1.1198 ns   52.0 ps      4.9 ps        2.30 ns           r31, 2.3
-1 GHz      1.000 ns    40.9 ps      5.0 ps        2.05 ns           r31, 3.2
+893 MHz    1.1198 ns   54.9 ps      4.3 ps        2.30 ns           r33, 1.4
+893 MHz    1.1198 ns   42.7 ps      4.2 ps        2.29 ns           r33, 2.4
+1 GHz      1.000 ns    46.8 ps      5.7 ps        2.05 ns           r33, 3.3
 =========  ==========  ===========  ============  ================  ==========
 
 The rated 3.2 ns leaves 0.90 ns of margin at 893 MHz and 1.15 ns at 1 GHz. A
@@ -1410,33 +1410,50 @@ The runs of the window are listed below. Each fills the front array with
 ranks from 0 whose eligible times lie ahead, so that no array entry is
 eligible, and each fails beyond the bound of its row, which allows four times
 a refill decided and advertised (256 cycles) and 8 cycles more for each
-element passed. Every element of a run must then leave in rank order with no
-gap of grants over the same bound, and the model's order checks hold
-throughout. The figures are the sign-off's, from Verilator, in run r31.
+element passed. Every element of a run must then leave in rank order, the
+passed ones in arrival order among themselves, with no gap of grants over
+the same bound, and the model's order checks hold throughout. The figures
+are the sign-off's at 893 MHz, from Verilator, in run r33. At 1 GHz the runs
+give the same figures, except 91 for ``pass_many`` and 68 for
+``pass_same_above``.
 
 ==========================  ====================================================  =======  ======
 Run                         Case                                                  Bound    Figure
 ==========================  ====================================================  =======  ======
-``reach``                   40 eligible ranks from 1000 behind the array          256      58
-``reach_below``             eight ranks below them that become eligible 200       256      58
+``reach``                   40 eligible ranks from 1000 behind the array          256      61
+``reach_below``             eight ranks below them that become eligible 200       256      61
                             ticks later: the 40 are advertised first, and the
                             eight ahead of the rest once eligible
-``pass``                    one element of rank 32, not yet eligible, ahead of    264      58
+``pass``                    one element of rank 32, not yet eligible, ahead of    264      61
                             the 40
-``pass_many``               40 ahead, in 20 buckets and all of bucket 200         576      76
+``pass_many``               40 ahead, in 20 buckets and all of bucket 200         576      89
 ``pass_below``              an eligible rank 50 below the passed buckets, with    256      25
                             an enqueue of a higher rank in every cycle behind it
 ``pass_soon``               as ``pass_below``, with rank 50 eligible 60 ticks     256      0
                             after its handshake, counted from then
-``pass_busy``               eligible ranks 200 behind 120 older ones that are     256      17
-                            not yet eligible, with appends in every cycle:
-                            nothing above them is advertised, and an eligible
-                            rank 100 below is
+``pass_same``               ten eligible ranks 300 behind an older rank 300       264      32
+                            that is not yet eligible
+``pass_same_above``         rank 32 behind an older rank 32 not yet eligible,     264      66
+                            with 40 eligible ranks from 1000 above
+``pass_same_bucket``        ranks 1000 and up behind rank 600, not yet eligible,  264      64
+                            all in bucket 511
+``pass_behind``             40 ahead, in 20 buckets and ahead of the eligible     576      119
+                            ranks 200 in their own bucket
+``pass_busy``               eligible ranks 200 behind 120 older ones that are     1,216    645
+                            not yet eligible, with appends in every cycle, then
+                            an eligible rank 100 below them                       256      23
+``pass_below_stop``         an eligible rank 201 below rank 210, of which an      264      25
+                            eligible element stands behind one not yet eligible
 ``give_way``                an eligible rank 5 while the window shows ranks       6        4
                             1000 and 1001: rank 31 is evicted, and rank 5 is
                             advertised in slot 0
 ``give_way_lower``          an eligible rank 100 below the window's ranks 200     256      25
                             and 201, which give way to it
+``mark_pair``               two marked elements of bucket 100 behind one not      256      29
+                            yet eligible, granted slot 1 first, slot 0 first,
+                            and with appends after
+``mark_tail``               a marked last element granted, then the element       256      19
+                            ahead refilled, before and after an append
 ``evict_tie``               an array entry and a window element of rank 100:      256
                             the entry is not evicted, and leaves first
 ``grant_insert``            an insert of rank 5 into a full array in the cycle    6
@@ -1447,11 +1464,10 @@ Run                         Case                                                
                             A is shown with X, and B never without A
 ``capacity``                random traffic held at 2,080 elements, half of them   none
                             not yet eligible: no assertion fails
+``walk``                    40 rounds of random traffic with eligible times       none
+                            spread over 1,500 ticks, equal ranks in pairs, and
+                            bucket 511 drained by grants: no order check fails
 ==========================  ====================================================  =======  ======
-
-The run ``+test=pass_same``, with eligible elements behind an older element of
-their own rank that is not yet eligible, fails on this design (section 19)
-and is not one of the sign-off's runs.
 
 
 ------------------------------------------------------------------------------
@@ -1482,7 +1498,8 @@ The design has the known limitations below.
   was passed. The slots never show both with the younger one first.
 * A granted marked element of the window holds the engine, the walks and
   the pointer stage until the link that unlinks it is written: 6 to 8 cycles
-  for one grant, and up to 12 for two grants in a row, in the bench's runs
+  for one grant, and up to 12 for two grants in a row, as a probe counted
+  them in the runs ``pass_same``, ``pass_busy``, ``capacity`` and ``walk``
   (run r33).
 * With ``SHIFT`` above 0, an array entry evicted while the window is in use
   can fall behind a window element of its own bucket with a higher rank,
