@@ -2,15 +2,16 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Releases 3.2, 2.3 and 1.3 of the ``pifo`` block are the releases to take
-(section 12). They carry the RTL of release 1.1.1 with two patches, the first
-of which mends three faults of every earlier release and the second eight
-faults of the window that the first added: 3.2 for a chip that clocks the
-block at 1 GHz in the compact footprint, 2.3 for the compact footprint at
-893 MHz, and 1.3 for a chip that keeps the outline and pins of 1.0. The
-releases below are no longer offered, because each carries some of those
-faults, and their sections stay as the record of their release. Releases
-3.1, 2.2 and 1.2 are commit 4a87645 (section 11).
+Releases 3.3, 2.4 and 1.4 of the ``pifo`` block are the releases to take
+(section 13). They carry the RTL of release 1.1.1 with three patches, the
+first of which mends three faults of every earlier release, the second eight
+faults of the window that the first added, and the third three more of the
+window: 3.3 for a chip that clocks the block at 1 GHz in the compact
+footprint, 2.4 for the compact footprint at 893 MHz, and 1.4 for a chip that
+keeps the outline and pins of 1.0. The releases below are no longer offered,
+because each carries some of those faults, and their sections stay as the
+record of their release. Releases 3.2, 2.3 and 1.3 are commit 0205307
+(section 12), and releases 3.1, 2.2 and 1.2 commit 4a87645 (section 11).
 
 Release 3.0 of the ``pifo`` block is commit a71ccb0 (section 9). It is the
 1 GHz speed grade of the compact derivative, with the function of release
@@ -1025,6 +1026,10 @@ f6a6a86   CI, releases 1.2, 2.2 and 3.1    587 s                   20 of 21
 b5fc503   ``.ci/run``, clean clone, alone  596 s                   21 of 21
 dc57f13   ``.ci/run``, clean clone, with   956 s                   21 of 21
           sign-offs beside it
+d8d9c4a   ``.ci/run``, clean clone, with   974 s                   21 of 21
+          a release run beside it
+135eea6   ``.ci/run``, clean clone, with   1,049 s                 21 of 21
+          sign-offs beside it
 ========  ===============================  ======================  ============
 
 Up to commit aed19df the command could run over its aim. From commit 8f84b49
@@ -1358,6 +1363,157 @@ release and signs each off, was made for these releases.
   outline of 2.0, fixed at 63%, and are placed at 71.1% and 71.9% against the
   limit of 72%, with the placer's target density at 0.68. Release 1.3 starts
   at 56.4% of the core of 1.0, fixed at 52%.
+* Open from 1.2 and unchanged: a second list occupied below the engine while
+  the quick list holds an unread element costs a reload, three hot lists ran
+  only in a probe, and the items of section 11.5 from 2.1 and 3.0.
+
+
+------------------------------------------------------------------------------
+13. Releases 1.4, 2.4 and 3.3
+------------------------------------------------------------------------------
+
+Releases 1.4, 2.4 and 3.3 of the ``pifo`` block carry the RTL of release 1.1.1
+with the patches ``fix/pifo_1.2.patch``, ``fix/pifo_1.3.patch`` and
+``fix/pifo_1.4.patch``. The third mends three faults of the window of 1.3,
+which kept the port waiting behind an element not yet eligible in its own
+bucket and could use a walk's result for a list other than the one it
+examined. Release 1.4 is laid out from synthesis in the outline, macro places
+and pins of 1.0, release 2.4 in the compact footprint of 2.0 with the spares
+of 2.1, and release 3.3 is its 1 GHz grade. They replace 1.3, 2.3 and 3.2.
+Each working build gave SIGNOFF PASS with ``--record`` (run r33), and a second
+clean build of each gave the same DEF, netlist, database and GDS. No release
+run from a clean checkout was made for them.
+
+13.1 Faults
+===========
+
+The faults and their mends are listed below. Each has a bench part that fails
+on the RTL of 1.3 and passes on the patched RTL (run r33).
+
+==========================================  =================================  ==================
+Fault                                       Mend                               Bench part
+==========================================  =================================  ==================
+An eligible element behind one that is not  the walk takes it for the window   ``pass_same``,
+yet eligible in its own bucket stopped the  and marks its cell, which keeps    ``pass_busy``
+port                                        its place in the list; a granted
+                                            one is unlinked
+A window read took the head of a list that  the read needs the engine to       ``walk``
+its check did not examine                   choose the checked list and cell
+A stop outlived an eligible element that    walks that start beside a change   ``pass_below_stop``
+arrived below it                            of the engine's choice, or run
+                                            across a floor set back, are void
+==========================================  =================================  ==================
+
+The review of the change (design review, section 10) found eight faults of
+the plan, all of its text: the RTL already handled each case. Two cases of
+it, two marked elements of one list granted in either order and a marked
+last element, have bench parts of their own (``mark_pair``, ``mark_tail``),
+each seen to fail on a copy of the RTL with the handling removed. The patch
+adds 54 registers on ``clk`` and keeps one lane of each tails table write in
+flops, 85 fewer, so the chains hold 297 or 298 flops in the compact footprint
+and 296 in the outline of 1.0 (specification, section 18.9).
+
+13.2 Sign-off of the working builds
+===================================
+
+Each working build gave SIGNOFF PASS with ``--record`` (run r33), and its own
+checks passed. The figures are listed below.
+
+==============================  ===================  =====================  =====================  =====================
+Figure                          Specification        Release 3.3 (r33)      Release 2.4 (r33)      Release 1.4 (r33)
+==============================  ===================  =====================  =====================  =====================
+Clock ``clk``                   893 MHz, 1 GHz       1.000 ns               1.1198 ns              1.1198 ns
+                                (3.3)
+Die area                        <= 20,000 um2        19,991.6 um2           19,991.6 um2           23,097.6 um2
+                                (2.4, 3.3)
+Standard-cell area              (reported)           7,310.6 um2            7,175.4 um2            6,981.2 um2
+Setup slack, func / shift, SS   >= 0                 +39.7 ps / +801 ps     +39.8 ps / +828 ps     +36.3 ps / +853 ps
+Hold slack, func / shift, FF    >= 0                 +11.9 ps / +11.9 ps    +11.8 ps / +4.2 ps     +9.7 ps / +9.7 ps
+Clock slew, TT                  <= 60 ps             23.0 ps                26.9 ps                23.3 ps
+Port skew, func, SS             within limit         17.3 ps                12.9 ps                20.4 ps
+Power, TT, workload             (reported)           76.0 mW (estimate)     67.7 mW (estimate)     67.9 mW (estimate)
+Leakage, TT                     (reported)           1.388 mW               1.344 mW               1.349 mW
+Static drop, worst rail         <= 3% per rail       1.52% (10.6 mV)        1.36% (9.5 mV)         1.66% (11.6 mV)
+Router and DRC markers          0                    0 and 0                0 and 0                0 and 0
+Standard cells                  about 49,000         63,502, 1,812 spares   62,315, 1,812 spares   59,227
+SLVT share                      <= 32%               15.47%                 7.67%                  9.30%
+Scan chain length               <= 300 flops         298                    298                    296
+Coverage, lines / branches      >= 90%               99.9% / 99.2%          99.7% / 99.0%          99.7% / 99.0%
+Mutants                         (limits)             30 of 30, 19 of 20     30 of 30, 19 of 20     30 of 30, 19 of 20
+==============================  ===================  =====================  =====================  =====================
+
+The rate goals are met in cycles at both clocks. The refill-rate bench gives
+0.977 refills a cycle with one-element buckets in separate words, and the
+spares of 2.4 and 3.3 stay within their reach (``make compact-checks``,
+``make grade-checks``). The window's runs and their figures stand in the
+specification, section 18.17.
+
+13.3 Views
+==========
+
+Release 1.4 keeps the LEF pins, pin order and DEF pins of 1.0, and its view
+check passed all 48 checks. Its windows stand in section 12.1 of the
+integration notes. At a pitch of 11.76 um between two 1.4 blocks, the hold
+check at a top read +16.3 ps at FF after 73 top buffers and +421.1 ps of
+setup at SS, and the routed harness had no router marker and no pin clash,
+with +495.7 ps of setup and +50.6 ps of hold with ideal clocks (run r33).
+
+Releases 2.4 and 3.3 keep the LEF and pin order of 2.0 byte for byte. The
+view check of 2.4 passed all 48 checks, the hold that its models read at
+every input included. That of 3.3 fails four of its 47, because its models
+read the hold of three scan inputs up to 3.9 ps more optimistic than the flat
+block, against the bound of 3.0 ps (integration notes, sections 3.3 and
+15.1). Its other checks pass. Eleven windows of 2.4 are tighter than those of
+2.0, each inside the budget of the specification (integration notes, section
+14.1). At 13.152 um between two blocks, the hold check read +15.4 ps at FF
+after 24 top buffers for 2.4 and +15.5 ps after 107 for 3.3, and the routed
+harness of each had no router marker and no pin clash (run r33).
+
+13.4 Two clean builds
+=====================
+
+A second clean checkout built releases 1.4, 2.4 and 3.3 at commit 3a4fa16,
+whose layout inputs equal those of the sign-off's commit 970c015, with
+``make full``, ``make compact`` and ``make grade``. Their DEF, netlist,
+database and GDS equal those of the working builds, which the sign-off read.
+
+===================  ====================================================================
+File                 sha256, working build and second build
+===================  ====================================================================
+3.3 ``final.def``    ``439c4e3cce8b4d71652e95f94a6201543aaf57b775b5d5d01305450ebdec336d``
+3.3 ``final.v``      ``92af15dd8d458882efddfeff6e0180c9a588b539349850194142e0622b543e82``
+3.3 ``8_final.odb``  ``40a8ba54df7b56e37b75cffee15b1276ae2599a20a3a08ce1be6db45f956a825``
+3.3 ``final.gds``    ``3746097d6cd8f1a8229a7f4a5d8524f074dc6374d5c30b04fa83dadf29b57729``
+2.4 ``final.def``    ``62550d16d581a34a625457a0891df55e3a7524932800886f4c4e5f0ed959a9f1``
+2.4 ``final.v``      ``5001da841232860cf6b85806870e7e7913ca4274d81fe6b0e083c82691134419``
+2.4 ``8_final.odb``  ``59497d2ec333ac03e21027ecf2af050fbd7d4ca46229db34701af57f10d218a9``
+2.4 ``final.gds``    ``dedabf71560cab3dd8a28c5f4ea69e2a6dcab0b0fc00c092f16554813a924123``
+1.4 ``final.def``    ``77f37edd9649f9d454f8d274c2403c5f674458a65133a3aedbf3854e1ba230f9``
+1.4 ``final.v``      ``3fe8712d3803ed5603a9ea58186ebf75ba8bfc3f153ca3f0ce572b352e43c55f``
+1.4 ``8_final.odb``  ``31a8dee108a8586c79930db7bfafcdd9b5f68dcb4240fe4b01fff2e68b1d85b6``
+1.4 ``final.gds``    ``da2c7175f9c52f60d33fa8dba47df4ee0e0631135b191a3547fa02fb0418aed7``
+===================  ====================================================================
+
+No release run from a clean checkout, one ``make signoff`` that rebuilds every
+release and signs each off, was made for these releases.
+
+13.5 Open
+=========
+
+* No release run was made (section 13.4).
+* An element taken from behind elements of its bucket that are not yet
+  eligible leaves ahead of them, so with ``SHIFT`` at 0 an element can leave
+  ahead of an older one of its rank that was not yet eligible when it was
+  passed. Each grant of such an element holds the refill engine and the
+  pointer stage for 6 to 8 cycles (specification, section 19). With
+  ``SHIFT`` above 0, an entry evicted while the window is in use can fall
+  behind a window element of its bucket with a higher rank.
+* The view check of 3.3 fails on the hold that its models read at three scan
+  inputs (section 13.3).
+* Releases 2.4 and 3.3 start at 65.0% and 65.2% of the core of the frozen
+  outline of 2.0, fixed at 63%, and are placed at 71.0% and 72.0% against the
+  limit of 72%, with the placer's target density at 0.68. Release 1.4 starts
+  at 56.0% of the core of 1.0, fixed at 52%.
 * Open from 1.2 and unchanged: a second list occupied below the engine while
   the quick list holds an unread element costs a reload, three hot lists ran
   only in a probe, and the items of section 11.5 from 2.1 and 3.0.

@@ -47,6 +47,9 @@ r30   4a87645, release run   SIGNOFF PASS x4   +39.4 ps   0    +11.9 ps  0      
 r31   dc57f13, 3.2 layout    SIGNOFF PASS      +35.6 ps   0    +9.4 ps   0         0    7,290 um2
 r31   dc57f13, 2.3 layout    SIGNOFF PASS      +48.3 ps   0    +10.8 ps  0         0    7,237 um2
 r31   0991a0d, 1.3 layout    SIGNOFF PASS      +33.4 ps   0    +12.8 ps  0         0    7,103 um2
+r33   970c015, 3.3 layout    SIGNOFF PASS      +39.7 ps   0    +11.9 ps  0         0    7,311 um2
+r33   970c015, 2.4 layout    SIGNOFF PASS      +39.8 ps   0    +4.2 ps   0         0    7,175 um2
+r33   970c015, 1.4 layout    SIGNOFF PASS      +36.3 ps   0    +9.7 ps   0         0    6,981 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -136,8 +139,14 @@ The records:
   review, the designs tried, the patch of 1.3 with a bench part for each
   fault, releases 1.3, 2.3 and 3.2 laid out and signed off with
   ``--record``, their own checks, views, hold checks and routed harnesses,
-  and two clean builds of each, with ``grade32_layout.png`` (``make
-  grade-pictures``).
+  and two clean builds of each. Its picture of 3.2 was replaced by that of
+  3.3 (run r33).
+* ``r33_releases_1_4_2_4_3_3.rst``: the window's faults of 1.3, the designs
+  tried, the patch of 1.4 with a bench part for each fault and two for cases
+  of its review, releases 1.4, 2.4 and 3.3 laid out and signed off with
+  ``--record``, their own checks, views, hold checks and routed harnesses,
+  CI on a clean clone, and two clean builds of each, with
+  ``grade33_layout.png`` (``make grade-pictures``).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
@@ -150,8 +159,10 @@ that the sign-off of release 2.1 recorded in run r24, and those of 2.0 stand
 in the release notes, section 7.5. The rows of ``pifo_1g`` hold the figures
 that the sign-off of the 1 GHz grade recorded in run r26, and those of
 ``pifo_13``, ``pifo_23`` and ``pifo_32`` the figures that the sign-offs of
-releases 1.3, 2.3 and 3.2 recorded in run r31. Later sign-off runs are
-compared against them. Run r10
+releases 1.3, 2.3 and 3.2 recorded in run r31, and those of ``pifo_14``,
+``pifo_24`` and ``pifo_33`` the figures that the sign-offs of releases 1.4,
+2.4 and 3.3 recorded in run r33. Later sign-off runs are compared against
+them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow

@@ -97,6 +97,73 @@ pifo_13,setup_slack_ns,0.033443
 pifo_13,synth_cells,54802
 pifo_13,timed_endpoints,30518
 pifo_13,wire_length_um,459320
+pifo_14,bench_advertise_latency,4
+pifo_14,bench_appends_enqueue_interval,1.5
+pifo_14,bench_appends_grant_interval,1.5
+pifo_14,bench_enqueue_interval,1.0306
+pifo_14,bench_give_way_advertise_cycles,4
+pifo_14,bench_give_way_grant_gap_cycles,13
+pifo_14,bench_give_way_lower_advertise_cycles,25
+pifo_14,bench_grant_interval,1.3345
+pifo_14,bench_hot_enqueue_interval,1.0909
+pifo_14,bench_hot_grant_interval,1.3986
+pifo_14,bench_mark_pair_appended_advertise_cycles,28
+pifo_14,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_14,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_14,bench_mark_pair_first_first_advertise_cycles,29
+pifo_14,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_14,bench_mark_pair_second_first_advertise_cycles,28
+pifo_14,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_14,bench_mark_tail_append_first_advertise_cycles,17
+pifo_14,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_14,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_14,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_14,bench_pairs_grant_interval_241_242,1.3486
+pifo_14,bench_pairs_grant_interval_241_301,1.3559
+pifo_14,bench_pass_advertise_cycles,61
+pifo_14,bench_pass_behind_advertise_cycles,119
+pifo_14,bench_pass_behind_grant_gap_cycles,60
+pifo_14,bench_pass_below_advertise_cycles,25
+pifo_14,bench_pass_below_grant_gap_cycles,12
+pifo_14,bench_pass_below_stop_advertise_cycles,25
+pifo_14,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_14,bench_pass_below_stop_grant_gap_cycles,21
+pifo_14,bench_pass_busy_advertise_cycles,23
+pifo_14,bench_pass_busy_behind_advertise_cycles,645
+pifo_14,bench_pass_busy_grant_gap_cycles,260
+pifo_14,bench_pass_grant_gap_cycles,11
+pifo_14,bench_pass_many_advertise_cycles,89
+pifo_14,bench_pass_many_grant_gap_cycles,11
+pifo_14,bench_pass_same_above_advertise_cycles,66
+pifo_14,bench_pass_same_above_grant_gap_cycles,16
+pifo_14,bench_pass_same_advertise_cycles,32
+pifo_14,bench_pass_same_bucket_advertise_cycles,64
+pifo_14,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_14,bench_pass_same_grant_gap_cycles,22
+pifo_14,bench_pass_soon_advertise_cycles,0
+pifo_14,bench_pass_soon_grant_gap_cycles,11
+pifo_14,bench_reach_advertise_cycles,61
+pifo_14,bench_reach_below_advertise_cycles,61
+pifo_14,bench_reach_below_grant_gap_cycles,11
+pifo_14,bench_reach_grant_gap_cycles,11
+pifo_14,bench_refill_grant_interval,1.5
+pifo_14,bench_refill_interval,1.5025
+pifo_14,bench_relist_races_out_of_order,0
+pifo_14,bench_sparse_enqueue_interval,1.2295
+pifo_14,bench_sparse_grant_interval,1.5
+pifo_14,cell_area_um2,6981.24
+pifo_14,core_area_um2,21766.8
+pifo_14,die_area_um2,23097.6
+pifo_14,excepted_endpoints,81
+pifo_14,exceptions,17
+pifo_14,hold_slack_ns,0.009691
+pifo_14,max_delays_ns,1.1198
+pifo_14,period_ns,1.1198
+pifo_14,power_mw,67.86
+pifo_14,setup_slack_ns,0.036347
+pifo_14,synth_cells,54326
+pifo_14,timed_endpoints,30418
+pifo_14,wire_length_um,423662
 pifo_22,bench_advertise_latency,4
 pifo_22,bench_appends_enqueue_interval,1.5
 pifo_22,bench_appends_grant_interval,1.5
@@ -177,6 +244,74 @@ pifo_23,setup_slack_ns,0.048256
 pifo_23,synth_cells,54802
 pifo_23,timed_endpoints,30588
 pifo_23,wire_length_um,420880
+pifo_24,bench_advertise_latency,4
+pifo_24,bench_appends_enqueue_interval,1.5
+pifo_24,bench_appends_grant_interval,1.5
+pifo_24,bench_enqueue_interval,1.0306
+pifo_24,bench_give_way_advertise_cycles,4
+pifo_24,bench_give_way_grant_gap_cycles,13
+pifo_24,bench_give_way_lower_advertise_cycles,25
+pifo_24,bench_grant_interval,1.3345
+pifo_24,bench_hot_enqueue_interval,1.0909
+pifo_24,bench_hot_grant_interval,1.3986
+pifo_24,bench_mark_pair_appended_advertise_cycles,28
+pifo_24,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_24,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_24,bench_mark_pair_first_first_advertise_cycles,29
+pifo_24,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_24,bench_mark_pair_second_first_advertise_cycles,28
+pifo_24,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_24,bench_mark_tail_append_first_advertise_cycles,17
+pifo_24,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_24,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_24,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_24,bench_pairs_grant_interval_241_242,1.3486
+pifo_24,bench_pairs_grant_interval_241_301,1.3559
+pifo_24,bench_pass_advertise_cycles,61
+pifo_24,bench_pass_behind_advertise_cycles,119
+pifo_24,bench_pass_behind_grant_gap_cycles,60
+pifo_24,bench_pass_below_advertise_cycles,25
+pifo_24,bench_pass_below_grant_gap_cycles,12
+pifo_24,bench_pass_below_stop_advertise_cycles,25
+pifo_24,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_24,bench_pass_below_stop_grant_gap_cycles,21
+pifo_24,bench_pass_busy_advertise_cycles,23
+pifo_24,bench_pass_busy_behind_advertise_cycles,645
+pifo_24,bench_pass_busy_grant_gap_cycles,260
+pifo_24,bench_pass_grant_gap_cycles,11
+pifo_24,bench_pass_many_advertise_cycles,89
+pifo_24,bench_pass_many_grant_gap_cycles,11
+pifo_24,bench_pass_same_above_advertise_cycles,66
+pifo_24,bench_pass_same_above_grant_gap_cycles,16
+pifo_24,bench_pass_same_advertise_cycles,32
+pifo_24,bench_pass_same_bucket_advertise_cycles,64
+pifo_24,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_24,bench_pass_same_grant_gap_cycles,22
+pifo_24,bench_pass_soon_advertise_cycles,0
+pifo_24,bench_pass_soon_grant_gap_cycles,11
+pifo_24,bench_reach_advertise_cycles,61
+pifo_24,bench_reach_below_advertise_cycles,61
+pifo_24,bench_reach_below_grant_gap_cycles,11
+pifo_24,bench_reach_grant_gap_cycles,11
+pifo_24,bench_refill_grant_interval,1.5
+pifo_24,bench_refill_interval,1.5025
+pifo_24,bench_relist_races_out_of_order,0
+pifo_24,bench_sparse_enqueue_interval,1.2295
+pifo_24,bench_sparse_grant_interval,1.5
+pifo_24,cell_area_um2,7175.39
+pifo_24,core_area_um2,18754.8
+pifo_24,die_area_um2,19991.6
+pifo_24,die_aspect,1.6
+pifo_24,excepted_endpoints,81
+pifo_24,exceptions,17
+pifo_24,hold_slack_ns,0.004182
+pifo_24,max_delays_ns,1.1198
+pifo_24,period_ns,1.1198
+pifo_24,power_mw,67.6953
+pifo_24,setup_slack_ns,0.039803
+pifo_24,synth_cells,54326
+pifo_24,timed_endpoints,30488
+pifo_24,wire_length_um,407140
 pifo_31,bench_advertise_latency,4
 pifo_31,bench_appends_enqueue_interval,1.5
 pifo_31,bench_appends_grant_interval,1.5
@@ -257,6 +392,74 @@ pifo_32,setup_slack_ns,0.035592
 pifo_32,synth_cells,55349
 pifo_32,timed_endpoints,30588
 pifo_32,wire_length_um,425704
+pifo_33,bench_advertise_latency,4
+pifo_33,bench_appends_enqueue_interval,1.5
+pifo_33,bench_appends_grant_interval,1.5
+pifo_33,bench_enqueue_interval,1.0235
+pifo_33,bench_give_way_advertise_cycles,4
+pifo_33,bench_give_way_grant_gap_cycles,13
+pifo_33,bench_give_way_lower_advertise_cycles,25
+pifo_33,bench_grant_interval,1.3345
+pifo_33,bench_hot_enqueue_interval,1.0909
+pifo_33,bench_hot_grant_interval,1.3986
+pifo_33,bench_mark_pair_appended_advertise_cycles,28
+pifo_33,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_33,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_33,bench_mark_pair_first_first_advertise_cycles,29
+pifo_33,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_33,bench_mark_pair_second_first_advertise_cycles,28
+pifo_33,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_33,bench_mark_tail_append_first_advertise_cycles,17
+pifo_33,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_33,bench_pairs_enqueue_interval_241_242,1.0121
+pifo_33,bench_pairs_enqueue_interval_241_301,1.016
+pifo_33,bench_pairs_grant_interval_241_242,1.3491
+pifo_33,bench_pairs_grant_interval_241_301,1.3482
+pifo_33,bench_pass_advertise_cycles,61
+pifo_33,bench_pass_behind_advertise_cycles,119
+pifo_33,bench_pass_behind_grant_gap_cycles,60
+pifo_33,bench_pass_below_advertise_cycles,25
+pifo_33,bench_pass_below_grant_gap_cycles,11
+pifo_33,bench_pass_below_stop_advertise_cycles,25
+pifo_33,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_33,bench_pass_below_stop_grant_gap_cycles,21
+pifo_33,bench_pass_busy_advertise_cycles,23
+pifo_33,bench_pass_busy_behind_advertise_cycles,645
+pifo_33,bench_pass_busy_grant_gap_cycles,260
+pifo_33,bench_pass_grant_gap_cycles,11
+pifo_33,bench_pass_many_advertise_cycles,91
+pifo_33,bench_pass_many_grant_gap_cycles,11
+pifo_33,bench_pass_same_above_advertise_cycles,68
+pifo_33,bench_pass_same_above_grant_gap_cycles,16
+pifo_33,bench_pass_same_advertise_cycles,32
+pifo_33,bench_pass_same_bucket_advertise_cycles,64
+pifo_33,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_33,bench_pass_same_grant_gap_cycles,22
+pifo_33,bench_pass_soon_advertise_cycles,0
+pifo_33,bench_pass_soon_grant_gap_cycles,12
+pifo_33,bench_reach_advertise_cycles,61
+pifo_33,bench_reach_below_advertise_cycles,61
+pifo_33,bench_reach_below_grant_gap_cycles,11
+pifo_33,bench_reach_grant_gap_cycles,11
+pifo_33,bench_refill_grant_interval,1.5
+pifo_33,bench_refill_interval,1.5025
+pifo_33,bench_relist_races_out_of_order,0
+pifo_33,bench_sparse_enqueue_interval,1.2295
+pifo_33,bench_sparse_grant_interval,1.5
+pifo_33,cell_area_um2,7310.62
+pifo_33,core_area_um2,18754.8
+pifo_33,die_area_um2,19991.6
+pifo_33,die_aspect,1.6
+pifo_33,excepted_endpoints,81
+pifo_33,exceptions,17
+pifo_33,hold_slack_ns,0.011918
+pifo_33,max_delays_ns,1
+pifo_33,period_ns,1
+pifo_33,power_mw,76.0438
+pifo_33,setup_slack_ns,0.039718
+pifo_33,synth_cells,54379
+pifo_33,timed_endpoints,30488
+pifo_33,wire_length_um,417584
 pifo_eco1,bench_advertise_latency,4
 pifo_eco1,bench_appends_enqueue_interval,1.5
 pifo_eco1,bench_appends_grant_interval,1.5
