@@ -129,7 +129,7 @@ Open:
   which the tie flag of the window does not catch (specification, section 4.5).
 - Releases 2.4 and 3.3 keep the outline of 2.0, fixed from the netlist of 2.0
   at 63% starting utilization. Their netlists start at 65.0% and 65.2% of
-  that core and are placed at 71.0% (2.4) and 72.0% (3.3), inside the limit
+  that core and are placed at 71.0% (2.4) and 72.0% (3.3), within the limit
   of 72%, with the placer's target density raised from 0.66 to 0.68; after
   the tree and the repairs the sign-off measures 71.6% and 72.3%. Release 1.4
   starts at 56.0% of the core of 1.0, fixed at 52%, and is placed at 60.4%.
