@@ -1030,6 +1030,7 @@ d8d9c4a   ``.ci/run``, clean clone, with   974 s                   21 of 21
           a release run beside it
 135eea6   ``.ci/run``, clean clone, with   1,049 s                 21 of 21
           sign-offs beside it
+990354c   ``.ci/run``, clean clone, alone  859 s                   21 of 21
 ========  ===============================  ======================  ============
 
 Up to commit aed19df the command could run over its aim. From commit 8f84b49
