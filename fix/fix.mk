@@ -1,14 +1,14 @@
 # ==============================================================================
-# fix.mk    Patched sources of releases 1.4, 2.4 and 3.3
+# fix.mk    Patched sources of releases 1.5, 2.5 and 3.4
 # ==============================================================================
 
 # The RTL and bench of 1.0 and the patch of 1.1 are released as they stand, so
 # the changes since 1.1 are patches of their own, applied after it: 1.2 mends
-# the refill engine and adds the window, 1.3 and 1.4 mend the window.
+# the refill engine and adds the window, 1.3, 1.4 and 1.5 mend the window.
 FIX_BUILD   = build/fix
 FIX_SRC     = $(FIX_BUILD)/src
 FIX_KEYS    = $(FIX_BUILD)/keys
-FIX_PATCHES = eco/pifo_1.1.patch fix/pifo_1.2.patch fix/pifo_1.3.patch fix/pifo_1.4.patch
+FIX_PATCHES = eco/pifo_1.1.patch fix/pifo_1.2.patch fix/pifo_1.3.patch fix/pifo_1.4.patch fix/pifo_1.5.patch
 FIX_SOURCES = rtl tb tests design.json
 
 .PHONY: fix-sources
