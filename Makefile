@@ -20,17 +20,17 @@ SHELL        = /bin/bash
 
 # The 1 GHz grade, built in build/compact_1g, has constraints of its own in
 # constraints/1g, beside the 893 MHz files, and its sign-off in
-# build/signoff/pifo_33. The sign-offs of the derivative and of release 1.4
-# are in build/signoff/pifo_24 and pifo_14.
+# build/signoff/pifo_34. The sign-offs of the derivative and of release 1.5
+# are in build/signoff/pifo_25 and pifo_15.
 ifneq ($(filter build/compact_1g%,$(BUILD)),)
 CONSTRAINTS ?= constraints/1g
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_33
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_34
 endif
 ifeq ($(patsubst %/,%,$(BUILD)),build/compact)
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_24
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_25
 endif
 ifeq ($(patsubst %/,%,$(BUILD)),build/full)
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_14
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_15
 endif
 # Release 1.0 keeps its own constraints, whose chain 23 holds tclk flops alone.
 ifeq ($(patsubst %/,%,$(BUILD)),build/pifo)
@@ -67,16 +67,16 @@ include tools/tools.mk
 include tests/checks.mk
 include flow/handoff.mk
 
-# The patched sources of releases 1.4, 2.4 and 3.3
+# The patched sources of releases 1.5, 2.5 and 3.4
 include fix/fix.mk
 
-# Release 1.4 in the outline of release 1.0
+# Release 1.5 in the outline of release 1.0
 include flow/full.mk
 
-# The compact derivative with spare cells, release 2.4
+# The compact derivative with spare cells, release 2.5
 include flow/compact.mk
 
-# The 1 GHz speed grade of the derivative, release 3.3
+# The 1 GHz speed grade of the derivative, release 3.4
 include flow/grade.mk
 
 # ------------------------------------------------------------------------------
@@ -165,7 +165,7 @@ ci:
 
 # The whole sign-off, then the project's own checks of the final netlist and
 # the hand-off views, which read the sign-off's parasitics, for release 1.0,
-# release 1.4, release 2.4 and release 3.3. All run even when one fails, and
+# release 1.5, release 2.5 and release 3.4. All run even when one fails, and
 # make fails if any did.
 SIGNOFF_JOBS ?= 8
 

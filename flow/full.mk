@@ -1,13 +1,13 @@
 # ==============================================================================
-# full.mk    Release 1.4 in the outline of release 1.0
+# full.mk    Release 1.5 in the outline of release 1.0
 # ==============================================================================
 
-# Release 1.4 lays out the patched RTL from synthesis in the outline, macro
+# Release 1.5 lays out the patched RTL from synthesis in the outline, macro
 # places and pins of release 1.0, with the settings of 1.0 and the pin places
 # of flow/pins_1.0.txt.
 
 FULL_BUILD   ?= build/full
-FULL_SIGNOFF  = build/signoff/$(DESIGN)_14
+FULL_SIGNOFF  = build/signoff/$(DESIGN)_15
 FULL_MAKE     = $(MAKE) --no-print-directory BUILD=$(FULL_BUILD)
 
 ifneq ($(filter build/full%,$(BUILD)),)
@@ -34,9 +34,9 @@ full-checks: full
 	    refill-rates CHECKS=$(CURDIR)/$(FULL_BUILD)/checks PLATFORM_DIR=$(PLATFORM_DIR) || status=1; \
 	exit $$status
 
-# Release 1.4, held to the routed layout of 1.0 as its frozen start
+# Release 1.5, held to the routed layout of 1.0 as its frozen start
 full-signoff: full $(BUILD)/final.def
-	$(call derivative_signoff,signoff/$(DESIGN)_14.toml,full-checks,$(FULL_MAKE))
+	$(call derivative_signoff,signoff/$(DESIGN)_15.toml,full-checks,$(FULL_MAKE))
 
 # make full-TARGET makes TARGET in the release's build.
 full-%: fix-sources

@@ -126,9 +126,9 @@ set spare_reach_flop   24.0
 # Floorplan check
 # ------------------------------------------------------------------------------
 
-# Releases 2.3 and 3.2 keep the outline and LEF abstract of 2.0, which were
+# The compact releases keep the outline and LEF abstract of 2.0, which were
 # fixed from the netlist of 2.0 at the starting utilization above. The netlist
-# of the patch of 1.3 starts higher in that core; the floorplan check holds the
+# of the patched RTL starts higher in that core; the floorplan check holds the
 # die to the outline and states that figure. No layout stage reads this
 # section.
 set frozen_outline     "release 2.0"
@@ -141,7 +141,7 @@ set frozen_outline     "release 2.0"
 # 2.0 it met by 6.2 ps with no repair (run r21). That repair turned a buffer
 # on a bank address into a hold buffer and failed setup at sign-off by
 # 17.1 ps (run r31), so the nets of functional paths within 100 ps of setup
-# are held, as in release 1.3 and the 1 GHz grade.
+# are held, as in the release in the outline of 1.0 and the 1 GHz grade.
 set eco_shift_constraints constraints/pifo_shift.sdc
 set eco_shift_keep_slack  100.0
 

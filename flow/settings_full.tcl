@@ -1,5 +1,5 @@
 # ==============================================================================
-# settings_full.tcl    Layout settings of release 1.4 in the outline of 1.0
+# settings_full.tcl    Layout settings of release 1.5 in the outline of 1.0
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -11,9 +11,9 @@
 set pin_places_file    flow/pins_1.0.txt
 
 # The outline is the one fixed at RTL freeze from the netlist of 1.0 at the
-# starting utilization of flow/settings.tcl. The netlist of 1.4, with the
-# window, starts higher in it; the floorplan check holds the die to this
-# outline and states that figure.
+# starting utilization of flow/settings.tcl. The netlist of the patched RTL,
+# with the window, starts higher in it; the floorplan check holds the die to
+# this outline and states that figure.
 set frozen_outline     "release 1.0"
 
 # ------------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pifo_14.toml    Sign-off configuration of release 1.4
+# pifo_15.toml    Sign-off configuration of release 1.5
 # ==============================================================================
 
 include = "signoff/pifo.limits.toml"
@@ -28,7 +28,7 @@ gds   = "$build/final.gds"
 [frozen]
 start  = "build/pifo/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 lays out the patched RTL from synthesis in the outline, macro places and pins of 1.0"
+reason = "release 1.5 lays out the patched RTL from synthesis in the outline, macro places and pins of 1.0"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -111,7 +111,7 @@ figure = "bench_hot_grant_interval"
 max    = 1.5
 
 # ------------------------------------------------------------------------------
-# Cases that the RTL of releases 1.4, 2.4 and 3.3 mends
+# Cases that the RTL of releases 1.5, 2.5 and 3.4 mends
 # ------------------------------------------------------------------------------
 
 # Two hot lists below the refill engine, in cycles per transfer
