@@ -53,7 +53,7 @@
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=latency+appends+evictions+give_way+tie+grant_insert+evict_race",
+      "+test=latency+appends+evictions+give_way+tie+grant_insert+evict_race+walk_enqueue",
       "+test=grants+sparse",
       "+test=fill+banks+mark_pair+mark_tail+mark_switch",
       "+test=order+hot+quick+pass+pass_busy+evict_tie+give_way_lower+pass_same+pass_below_stop",
