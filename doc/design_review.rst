@@ -970,3 +970,91 @@ X8   The read of a marked cell before      low       No RTL change: the unlink w
                                                      takes a waiting link. The plan now
                                                      says so.
 ===  ====================================  ========  ======================================  ========================
+
+
+------------------------------------------------------------------------------
+11. Review of the window of 1.5
+------------------------------------------------------------------------------
+
+Release 1.5 mends two faults of the window of 1.4: an unlink now keeps the
+mark that it started with, and no entry is evicted beside a window read or
+while a walk goes on after the window is no longer wanted. The review read
+the requirements, the specification section 4.5, the interface document and
+the RTL change once the change had passed the bench, and worked cases through
+it cycle by cycle, with runs of its own in a copy of the bench. The first
+guard barred every eviction from the issue of a window check, read or walk
+until the window held the element. The review's three findings are listed
+below. Each case uses ``BASE`` = ``SHIFT`` = 0 and ``THRESHOLD`` = 24.
+
+===  ====================================  ========  ======================================  ========================
+No.  Failing case                          Severity  Fix, or reason for none                 Covered by
+===  ====================================  ========  ======================================  ========================
+Y1   A full array of entries not yet       high      The guard bars every eviction only in   Bench part
+     eligible, a walk over 200 elements              the cycle in which a window read is     ``walk_enqueue`` (rank 5
+     of bucket 300, and an eligible rank             issued. During a walk only an entry     sent 20 to 100 cycles
+     5 sent while it goes on: rank 5 goes            that is not yet eligible may leave,     into the walk), which
+     to its bucket and reaches slot 0                and the window gives way when an        fails on the first
+     after 18 cycles instead of 4, and               eligible element is pushed onto a       guard; ``evict_race``
+     ``EVICT_COUNT`` and ``APPEND_COUNT``            bucket head while a mark stands, so an  for the give-way
+     differ from the model's.                        entry that became eligible after its
+                                                     eviction cannot stand behind a marked
+                                                     element of its rank.
+Y2   A check that finds its head eligible  low       No RTL change: the eviction blocks the  ``walk``; section 4.5
+     ends the walk, and an entry not yet             read until its push commits, and the
+     eligible is evicted before the read             commit clears the checked head. The
+     is issued, which the first text                 specification now says that only the
+     forbade.                                        read's issue cycle bars every
+                                                     eviction.
+Y3   The specification kept the mark of    low       The text now ends the hold at the link  Section 4.5;
+     an unlink until the tails table is              write, and at the tail write when the   ``mark_switch``
+     written, which an element that is               element was last.
+     not last never reaches.
+===  ====================================  ========  ======================================  ========================
+
+The cases that held include a grant of the other mark in the read, link and
+tail cycles of an unlink, both marks dead at once, the cell ahead being the
+other marked cell, a walk void or stopped in its first cycle, a walk read
+that returns after the walk has ended, the unlink read on the walk port,
+every cycle from a read's issue to its fill, the give-way and return paths,
+and the hand-over from the issue guard to the tie flag. ``SHIFT`` above 0 was
+read but no case was run.
+
+The guard was then narrowed and the give-way added (Y1), and a second review
+of that version, with its own probes, found the three faults below.
+
+===  ====================================  ========  ======================================  ========================
+No.  Failing case                          Severity  Fix, or reason for none                 Covered by
+===  ====================================  ========  ======================================  ========================
+Z1   A full array of entries not yet       high      No RTL change: the issue cycle must     Interface section 8;
+     eligible, an eligible A of rank 1000            bar evictions for the order of the      specification section 19
+     read for the window, and an eligible            read's element. The interface document
+     rank 5 sent 8 cycles after A so that            counts a window read as contention for
+     its insert meets the read's issue               such an enqueue and gives the 23
+     cycle: rank 5 goes to its bucket and            cycles, and the specification lists it
+     reaches slot 0 after 23 cycles                  under its limitations.
+     instead of 4. The two cycles while
+     the read is out did the same in 1.4.
+Z2   A timer reset while two marks of      high      Not mended: the fault is present since  Specification section 19
+     rank 100 stand and the older X of               1.4, outside this change, and the
+     rank 100, not yet eligible, waits at            interface document allows the order.
+     the head of bucket 100: the floor               It also drops the soonest time of an
+     reset clears the soonest time, the              entry evicted in that cycle. The
+     window never gives way when X                   specification lists it under its
+     becomes eligible, and both marked               limitations.
+     elements leave first.
+Z3   The interface named only an eligible  low       The interface text now names both, and  Interface section 6
+     eviction as a cause to give way,                allows an element to leave ahead of an
+     while the RTL also gives way once an            older one of its rank evicted ahead of
+     element evicted ahead of a mark                 it while the window searched its
+     becomes eligible, and its list of               bucket.
+     elements that may be passed left out
+     such an element.
+===  ====================================  ========  ======================================  ========================
+
+In that review an entry evicted while not yet eligible that becomes eligible
+before the walk's find stops the walk, one that becomes eligible after the
+find makes the window give way, and an eligible push into another bucket
+while a mark stands costs a give-way but keeps the order and the 4 cycles of
+``give_way``. ``mark_switch``, ``evict_race``, ``walk``, ``walk_enqueue`` and
+``give_way`` passed at both sizes and both clocks. ``SHIFT`` above 0 and a
+one-cycle refill want were read but not run.

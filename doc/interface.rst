@@ -467,28 +467,34 @@ Elements are ordered by these rules:
   goes to its bucket instead. An element therefore never falls behind a
   younger element of its own rank.
 * While the array holds entries but none that is eligible, the first two
-  eligible elements of the buckets in departure order (front array first,
-  then buckets from the lowest, each in arrival order) are read into a window
-  of two entries. Elements that are not yet eligible are passed, whole
-  buckets of them and those inside a bucket ahead of an eligible element.
-  Passed elements keep their places and leave in arrival order among
-  themselves. A window element leaves by its grant. When a refill is wanted
-  again, an element read from the head of its bucket enters the array as a
-  refill, and one taken from behind passed elements goes back to its place
-  in its bucket. The window gives its elements back in the same way (to the
-  head of the bucket, or to the element's place) when an element that it
-  passed may have become eligible, when it finds an eligible element ahead
-  of one of its own elements in the same bucket, or when an eligible element
-  arrives in a bucket below that of its first element. While the window
-  holds an element or reads one, an enqueue of its bucket or a higher one
-  goes to its bucket, and only an entry that is not yet eligible and below
-  the ranks of the window's elements is evicted.
+  eligible elements of the buckets in departure order (front array first, then
+  buckets from the lowest, each in arrival order) are read into a window of
+  two entries. Elements that are not yet eligible are passed, whole buckets of
+  them and those inside a bucket ahead of an eligible element. Passed elements
+  keep their places and leave in arrival order among themselves. A window
+  element leaves by its grant. When a refill is wanted again, an element read
+  from the head of its bucket enters the array as a refill, and one taken from
+  behind passed elements goes back to its place in its bucket. The window
+  gives its elements back in the same way (to the head of the bucket, or to
+  the element's place) when an element that it passed may have become
+  eligible, when it finds an eligible element ahead of one of its own elements
+  in the same bucket, when an element evicted while it holds an element taken
+  from behind passed ones is eligible when it reaches its bucket or becomes
+  eligible there, or when an eligible element arrives in a bucket below that
+  of its first element. While the window holds
+  an element or reads one, an enqueue of its bucket or a higher one goes to
+  its bucket, and only an entry that is not yet eligible and below the ranks
+  of the window's elements is evicted. While the window searches a bucket,
+  only an entry that is not yet eligible is evicted, even once the window no
+  longer wants an element, and none in the cycle in which it starts to read
+  one.
 
 The advertisement shows the two lowest-rank eligible entries of the front array,
 or the window's while the array has none. An element can therefore leave ahead
 of a lower-ranked one that is not yet eligible, or that waits in a bucket, and
 ahead of an older one of its own rank that was not yet eligible when the
-window passed it. An element that was eligible at its handshake is never
+window passed it, or that was evicted ahead of it while the window searched
+its bucket. An element that was eligible at its handshake is never
 passed by a younger element of its own rank or of a higher bucket. With one
 eligible entry in the array, slot 1 stays empty until that entry leaves.
 
@@ -568,7 +574,11 @@ configuration packet to reply              none        none        at most 8
 The enqueue latency applies to an element that lands in the front array, is
 eligible on arrival and is among the two lowest eligible ranks. A configuration
 packet ahead of the element is contention, and the bound then counts from its
-reply.
+reply. A window read of a bucket (section 6) is contention for an enqueue into
+a full array in the cycle in which the read is issued and while it is out,
+which takes two cycles when its bank is free. No entry may leave then, so the
+element goes to its bucket, the window gives way to it and reads it back, and
+it is advertised 23 cycles after its handshake (run r34).
 
 
 ------------------------------------------------------------------------------

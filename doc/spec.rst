@@ -374,7 +374,10 @@ Refills ignore the floor.
 A marked element keeps its place in its list, so it leaves the window only
 by its grant or by losing its mark, which puts it back where it was. It
 never enters the array. A granted marked element is unlinked, one at a
-time. The engine first waits until no link slot
+time. Each unlink takes the mark of a granted element when it starts and
+keeps it, with its marked cell and its cell ahead, until the link is written,
+and the tails table as well when the element was last, so a grant of the
+other marked element meanwhile waits for the next unlink. The engine first waits until no link slot
 holds a link of the marked cell or of the cell ahead, and no new element is
 being written into the marked cell. It then reads the marked cell again on
 the walk's port, taking a waiting link as a walk read does, for its next
@@ -428,9 +431,12 @@ instead.
 The window gives way when the floor is set back while it holds an element,
 because an element that it passed became eligible or an eligible element was
 committed below the floor, when an element that a walk found not yet
-eligible becomes eligible while the window holds a marked element, when a
-walk finds an eligible element ahead of a marked element of its list, and
-when an eligible element is committed to a bucket below that of entry 0. No
+eligible becomes eligible while the window holds a marked element, when an
+eligible element is pushed onto the head of a bucket while a mark stands,
+because an entry evicted while it was not yet eligible can land there ahead
+of a marked element of its rank, when a walk finds an eligible element ahead
+of a marked element of its list, and when an eligible element is committed
+to a bucket below that of entry 0. No
 other cause makes it give way. It hides its entries, once none of the last
 three advertisements shows them. Each marked entry loses its mark, and each
 unmarked one is returned to the head of its bucket, entry 1 first, with the
@@ -441,18 +447,25 @@ is made until the returns are committed. A refill or a wait for a kept cell
 moves an unmarked entry 0 into the array instead while it gives way.
 
 While the window is in use, from the request of a read until the window is
-empty, only an array entry that is not yet eligible may be evicted, because
-the window's elements may pass only such an entry, and none while the window
-holds an element with its tie flag set, because an array entry may then share
-that element's bucket and would fall behind it. An append waits until no
-enqueue insert can still come back as a divert. While the window holds an
-element or a read for it is out, an enqueue insert of that element's bucket
-or a higher one goes to its bucket, a ``BASE`` or ``SHIFT`` write is refused
-as busy, and a bucket commit takes a cell only while a free cell remains for
-each unmarked window element, so the capacity stays 2,080. A marked element
-keeps its own cell. The window's elements count in ``BUCKET_COUNT``, and the
-cells of its unmarked ones do not count in ``FREE_CELLS``. ``REFILL_COUNT``
-counts an element when it enters the array or is granted from the window.
+empty, and while a walk goes on even when the window no longer wants an
+element, only an array entry that is not yet eligible may be evicted, because
+the window's elements may pass only such an entry. None is evicted in the
+cycle in which a window read is issued, while the read is out, or while the
+window holds an element with its tie flag set, because an array entry may then
+share that element's bucket and would fall behind it. In those cycles an
+enqueue insert into a full array goes to its bucket, as one that would land
+above every entry that may leave does. The engine decides the issue of a
+window read from flops alone, and that guard joins the insert's decision at
+its end, so the eviction candidate still depends on registered state only. An
+append waits until no enqueue insert can still come back as a divert. While
+the window holds an element or a read for it is out, an enqueue insert of that
+element's bucket or a higher one goes to its bucket, a ``BASE`` or ``SHIFT``
+write is refused as busy, and a bucket commit takes a cell only while a free
+cell remains for each unmarked window element, so the capacity stays 2,080. A
+marked element keeps its own cell. The window's elements count in
+``BUCKET_COUNT``, and the cells of its unmarked ones do not count in
+``FREE_CELLS``. ``REFILL_COUNT`` counts an element when it enters the array or
+is granted from the window.
 
 Nothing changes while every queued element is eligible.
 
@@ -1228,8 +1241,12 @@ compact footprint would hold 7,206 flops on ``clk``, more than the 7,182 that
 24 chains of 300 leave beside the 18 ``tclk`` flops. Every tails table write
 carries one pointer in all four lanes, so the patch keeps one lane of the
 write and one cell of the write before it in flops, 85 fewer. Releases 2.4
-and 3.3 then hold 7,121 flops on ``clk`` and release 1.4 holds 7,086, on
+and 3.3 then held 7,121 flops on ``clk`` and release 1.4 held 7,086, on
 chains of 297 or 298 and of 296 flops (run r33).
+
+The patch of 1.5 adds one register on ``clk``, the mark that an unlink keeps
+(section 4.5). Releases 2.5 and 3.4 hold 7,122 flops on ``clk`` and release
+1.5 holds 7,087, on chains of 297 or 298 and of 296 or 297 flops (run r34).
 
 18.10 Static drop
 =================
@@ -1379,13 +1396,23 @@ time has passed when it is enqueued.
    at 1, before the next burst. Five bursts take words 8 to 122.
 
 Each head read settles its list when it is issued, and the engine leaves the
-word in the same cycle for the ahead slot behind it (section 4.4), so a burst
-is refilled at one element a cycle and a switch of word costs no cycle. The
-read sent 4 cycles after the write is the first to count a refilled entry, and
-the read sent 26 cycles after it is the first to return 24, in every burst
-(run r18). The run fails a burst in which no read sent up to 26 cycles after
-the write returns 24, so a single cycle lost at any of the 115 word switches
-or list ends fails it.
+word in the same cycle for the ahead slot behind it (section 4.4), so a switch
+of word costs no cycle, and a burst is refilled at one element a cycle, except
+that a sweep claim on the bank of a refill read delays that read, and the
+burst behind it, by a cycle (section 8.4). With ``FRONT_BANKS`` = 4 the read
+sent 4 cycles after the write is the first to count a refilled entry, and the
+read sent 26 cycles after it is the first to return 24, in every burst (run
+r18, and 1,000 bursts after 200 different idle times in run r34), so no sweep
+claim met a refill read there. The run fails a burst in which no read sent up
+to 26 cycles after the write returns 24, so a single cycle lost at any of the
+115 word switches or list ends, or to a sweep claim, fails it. With
+``FRONT_BANKS`` = 8 the array holds 64 entries, the words run from 16 to 127
+and a write of ``THRESHOLD`` = 56 wants 55 refills. The first read that
+returns 56 is then sent 58 cycles after the write in 593 of 600 bursts, and 60
+cycles after it in 7, in each of which a sweep write took the bank of a refill
+read (run r34, 300 idle times, in a copy of the run with 80 reads a burst).
+The run's own 40 reads and bound of 26 cycles are those of 24 entries, so it
+fails at that size and is not one of the sign-off's runs there.
 
 18.16 Two hot lists below the engine
 ====================================
@@ -1454,10 +1481,20 @@ Run                         Case                                                
                             and with appends after
 ``mark_tail``               a marked last element granted, then the element       256      19
                             ahead refilled, before and after an append
+``mark_switch``             two marked elements of bucket 100 granted 1 to 4      264      28
+                            edges apart in either order, the first holding the
+                            second mark: the next two are advertised
 ``evict_tie``               an array entry and a window element of rank 100:      256
                             the entry is not evicted, and leaves first
+``evict_race``              an insert that would evict the array's top entry of   none
+                            rank 100, swept over a window read of the younger
+                            rank 100 and over a walk past eight elements while
+                            the top entry becomes eligible: it leaves first
 ``grant_insert``            an insert of rank 5 into a full array in the cycle    6
                             of a window grant, swept over 7 offsets
+``walk_enqueue``            an eligible rank 5 sent into a full array 20 to 100   6        4
+                            cycles into a walk over 200 elements: it is
+                            evicts an entry and is advertised in slot 0
 ``move_timer``              a window element that enters the array while the      304
                             time is invalid is advertised from it
 ``tie``                     grant of E with X sent 2 cycles before to 5 after:    32
@@ -1499,11 +1536,23 @@ The design has the known limitations below.
 * A granted marked element of the window holds the engine, the walks and
   the pointer stage until the link that unlinks it is written: 6 to 8 cycles
   for one grant, and up to 12 for two grants in a row, as a probe counted
-  them in the runs ``pass_same``, ``pass_busy``, ``capacity`` and ``walk``
-  (run r33).
+  them in the runs ``pass_same``, ``pass_busy``, ``capacity``, ``walk``,
+  ``mark_pair`` and ``mark_switch`` (runs r33 and r34).
 * With ``SHIFT`` above 0, an array entry evicted while the window is in use
   can fall behind a window element of its own bucket with a higher rank,
   because the window's tie flag compares ranks, not buckets.
+* No array entry may leave in the cycle in which a window read is issued or
+  while the read is out, so an eligible enqueue of the lowest rank into a
+  full array in those cycles goes to its bucket and is advertised 23 cycles
+  after its handshake instead of 4. Release 1.4 had the cycles while the read
+  is out, and 1.5 adds the issue cycle (run r34).
+* A floor reset clears the soonest eligible time even while marks stand.
+  After the time has been invalid with marked elements in the window, an
+  older element of their rank that a walk found not yet eligible, or that was
+  evicted ahead of them, no longer makes the window give way when it becomes
+  eligible, so the marked elements can leave first, which the interface
+  document allows. A probe showed it after a timer reset (run r34). It is
+  present since release 1.4 and not mended.
 * Each element that the window passes costs one read of its bank at the
   lowest priority, and the floor is set back each time a passed element
   becomes eligible. A bucket that holds many elements with staggered eligible
