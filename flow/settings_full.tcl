@@ -27,3 +27,13 @@ set frozen_outline     "release 1.0"
 # r29), so the nets of functional paths within 100 ps of setup are held.
 set eco_shift_constraints constraints/pifo_shift.sdc
 set eco_shift_keep_slack  100.0
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The models leave out the layout timer's delay for gate inputs that switch
+# together, which the sign-off timer does not add, as in the compact releases.
+# With it, the model at SS read 35.3 ps less setup slack on enq_cfg than the
+# block, over the bound of 25 ps (run r34).
+set model_joint_inputs 0
