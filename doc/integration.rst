@@ -22,12 +22,13 @@ be rebuilt. They were built and checked in run r19, the release run of 1.1.1,
 whose figures the release notes keep. Release 2.0 holds the RTL of 1.1.1, laid out anew in a smaller outline
 of 178.848 x 111.78 um, and section 13 lists what changes for the chip.
 
-The releases offered now are 1.4, 2.4 and 3.3, which carry the patched RTL of
-the release notes, section 13, laid out in run r33. Release 1.4 keeps the
-outline, pins and views of 1.0 (section 12), release 2.4 the footprint of 2.0
-(section 14) and release 3.3 the same footprint at 1 GHz (section 15). Where
+The releases offered now are 1.5, 2.5 and 3.4, which carry the patched RTL of
+the release notes, section 14, laid out in run r34. Release 1.5 keeps the
+outline, pins and views of 1.0 (section 12), release 2.5 the footprint of 2.0
+(section 14) and release 3.4 the same footprint at 1 GHz (section 15). Where
 this document gives a figure of 1.0, 1.1.1, 2.0, 2.1, 3.0, 1.2, 2.2, 3.1, 1.3,
-2.3 or 3.2 alone, it describes that release, which is no longer offered.
+2.3, 3.2, 1.4, 2.4 or 3.3 alone, it describes that release, which is no
+longer offered.
 
 
 ------------------------------------------------------------------------------
@@ -258,8 +259,10 @@ are derived as follows.
 
 An input with a long net to its first cell broke the bound of 3 ps in the
 compact layouts of 2.3 and 3.2 (run r31), and breaks it in 3.3 at three scan
-inputs, by up to 0.9 ps (section 15.1, run r33). The models of 1.4 and 2.4
-pass at every input. The hold path of ``scan_in[17]`` of 3.2 at SS was
+inputs, by up to 0.9 ps (run r33). The models of 2.5 break it at
+``scan_in[20]`` and ``scan_in[2]`` by up to 0.21 ps and those of 3.4 at
+``scan_in[16]`` by up to 0.74 ps, whose paths were not traced (sections 14.2
+and 15.1, run r34). The models of 1.5 pass at every input. The hold path of ``scan_in[17]`` of 3.2 at SS was
 reported in both views (run r31). The model gives the top's
 driver 7.5 ps less delay into the same 13.9 fF than the flat block gives it
 into the wired net (22.0 against 29.5 ps), and its hold arc asks for 12.8 ps
@@ -375,6 +378,8 @@ Clock     SS, min to max     TT, min to max     FF, min to max     Run
 ``tclk``  20.6-22.5 ps       16.1-17.8 ps       13.6-15.1 ps       r19, 1.1.1
 ``clk``   166.8-221.7 ps     127.1-167.8 ps     103.4-137.6 ps     r33, 1.4
 ``tclk``  22.3-26.6 ps       18.0-20.6 ps       15.7-17.5 ps       r33, 1.4
+``clk``   165.6-210.6 ps     126.7-157.4 ps     105.1-128.2 ps     r34, 1.5
+``tclk``  21.4-23.5 ps       17.0-18.9 ps       14.5-16.3 ps       r34, 1.5
 ========  =================  =================  =================  ==========
 
 ``time_gray`` must be a Gray count on ``tclk`` that advances by one count a
@@ -415,8 +420,8 @@ Full scan uses 24 chains, each at most 300 flops, shifted at 100 MHz with
 ``test_mode`` and ``scan_en`` high. In release 1.0, chains 0 to 22 are on
 ``clk`` and hold 293 or 294 flops each, and chain 23 is on ``tclk`` and holds 18
 (run r10). From releases 1.2, 2.2 and 3.1 on, chain 23 holds ``clk`` flops
-ahead of its 18 ``tclk`` flops, and in 1.4, 2.4 and 3.3 the chains hold 296
-to 298 flops (run r33). Both
+ahead of its 18 ``tclk`` flops, and in 1.5, 2.5 and 3.4 the chains hold 296
+to 298 flops (run r34). Both
 clocks then pulse at each shift edge, together or ``tclk`` first, and
 ``scan_in[23]`` is sampled on ``clk``. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``, and ``pifo_scan_chains.txt`` gives
@@ -623,12 +628,15 @@ engine's words             one that becomes occupied while it    two hot lists t
 bucket order in the        1.2 to 3.2: the window takes bucket   an eligible bucket element waits  r28, r31
 window                     elements in departure order and       behind one ahead of it in its
                            keeps a bucket's order                own bucket that is not yet
-                                                                 eligible; 1.4, 2.4 and 3.3
-                                                                 pass that one (r33)
-unlink hold                1.4, 2.4 and 3.3: a granted window    6 to 8 cycles a grant, 12 for     r33
+                                                                 eligible; 1.4 and later
+                                                                 releases pass that one (r33)
+unlink hold                1.4 and later: a granted window       6 to 8 cycles a grant, 12 for     r33, r34
                            element taken from behind others is   two in a row
                            unlinked while the engine and the
                            pointer stage wait
+enqueue beside a window    no entry may leave in the cycle of a  an eligible enqueue of the        r34
+read                       window read's issue or while the      lowest rank reaches slot 0 after
+                           read is out                           23 cycles instead of 4
 five-input NAND and NOR    the approved list bars four-input     240 ``NAND5xp2`` and ``NOR5xp2``  r19
 on the approved list       NAND and NOR and is silent on five    in 1.1.1 (65 in SLVT), 210 in
                            inputs, so the list as written keeps  1.0 (63 in SLVT, r10)
@@ -647,77 +655,80 @@ the bench runs ``+test=appends`` and ``+test=hot`` on the RTL of release 1.0
 
 
 ------------------------------------------------------------------------------
-12. Release 1.4
+12. Release 1.5
 ------------------------------------------------------------------------------
 
-Release 1.4 carries the patched RTL of the release notes, section 13, laid
+Release 1.5 carries the patched RTL of the release notes, section 14, laid
 out from synthesis in the outline, macro places and pins of release 1.0, so
-a chip that places 1.0 or 1.1.1 places 1.4 in the same places. ``make full``
+a chip that places 1.0 or 1.1.1 places 1.5 in the same places. ``make full``
 builds it into ``build/full`` and ``make full-signoff`` builds and checks its
 views after its sign-off, with the same files and checks as in section 1. The
 check also holds the LEF pins, the pin order, the DEF pins and the abstract
-to those of release 1.0, and all are identical (run r33). Sections
-2 (pins), 5 (resets), 8 (pitch and origins) and 9 (neighbours) hold for 1.4
+to those of release 1.0, and all are identical (run r34). Sections
+2 (pins), 5 (resets), 8 (pitch and origins) and 9 (neighbours) hold for 1.5
 unchanged, and section 6 gives its chains. The layout is new, so a top takes
-the timing models, windows (section 12.1), netlists, SPEF and GDS of 1.4 and
+the timing models, windows (section 12.1), netlists, SPEF and GDS of 1.5 and
 builds its tree and hold repair again. The figures that change are listed
 below.
 
 ==============================================  ===================  ===================
-Figure                                          Release 1.4 (r33)    Release 1.0 (r10)
+Figure                                          Release 1.5 (r34)    Release 1.0 (r10)
 ==============================================  ===================  ===================
 port windows and model checks                   section 12.1         section 3
-insertion delay of ``clk``, SS                  166.8-221.7 ps       155.7-204.8 ps
-insertion delay of ``clk``, TT                  127.1-167.8 ps       118.3-152.1 ps
-insertion delay of ``clk``, FF                  103.4-137.6 ps       96.6-122.2 ps
-insertion delay of ``tclk``, SS                 22.3-26.6 ps         20.6-22.5 ps
-mean clock arrival at the registers, SS         199 ps               205 ps
-scan flops on ``clk``                           7,086                6,744
-longest scan chain                              296 flops            294 flops
-power at TT with the hot-spot workload          67.9 mW (estimate)   67.2 mW (estimate)
+insertion delay of ``clk``, SS                  165.6-210.6 ps       155.7-204.8 ps
+insertion delay of ``clk``, TT                  126.7-157.4 ps       118.3-152.1 ps
+insertion delay of ``clk``, FF                  105.1-128.2 ps       96.6-122.2 ps
+insertion delay of ``tclk``, SS                 21.4-23.5 ps         20.6-22.5 ps
+mean clock arrival at the registers, SS         204 ps               205 ps
+scan flops on ``clk``                           7,087                6,744
+longest scan chain                              297 flops            294 flops
+power at TT with the hot-spot workload          68.0 mW (estimate)   67.2 mW (estimate)
 static drop of the block, worst rail            1.66% (11.6 mV)      1.66% (11.6 mV)
 ==============================================  ===================  ===================
 
 At the pitch of section 8, 11.76 um between two blocks, the hold check of
-section 8.2 read +16.3 ps of hold at FF after 73 top buffers and +421.1 ps of
-setup at SS (run r33). The routed harness of section 8.1 at the same pitch
+section 8.2 read +16.1 ps of hold at FF after 72 top buffers and +468.8 ps of
+setup at SS (run r34). The routed harness of section 8.1 at the same pitch
 connected the pair through the gap with no router marker and no pin shapes
-closer than their spacing, and read +495.7 ps of setup and +50.6 ps of hold
+closer than their spacing, and read +540.7 ps of setup and +50.7 ps of hold
 at SS with ideal clocks. With the tree builder's default tree, not repaired,
-it misses hold by 157.5 ps on its global routes, so a top repairs its tree
+it misses hold by 158.5 ps on its global routes, so a top repairs its tree
 as in section 8.2.
 
-12.1 Port windows of release 1.4
+12.1 Port windows of release 1.5
 ================================
 
-The windows of release 1.4 are listed below. They are counted as in section
-3.2, and a top that places 1.4 takes them instead of the columns of that
+The windows of release 1.5 are listed below. They are counted as in section
+3.2, and a top that places 1.5 takes them instead of the columns of that
 section. ``scan_in[23]`` is timed on ``clk`` (section 6). The figures come
-from the view check of the working build of run r33.
+from the view check of the working build of run r34.
 
 =============================  =====  =================  =================
-Ports                          Clock  1.4 latest, SS     1.4 hold or
+Ports                          Clock  1.5 latest, SS     1.5 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    789.3 ps arrival   93.3 ps hold
-``gnt_*`` inputs               clk    1,125.9 ps         91.3 ps hold
+``enq_*`` inputs               clk    827.1 ps arrival   90.8 ps hold
+``gnt_*`` inputs               clk    1,069.7 ps         83.0 ps hold
                                       arrival
-``time_gray``                  tclk   3,112.9 ps         11.8 ps hold
+``time_gray``                  tclk   3,084.2 ps         11.2 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    987.7 ps arrival   98.2 ps hold
-``scan_in[23]``                clk    1,113.1 ps         93.1 ps hold
+``scan_in[0]`` to ``[22]``     clk    996.7 ps arrival   91.4 ps hold
+``scan_in[23]``                clk    1,110.5 ps         87.1 ps hold
                                       arrival
-``enq_ready``                  clk    491.2 ps valid     223.4 ps change
-``adv_*``                      clk    494.1 ps valid     192.6 ps change
-``desc_*``                     clk    581.5 ps valid     205.6 ps change
-``scan_out[0]`` to ``[22]``    clk    671.0 ps valid     212.5 ps change
-``scan_out[23]``               tclk   294.2 ps valid     123.4 ps change
+``enq_ready``                  clk    517.1 ps valid     235.2 ps change
+``adv_*``                      clk    450.0 ps valid     183.3 ps change
+``desc_*``                     clk    600.3 ps valid     209.8 ps change
+``scan_out[0]`` to ``[22]``    clk    644.8 ps valid     195.4 ps change
+``scan_out[23]``               tclk   247.2 ps valid     103.9 ps change
 =============================  =====  =================  =================
 
-The view check of 1.4 passes all of its 48 checks, the hold of every input
-in its models included (run r33). The ``desc_*`` outputs are valid 107.5 ps
-earlier than in release 1.3, and the ``adv_*`` outputs 48.4 ps later, inside
-the budget of section 3.2, which the sign-off of 1.4 checks.
+The view check of 1.5 passes all of its 48 checks, the hold of every input
+in its models included (run r34). Its models leave out the layout timer's
+delay for gate inputs that switch together, as those of the compact releases
+do (section 3.3), because with it the model at SS read 35.3 ps less setup
+slack on ``enq_cfg`` than the flat block. The ``adv_*`` outputs are valid
+44.1 ps earlier than in release 1.4, and the ``desc_*`` outputs 18.8 ps
+later, inside the budget of section 3.2, which the sign-off of 1.5 checks.
 
 
 ------------------------------------------------------------------------------
@@ -862,247 +873,264 @@ sign-off with the block fed over its own M9 pins, as in section 7.
 
 
 ------------------------------------------------------------------------------
-14. Release 2.4
+14. Release 2.5
 ------------------------------------------------------------------------------
 
-Release 2.4 is the compact derivative with the patched RTL of the release
-notes, section 13, laid out anew in the footprint of 2.0 and 2.1 with the
+Release 2.5 is the compact derivative with the patched RTL of the release
+notes, section 14, laid out anew in the footprint of 2.0 and 2.1 with the
 spares of 2.1. Its outline, pins, pin order and LEF abstract are those of 2.0,
-and a chip places it in that footprint. The layout is new, so 2.4 has timing
-models and port windows of its own. ``make compact`` builds release 2.4 into
+and a chip places it in that footprint. The layout is new, so 2.5 has timing
+models and port windows of its own. ``make compact`` builds release 2.5 into
 ``build/compact``, and ``make compact-signoff`` builds and checks its views
 after its sign-off. Releases 2.0 and 2.1 are built from their release commits
 6788d62 and f49bb57.
 
-The view check of 2.4 runs the checks of section 1 and the edge order check
+The view check of 2.5 runs the checks of section 1 and the edge order check
 of section 13, and holds the views to release 2.0 as follows.
 
 * The sha256 of ``pifo.lef`` and of ``pifo.pins`` must equal those of 2.0,
   which ``flow/views_2.0.txt`` holds from the release run r21. Note that the
   first line of the LEF gives the version of the tool that wrote it, so a new
   version of that tool fails this check even where the abstract is unchanged.
-* Each window of 2.4, computed from the flat block, must be no tighter than
+* Each window of 2.5, computed from the flat block, must be no tighter than
   the 2.0 column of section 3.2. An input's latest arrival at SS must be no
   earlier and its hold time at FF no larger, and an output's latest valid
   time at SS no later and its earliest change at FF no earlier. Both figures
   are compared to 0.1 ps, as the notes print them. The check prints every
-  row with the 2.0 and 2.4 figures, their difference and whether it is
+  row with the 2.0 and 2.5 figures, their difference and whether it is
   tighter.
 
-14.1 Port windows of release 2.4
+14.1 Port windows of release 2.5
 ================================
 
-The windows of release 2.4 are listed below. They are counted as in section
-3.2, and a top that places 2.4 takes them instead of the 2.0 columns. The
-figures come from the view check of the working build of run r33.
+The windows of release 2.5 are listed below. They are counted as in section
+3.2, and a top that places 2.5 takes them instead of the 2.0 columns. The
+figures come from the view check of the working build of run r34.
 
 =============================  =====  =================  =================
-Ports                          Clock  2.4 latest, SS     2.4 hold or
+Ports                          Clock  2.5 latest, SS     2.5 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    788.4 ps arrival   82.5 ps hold
-``gnt_*`` inputs               clk    1,102.8 ps         79.0 ps hold
+``enq_*`` inputs               clk    803.3 ps arrival   89.0 ps hold
+``gnt_*`` inputs               clk    1,082.3 ps         84.0 ps hold
                                       arrival
-``time_gray``                  tclk   3,094.9 ps         14.4 ps hold
+``time_gray``                  tclk   3,100.5 ps         24.7 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    1,056.6 ps         81.7 ps hold
+``scan_in[0]`` to ``[22]``     clk    989.8 ps arrival   87.8 ps hold
+``scan_in[23]``                clk    1,113.0 ps         80.2 ps hold
                                       arrival
-``scan_in[23]``                clk    1,103.3 ps         75.7 ps hold
-                                      arrival
-``enq_ready``                  clk    522.3 ps valid     230.4 ps change
-``adv_*``                      clk    484.8 ps valid     183.8 ps change
-``desc_*``                     clk    668.3 ps valid     201.3 ps change
-``scan_out[0]`` to ``[22]``    clk    622.0 ps valid     206.1 ps change
-``scan_out[23]``               tclk   345.8 ps valid     141.9 ps change
+``enq_ready``                  clk    493.2 ps valid     222.1 ps change
+``adv_*``                      clk    480.2 ps valid     176.0 ps change
+``desc_*``                     clk    670.2 ps valid     204.1 ps change
+``scan_out[0]`` to ``[22]``    clk    617.2 ps valid     200.0 ps change
+``scan_out[23]``               tclk   291.2 ps valid     125.6 ps change
 =============================  =====  =================  =================
 
-The view check holds each window to the 2.0 column of section 3.2. Eleven
-windows of 2.4 are tighter than those of 2.0, and they are listed below. Each
-port still meets the budget of the specification, which the sign-off of 2.4
+The view check holds each window to the 2.0 column of section 3.2. Sixteen
+windows of 2.5 are tighter than those of 2.0, and they are listed below. Each
+port still meets the budget of the specification, which the sign-off of 2.5
 checks, so a top that holds the budgets holds these windows. ``scan_in[23]``
 feeds a ``clk`` flop at the head of chain 23 (section 6), so its window
-counts from ``clk``. The ``adv_*`` and ``desc_*`` outputs are valid 98.2 ps
-and 102.3 ps later than in 2.0, inside the budget of section 3.2. The routed
-harness of section 8.1 and the hold check of section 8.2 were run on the 2.4
-views at a pitch of 13.152 um between two blocks (run r33).
+counts from ``clk``. The ``adv_*`` and ``desc_*`` outputs are valid 93.6 ps
+and 104.2 ps later than in 2.0, inside the budget of section 3.2. The routed
+harness of section 8.1 and the hold check of section 8.2 were run on the 2.5
+views at a pitch of 13.152 um between two blocks (run r34).
 
 =============================  ==================  ==========  ======================================
 Ports                          Window              Tighter by  Reason
 =============================  ==================  ==========  ======================================
-``enq_*`` inputs               latest, SS          27.5 ps     Inside the budget of section 3.2;
+``enq_*`` inputs               latest, SS          12.6 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``enq_*`` inputs               hold or change, FF  9.1 ps      Inside the budget of section 3.2;
+                                                               r34)
+``enq_*`` inputs               hold or change, FF  15.6 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``gnt_*`` inputs               hold or change, FF  3.5 ps      Inside the budget of section 3.2;
+                                                               r34)
+``gnt_*`` inputs               latest, SS          11.2 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``time_gray``                  latest, SS          24.6 ps     Inside the budget of section 3.2;
+                                                               r34)
+``gnt_*`` inputs               hold or change, FF  8.5 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``scan_in[23]``                latest, SS          1987.1 ps   Timed on ``clk`` from 2.2 (section 6);
+                                                               r34)
+``time_gray``                  latest, SS          19.0 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r34)
+``time_gray``                  hold or change, FF  2.0 ps      Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r34)
+``scan_in[0]`` to ``[22]``     latest, SS          5.0 ps      Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r34)
+``scan_in[0]`` to ``[22]``     hold or change, FF  4.3 ps      Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r34)
+``scan_in[23]``                latest, SS          1977.4 ps   Timed on ``clk`` from 2.2 (section 6);
                                                                inside the budget of section 3.2
-``scan_in[23]``                hold or change, FF  72.2 ps     Timed on ``clk`` from 2.2 (section 6);
+``scan_in[23]``                hold or change, FF  76.7 ps     Timed on ``clk`` from 2.2 (section 6);
                                                                inside the budget of section 3.2
-``enq_ready``                  latest, SS          8.3 ps      Inside the budget of section 3.2;
+``enq_ready``                  hold or change, FF  2.8 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``adv_*``                      latest, SS          98.2 ps     Inside the budget of section 3.2;
+                                                               r34)
+``adv_*``                      latest, SS          93.6 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``desc_*``                     latest, SS          102.3 ps    Inside the budget of section 3.2;
+                                                               r34)
+``desc_*``                     latest, SS          104.2 ps    Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``scan_out[0]`` to ``[22]``    latest, SS          18.1 ps     Inside the budget of section 3.2;
+                                                               r34)
+``scan_out[0]`` to ``[22]``    latest, SS          13.3 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
-``scan_out[23]``               latest, SS          18.3 ps     Inside the budget of section 3.2;
+                                                               r34)
+``scan_out[0]`` to ``[22]``    hold or change, FF  1.7 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r33)
+                                                               r34)
+``scan_out[23]``               hold or change, FF  13.1 ps     Inside the budget of section 3.2;
+                                                               harness and FF hold check pass (run
+                                                               r34)
 =============================  ==================  ==========  ======================================
 
-A window of 2.4 that is tighter than that of 2.0 fails the view check unless
+A window of 2.5 that is tighter than that of 2.0 fails the view check unless
 this subsection lists it in the table above. Ports is the row's name as in
 the window table, Window is ``latest, SS`` or ``hold or change, FF``, Tighter
 by is the amount that the check prints and Reason says why the window can
 stand. A window is listed only after the routed harness of section 8.1 and
-the hold check of section 8.2 have passed on the 2.4 views. A listed window
+the hold check of section 8.2 have passed on the 2.5 views. A listed window
 that is not tighter by exactly that amount also fails.
 
 14.2 What changes for the chip
 ==============================
 
-Release 2.4 takes the footprint, pins, pin order and LEF abstract of 2.0, so
-a top that places 2.0 or 2.1 places 2.4 in the same places. A top takes the
-timing models, port windows (section 14.1), netlists, SPEF and GDS of 2.4
+Release 2.5 takes the footprint, pins, pin order and LEF abstract of 2.0, so
+a top that places 2.0 or 2.1 places 2.5 in the same places. A top takes the
+timing models, port windows (section 14.1), netlists, SPEF and GDS of 2.5
 with it, and its tree and hold repair are built again from the new models.
-Its test program takes the 2.4 chain order (``pifo_scan_chains.txt``) and the
+Its test program takes the 2.5 chain order (``pifo_scan_chains.txt``) and the
 chain 23 of section 6. The other figures that change are listed below
 against release 2.1. The insertion delays are those of the models, with an
 ideal clock edge at the pin.
 
 ==============================================  ==================  ===================
-Figure                                          Release 2.4 (r33)   Release 2.1 (r24)
+Figure                                          Release 2.5 (r34)   Release 2.1 (r24)
 ==============================================  ==================  ===================
-insertion delay of ``clk``, SS                  143.1-185.8 ps      147.1-183.9 ps
-insertion delay of ``clk``, TT                  109.4-143.2 ps      112.1-140.1 ps
-insertion delay of ``clk``, FF                  90.6-118.7 ps       92.5-115.4 ps
-insertion delay of ``tclk``, SS                 23.9-28.1 ps        22.8-25.1 ps
-insertion delay of ``tclk``, TT                 19.3-22.0 ps        18.5-20.5 ps
-insertion delay of ``tclk``, FF                 16.8-18.8 ps        16.1-17.9 ps
-scan flops on ``clk``                           7,121, 35 spares    6,868, 35 spares
+insertion delay of ``clk``, SS                  149.5-185.6 ps      147.1-183.9 ps
+insertion delay of ``clk``, TT                  114.0-142.1 ps      112.1-140.1 ps
+insertion delay of ``clk``, FF                  94.2-117.2 ps       92.5-115.4 ps
+insertion delay of ``tclk``, SS                 47.6-51.3 ps        22.8-25.1 ps
+insertion delay of ``tclk``, TT                 37.3-40.1 ps        18.5-20.5 ps
+insertion delay of ``tclk``, FF                 31.4-33.8 ps        16.1-17.9 ps
+scan flops on ``clk``                           7,122, 35 spares    6,868, 35 spares
 longest scan chain                              298 flops           299 flops
-leakage of the TT model                         1.338 mW            1.321 mW
-power at TT with the hot-spot workload          67.7 mW (estimate)  67.8 mW (estimate)
+leakage of the TT model                         1.361 mW            1.321 mW
+power at TT with the hot-spot workload          67.9 mW (estimate)  67.8 mW (estimate)
 static drop of the block, VDD / VSS             1.36% / 0.71%       1.35% / 0.71%
 ==============================================  ==================  ===================
 
 At a pitch of 13.152 um between two blocks, the hold check of section 8.2
-read +15.4 ps of hold at FF after 24 top buffers and +447.6 ps of setup at SS
-(run r33). The routed harness of section 8.1 at the same pitch connected the
+read +15.4 ps of hold at FF after 39 top buffers and +460.2 ps of setup at SS
+(run r34). The routed harness of section 8.1 at the same pitch connected the
 pair through the gap with no router marker and no pin shapes closer than their
-spacing, and read +514.3 ps of setup and +51.0 ps of hold at SS with ideal
+spacing, and read +518.7 ps of setup and +50.9 ps of hold at SS with ideal
 clocks. With the tree builder's default tree, not repaired, it misses hold by
-99.9 ps on its global routes, so a top repairs its tree as in section 8.2.
+121.0 ps on its global routes, so a top repairs its tree as in section 8.2.
 
-The view check of 2.4 passes all of its 48 checks, the hold of every input
-in its models included (run r33).
+The view check of 2.5 fails two of its 48 checks: the functional and shift
+models at SS read the hold of ``scan_in[20]`` and ``scan_in[2]`` 3.21 ps and
+3.20 ps more optimistic than the flat block, against the bound of 3.0 ps of
+section 3.3 (run r34). Their paths were not traced. Section 3.3 describes the
+same error at inputs with long nets in 2.3, 3.2 and 3.3. At TT and FF every
+input passes. A top that takes the hold of those ports from the models
+should keep 1 ps more margin there.
 
 
 ------------------------------------------------------------------------------
-15. Release 3.3
+15. Release 3.4
 ------------------------------------------------------------------------------
 
-Release 3.3 is the 1 GHz speed grade of the compact derivative: the patched
-RTL of release 2.4 in the same footprint, laid out anew from synthesis at a
+Release 3.4 is the 1 GHz speed grade of the compact derivative: the patched
+RTL of release 2.5 in the same footprint, laid out anew from synthesis at a
 ``clk`` period of 1.000 ns. A chip places it in the footprint of 2.0, 2.1 and
-2.4, with the same pins, pin order and LEF abstract, and takes the grade whose
-clock its traffic manager runs. ``make grade`` builds release 3.3 into
+2.5, with the same pins, pin order and LEF abstract, and takes the grade whose
+clock its traffic manager runs. ``make grade`` builds release 3.4 into
 ``build/compact_1g``, and ``make grade-signoff`` builds and checks its views
 after its sign-off. Release 3.0 is built from its release commit a71ccb0.
 
-The view check of 3.3 runs the checks of section 1 and the edge order check
+The view check of 3.4 runs the checks of section 1 and the edge order check
 of section 13, and holds the sha256 of ``pifo.lef`` and ``pifo.pins`` to those
-of 2.0 (``flow/views_2.0.txt``), as for 2.4. Its windows are those of its own
-period, so they are held to the 3.3 columns of section 15.1 alone and not
+of 2.0 (``flow/views_2.0.txt``), as for 2.5. Its windows are those of its own
+period, so they are held to the 3.4 columns of section 15.1 alone and not
 compared with those of 2.0.
 
-15.1 Port windows of release 3.3
+15.1 Port windows of release 3.4
 ================================
 
-The windows of release 3.3 are listed below. They are counted as in section
+The windows of release 3.4 are listed below. They are counted as in section
 3.2 with the port budgets of 1 GHz: 650 ps outside for the grant and
 advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``, the time
 base and the scan inputs, and 400 ps for the descriptor and scan outputs.
 The ``time_gray`` budget follows the core period, so it is 450 ps against
 504 ps at 893 MHz, although ``tclk`` stays at 3.2 ns. ``scan_in[23]`` is
 timed on ``clk`` (section 6). The figures come from the view check of the
-working build of run r33.
+working build of run r34.
 
 =============================  =====  =================  =================
-Ports                          Clock  3.3 latest, SS     3.3 hold or
+Ports                          Clock  3.4 latest, SS     3.4 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    707.8 ps arrival   81.6 ps hold
-``gnt_*`` inputs               clk    993.3 ps arrival   84.8 ps hold
-``time_gray``                  tclk   3,108.9 ps         15.7 ps hold
+``enq_*`` inputs               clk    708.1 ps arrival   80.6 ps hold
+``gnt_*`` inputs               clk    957.8 ps arrival   79.8 ps hold
+``time_gray``                  tclk   3,104.6 ps         27.5 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    857.2 ps arrival   82.6 ps hold
-``scan_in[23]``                clk    1,003.4 ps         84.5 ps hold
-                                      arrival
-``enq_ready``                  clk    554.1 ps valid     249.4 ps change
-``adv_*``                      clk    460.9 ps valid     179.5 ps change
-``desc_*``                     clk    530.1 ps valid     199.4 ps change
-``scan_out[0]`` to ``[22]``    clk    559.7 ps valid     186.8 ps change
-``scan_out[23]``               tclk   297.9 ps valid     124.6 ps change
+``scan_in[0]`` to ``[22]``     clk    885.5 ps arrival   87.6 ps hold
+``scan_in[23]``                clk    969.5 ps arrival   68.5 ps hold
+``enq_ready``                  clk    576.0 ps valid     248.7 ps change
+``adv_*``                      clk    439.3 ps valid     176.5 ps change
+``desc_*``                     clk    619.2 ps valid     204.3 ps change
+``scan_out[0]`` to ``[22]``    clk    570.3 ps valid     206.2 ps change
+``scan_out[23]``               tclk   352.6 ps valid     151.3 ps change
 =============================  =====  =================  =================
 
-The view check of 3.3 fails four of its 47 checks: the functional and shift
-models at SS and TT read the hold of three scan inputs more optimistic than
-the flat block, against the bound of 3.0 ps of section 3.3, at most by
-3.9 ps (``scan_in[17]``, SS), then ``scan_in[19]`` (3.3 ps) and
-``scan_in[7]`` (3.2 ps), and at FF none (run r33). A top that takes the hold
-of those ports from the models should keep 1 ps more margin there.
+The view check of 3.4 fails four of its 47 checks: the functional and shift
+models at SS and TT read the hold of ``scan_in[16]`` more optimistic than the
+flat block, by 3.74 ps at SS and 3.71 ps at TT, against the bound of 3.0 ps
+of section 3.3, and at FF by less than the bound (run r34). A top that takes
+the hold of that port from the models should keep 1 ps more margin there.
 
 15.2 What changes for the chip
 ==============================
 
-A top that places 2.4 places 3.3 in the same places, with the same pins, pin
+A top that places 2.5 places 3.4 in the same places, with the same pins, pin
 order and LEF abstract. It takes the timing models, port windows (section
-15.1), netlists, SPEF and GDS of 3.3, runs ``clk`` at 1.000 ns, and builds its
-tree and hold repair again from the 3.3 models. The port budgets of the top
+15.1), netlists, SPEF and GDS of 3.4, runs ``clk`` at 1.000 ns, and builds its
+tree and hold repair again from the 3.4 models. The port budgets of the top
 are the shares of the period of section 3.2 at 1 GHz: 650 ps outside for the
 grant and advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``
 and ``time_gray``, and 400 ps for the descriptor outputs. The other figures
-that change are listed below against release 2.4. The insertion delays are
+that change are listed below against release 2.5. The insertion delays are
 those of the models, with an ideal clock edge at the pin.
 
 ==============================================  ==================  ===================
-Figure                                          Release 3.3 (r33)   Release 2.4 (r33)
+Figure                                          Release 3.4 (r34)   Release 2.5 (r34)
 ==============================================  ==================  ===================
 ``clk`` period                                  1.000 ns            1.1198 ns
-insertion delay of ``clk``, SS                  145.4-192.2 ps      143.1-185.8 ps
-insertion delay of ``clk``, TT                  110.2-147.4 ps      109.4-143.2 ps
-insertion delay of ``clk``, FF                  90.0-122.4 ps       90.6-118.7 ps
-insertion delay of ``tclk``, SS                 27.9-33.6 ps        23.9-28.1 ps
-insertion delay of ``tclk``, TT                 23.3-27.6 ps        19.3-22.0 ps
-insertion delay of ``tclk``, FF                 20.6-24.3 ps        16.8-18.8 ps
-leakage of the TT model                         1.378 mW            1.338 mW
-power at TT with the hot-spot workload          76.0 mW (estimate)  67.7 mW (estimate)
+insertion delay of ``clk``, SS                  145.8-180.4 ps      149.5-185.6 ps
+insertion delay of ``clk``, TT                  111.4-137.2 ps      114.0-142.1 ps
+insertion delay of ``clk``, FF                  92.0-113.2 ps       94.2-117.2 ps
+insertion delay of ``tclk``, SS                 50.6-54.8 ps        47.6-51.3 ps
+insertion delay of ``tclk``, TT                 39.1-42.6 ps        37.3-40.1 ps
+insertion delay of ``tclk``, FF                 32.5-35.5 ps        31.4-33.8 ps
+leakage of the TT model                         1.375 mW            1.361 mW
+power at TT with the hot-spot workload          76.0 mW (estimate)  67.9 mW (estimate)
 static drop of the block, VDD / VSS             1.52% / 0.80%       1.36% / 0.71%
-SLVT share of the standard cells                15.47%              7.67%
+SLVT share of the standard cells                13.68%              11.19%
 ==============================================  ==================  ===================
 
 The drop analysis adds the memory power of the limits (2.8 mW a bank and
 1.68 mW a table at 1 GHz) to each memory's own power at the workload's
 activity. At a pitch of 13.152 um between two blocks and at 1 GHz, the hold
-check of section 8.2 read +15.5 ps of hold at FF after 107 top buffers and
-+315.8 ps of setup at SS (run r33). The routed harness of section 8.1 at the
+check of section 8.2 read +15.4 ps of hold at FF after 28 top buffers and
++367.1 ps of setup at SS (run r34). The routed harness of section 8.1 at the
 same pitch connected the pair through the gap with no router marker and no
-pin shapes closer than their spacing, and read +408.4 ps of setup and
-+51.2 ps of hold at SS with ideal clocks. With the tree builder's default
-tree, not repaired, it misses hold by 84.3 ps on its global routes, so a top
-repairs its tree as in section 8.2. Release 2.4 stays the grade for a chip at
-893 MHz: 3.3 also meets 893 MHz, but its models, windows and leakage are
+pin shapes closer than their spacing, and read +428.8 ps of setup and
++51.9 ps of hold at SS with ideal clocks. With the tree builder's default
+tree, not repaired, it misses hold by 82.6 ps on its global routes, so a top
+repairs its tree as in section 8.2. Release 2.5 stays the grade for a chip at
+893 MHz: 3.4 also meets 893 MHz, but its models, windows and leakage are
 those of its own layout, and it has not been signed off at that clock.
