@@ -2,15 +2,16 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Releases 3.3, 2.4 and 1.4 of the ``pifo`` block are the releases to take
-(section 13). They carry the RTL of release 1.1.1 with three patches, the
+Releases 3.4, 2.5 and 1.5 of the ``pifo`` block are the releases to take
+(section 14). They carry the RTL of release 1.1.1 with four patches, the
 first of which mends three faults of every earlier release, the second eight
-faults of the window that the first added, and the third three more of the
-window: 3.3 for a chip that clocks the block at 1 GHz in the compact
-footprint, 2.4 for the compact footprint at 893 MHz, and 1.4 for a chip that
-keeps the outline and pins of 1.0. The releases below are no longer offered,
-because each carries some of those faults, and their sections stay as the
-record of their release. Releases 3.2, 2.3 and 1.3 are commit 0205307
+faults of the window that the first added, the third three more and the
+fourth two more of the window: 3.4 for a chip that clocks the block at 1 GHz
+in the compact footprint, 2.5 for the compact footprint at 893 MHz, and 1.5
+for a chip that keeps the outline and pins of 1.0. The releases below are no
+longer offered, because each carries some of those faults, and their
+sections stay as the record of their release. Releases 3.3, 2.4 and 1.4 are
+commit 72c5c97 (section 13), releases 3.2, 2.3 and 1.3 commit 0205307
 (section 12), and releases 3.1, 2.2 and 1.2 commit 4a87645 (section 11).
 
 Release 3.0 of the ``pifo`` block is commit a71ccb0 (section 9). It is the
@@ -1515,6 +1516,175 @@ release and signs each off, was made for these releases.
   outline of 2.0, fixed at 63%, and are placed at 71.0% and 72.0% against the
   limit of 72%, with the placer's target density at 0.68. Release 1.4 starts
   at 56.0% of the core of 1.0, fixed at 52%.
+* Open from 1.2 and unchanged: a second list occupied below the engine while
+  the quick list holds an unread element costs a reload, three hot lists ran
+  only in a probe, and the items of section 11.5 from 2.1 and 3.0.
+
+
+------------------------------------------------------------------------------
+14. Releases 1.5, 2.5 and 3.4
+------------------------------------------------------------------------------
+
+Releases 1.5, 2.5 and 3.4 of the ``pifo`` block carry the RTL of release 1.1.1
+with the patches ``fix/pifo_1.2.patch`` to ``fix/pifo_1.5.patch``. The fourth
+mends two faults of the window of 1.4: an unlink of a granted marked element
+could switch to the other mark and lose elements, and an eviction beside a
+window read or a walk could leave a window element ahead of an older one of
+its rank. Release 1.5 is laid out from synthesis in the outline, macro places
+and pins of 1.0, release 2.5 in the compact footprint of 2.0 with the spares
+of 2.1, and release 3.4 is its 1 GHz grade. They replace 1.4, 2.4 and 3.3.
+Each working build gave SIGNOFF PASS with ``--record`` (run r34), and a
+second clean build of each gave the same DEF, netlist, database and GDS. No
+release run from a clean checkout was made for them.
+
+14.1 Faults
+===========
+
+The faults and their mends are listed below. Each has a bench part that fails
+on the RTL of 1.4 and passes on the patched RTL (run r34).
+
+==========================================  =================================  ==================
+Fault                                       Mend                               Bench part
+==========================================  =================================  ==================
+Two marked elements granted in turn: the    the mark of an unlink is held      ``mark_switch``
+unlink switched to the other mark, freed a  from its start until its link is
+cell still in the list and lost the         written (one flop)
+elements behind it
+An insert evicted an entry of a window      nothing is evicted in the cycle    ``evict_race``
+element's rank in the cycle in which the    of a window read's issue; during
+read was issued, or an eligible entry       a walk only an entry that is not
+while a walk went on after the window was   yet eligible may leave; the
+no longer wanted                            window gives way when an eligible
+                                            element is pushed onto a bucket
+                                            head while a mark stands
+==========================================  =================================  ==================
+
+Two reviews of the change (design review, section 11) found six faults. The
+first guard barred every eviction for a whole walk and sent an eligible
+enqueue of the lowest rank to its bucket, 18 cycles to slot 0 instead of 4.
+The guard was narrowed, and ``walk_enqueue`` covers the case. An enqueue
+that meets the read's issue cycle still goes to its bucket, as one that
+meets the two cycles while the read is out did in 1.4, and a floor reset
+still clears the soonest time while marks stand, a fault present since 1.4.
+Both are listed as limitations (specification, section 19). The patch adds
+one register on ``clk``, so the chains hold 297 or 298 flops in the compact
+footprint and 296 or 297 in the outline of 1.0 (specification, section
+18.9). The models of 1.5 leave out the layout timer's delay for gate inputs
+that switch together, as those of the compact releases do (integration
+notes, section 12.1).
+
+14.2 Sign-off of the working builds
+===================================
+
+Each working build gave SIGNOFF PASS with ``--record`` (run r34), and its own
+checks passed. The figures are listed below.
+
+==============================  ===================  =====================  =====================  =====================
+Figure                          Specification        Release 3.4 (r34)      Release 2.5 (r34)      Release 1.5 (r34)
+==============================  ===================  =====================  =====================  =====================
+Clock ``clk``                   893 MHz, 1 GHz       1.000 ns               1.1198 ns              1.1198 ns
+                                (3.4)
+Die area                        <= 20,000 um2        19,991.6 um2           19,991.6 um2           23,097.6 um2
+                                (2.5, 3.4)
+Standard-cell area              (reported)           7,351.8 um2            7,240.8 um2            7,132.2 um2
+Setup slack, func / shift, SS   >= 0                 +40.6 ps / +689 ps     +57.4 ps / +835 ps     +52.7 ps / +841 ps
+Hold slack, func / shift, FF    >= 0                 +11.9 ps / +11.9 ps    +12.0 ps / +12.0 ps    +11.6 ps / +11.6 ps
+Clock slew, TT                  <= 60 ps             23.5 ps                26.4 ps                29.9 ps
+Port skew, func, SS             within limit         9.3 ps                 8.4 ps                 13.3 ps
+Power, TT, workload             (reported)           76.0 mW (estimate)     67.9 mW (estimate)     68.0 mW (estimate)
+Leakage, TT                     (reported)           1.382 mW               1.366 mW               1.365 mW
+Static drop, worst rail         <= 3% per rail       1.52% (10.6 mV)        1.36% (9.5 mV)         1.66% (11.6 mV)
+Router and DRC markers          0                    0 and 0                0 and 0                0 and 0
+Standard cells                  about 49,000         64,300, 1,812 spares   62,935, 1,812 spares   61,370
+SLVT share                      <= 32%               13.68%                 11.19%                 11.74%
+Scan chain length               <= 300 flops         298                    298                    297
+Coverage, lines / branches      >= 90%               99.9% / 99.2%          99.9% / 99.2%          99.9% / 99.2%
+Mutants                         (limits)             30 of 30, 19 of 20     30 of 30, 19 of 20     30 of 30, 19 of 20
+==============================  ===================  =====================  =====================  =====================
+
+The rate goals are met in cycles at both clocks, with the same figures as in
+1.4, 2.4 and 3.3. The refill-rate bench gives 0.977 refills a cycle with
+one-element buckets in separate words, and the spares of 2.5 and 3.4 stay
+within their reach (``make compact-checks``, ``make grade-checks``). The
+window's runs and their figures stand in the specification, section 18.17.
+
+14.3 Views
+==========
+
+Release 1.5 keeps the LEF pins, pin order and DEF pins of 1.0, and its view
+check passed all 48 checks once its models left out the layout timer's delay
+for gate inputs that switch together (section 14.1). Its windows stand in
+section 12.1 of the integration notes. At a pitch of 11.76 um between two 1.5
+blocks, the hold check at a top read +16.1 ps at FF after 72 top buffers and
++468.8 ps of setup at SS, and the routed harness had no router marker and no
+pin clash, with +540.7 ps of setup and +50.7 ps of hold with ideal clocks
+(run r34).
+
+Releases 2.5 and 3.4 keep the LEF and pin order of 2.0 byte for byte. The
+view check of 2.5 fails two of its 48 checks and that of 3.4 four of its 47,
+because their models read the hold of ``scan_in[20]`` and ``scan_in[2]``
+(2.5, up to 3.21 ps at SS) and of ``scan_in[16]`` (3.4, up to 3.74 ps at SS
+and TT) more optimistic than the flat block, against the bound of 3.0 ps
+(integration notes, sections 3.3, 14.2 and 15.1). Their other checks pass.
+Sixteen windows of 2.5 are tighter than those of 2.0, each inside the budget
+of the specification (integration notes, section 14.1). At 13.152 um between
+two blocks, the hold check read +15.4 ps at FF after 39 top buffers for 2.5
+and +15.4 ps after 28 for 3.4, and the routed harness of each had no router
+marker and no pin clash (run r34).
+
+14.4 Two clean builds
+=====================
+
+A second clean checkout built releases 1.5, 2.5 and 3.4 at commit 30a1772,
+whose layout inputs equal those of the working builds, with ``make full``,
+``make compact`` and ``make grade``. Their DEF, netlist, database and GDS
+equal those of the working builds, which the sign-off read.
+
+===================  ====================================================================
+File                 sha256, working build and second build
+===================  ====================================================================
+3.4 ``final.def``    ``161e8c4cb490c545908173a382ab23bb9eebd888d6af8b27d4aad70295a5f056``
+3.4 ``final.v``      ``f741da85ea7678f720fdf5fc50d908661a78165ff83b335d6989688fedc254ed``
+3.4 ``8_final.odb``  ``a12199c75d2ef33fe91b609600ae950b9531099de5c88e196fd8fa26f0db34be``
+3.4 ``final.gds``    ``fbf134fd28c5b712ad181be1e920391a0c3ba85baa87aecd9fe0d4e6f63c217f``
+2.5 ``final.def``    ``e730355a442d029e4a0bd2d1af21df48da1c81c3cccecc24db486a62da843951``
+2.5 ``final.v``      ``8fdec2beaee37be555d55eabc7ee68f9388daccec81dfd4af5b10b263a2829e8``
+2.5 ``8_final.odb``  ``458d88382aaf91943399118655e20fb7fe8e9c6a0e08da5e97e3b858967aee10``
+2.5 ``final.gds``    ``f00ede047ae0379d1362e5a5cce058455202b771680fb1b74a91ac652964d1df``
+1.5 ``final.def``    ``ecbe62f1697b584349340a740772e055a5159837a1b1f615027ec60e6f906e4d``
+1.5 ``final.v``      ``16e0c7359b347f4d7fe874fe9d810d6ecea8995aa32b0a7f54db9a925a0fd8b9``
+1.5 ``8_final.odb``  ``8e19aa6b1413dc4a847a2951dc04df44cc526fe6b8f8385ea3d4ee5626da74e7``
+1.5 ``final.gds``    ``c70672c770d395e8e442735938345ebffe361290455eba3dcf791679a9dd60d9``
+===================  ====================================================================
+
+No release run from a clean checkout, one ``make signoff`` that rebuilds every
+release and signs each off, was made for these releases.
+
+14.5 Open
+=========
+
+* No release run was made (section 14.4).
+* An eligible enqueue of the lowest rank into a full array that meets a
+  window read's issue cycle, or the cycles while the read is out, goes to
+  its bucket and reaches slot 0 after 23 cycles instead of 4. A floor reset
+  clears the soonest time while marks stand, so after the time has been
+  invalid the window may not give way to an older element of a marked
+  element's rank (specification, section 19).
+* An element taken from behind elements of its bucket that are not yet
+  eligible leaves ahead of them, so with ``SHIFT`` at 0 an element can leave
+  ahead of an older one of its rank that was not yet eligible when it was
+  passed. Each grant of such an element holds the refill engine and the
+  pointer stage for 6 to 8 cycles (specification, section 19). With
+  ``SHIFT`` above 0, an entry evicted while the window is in use can fall
+  behind a window element of its bucket with a higher rank.
+* The view checks of 2.5 and 3.4 fail on the hold that their models read at
+  scan inputs (section 14.3).
+* Releases 2.5 and 3.4 start at 65.7% and 65.8% of the core of the frozen
+  outline of 2.0, fixed at 63%, and are placed at 71.6% and 71.9% against
+  the limit of 72%, with the placer's target density at 0.68. Release 1.5
+  starts at 56.6% of the core of 1.0, fixed at 52%.
+* ``burst`` and ``switch`` fail at ``FRONT_BANKS`` = 8, whose array their
+  bounds do not fit, as on the RTL of 1.4 (specification, section 18.15).
 * Open from 1.2 and unchanged: a second list occupied below the engine while
   the quick list holds an unread element costs a reload, three hot lists ran
   only in a probe, and the items of section 11.5 from 2.1 and 3.0.

@@ -1489,7 +1489,9 @@ Run                         Case                                                
 ``evict_race``              an insert that would evict the array's top entry of   none
                             rank 100, swept over a window read of the younger
                             rank 100 and over a walk past eight elements while
-                            the top entry becomes eligible: it leaves first
+                            the top entry becomes eligible: it leaves first;
+                            an eligible rank 5 after a head check that the        6
+                            window no longer wants: it is advertised
 ``grant_insert``            an insert of rank 5 into a full array in the cycle    6
                             of a window grant, swept over 7 offsets
 ``walk_enqueue``            an eligible rank 5 sent into a full array 20 to 100   6        4

@@ -50,6 +50,9 @@ r31   0991a0d, 1.3 layout    SIGNOFF PASS      +33.4 ps   0    +12.8 ps  0      
 r33   970c015, 3.3 layout    SIGNOFF PASS      +39.7 ps   0    +11.9 ps  0         0    7,311 um2
 r33   970c015, 2.4 layout    SIGNOFF PASS      +39.8 ps   0    +4.2 ps   0         0    7,175 um2
 r33   970c015, 1.4 layout    SIGNOFF PASS      +36.3 ps   0    +9.7 ps   0         0    6,981 um2
+r34   8b70949, 3.4 layout    SIGNOFF PASS      +40.6 ps   0    +11.9 ps  0         0    7,352 um2
+r34   8b70949, 2.5 layout    SIGNOFF PASS      +57.4 ps   0    +12.0 ps  0         0    7,241 um2
+r34   8b70949, 1.5 layout    SIGNOFF PASS      +52.7 ps   0    +11.6 ps  0         0    7,132 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -145,8 +148,16 @@ The records:
   tried, the patch of 1.4 with a bench part for each fault and two for cases
   of its review, releases 1.4, 2.4 and 3.3 laid out and signed off with
   ``--record``, their own checks, views, hold checks and routed harnesses,
-  CI on a clean clone, and two clean builds of each, with
-  ``grade33_layout.png`` (``make grade-pictures``).
+  CI on a clean clone, and two clean builds of each. Its picture of 3.3 was
+  replaced by that of 3.4 (run r34).
+* ``r34_releases_1_5_2_5_3_4.rst``: the window's faults of 1.4, the three
+  guards tried and the two reviews, the patch of 1.5 with a bench part for
+  each fault, one for a review's case and a sweep for a surviving mutant,
+  releases 1.5, 2.5 and 3.4 laid out and signed off with ``--record``, their
+  own checks, views, hold checks and routed harnesses, probes of the unlink
+  hold and of the refill burst at ``FRONT_BANKS`` = 8, CI on a clean clone,
+  and two clean builds of each, with ``grade34_layout.png``
+  (``make grade-pictures``).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
@@ -161,7 +172,9 @@ that the sign-off of the 1 GHz grade recorded in run r26, and those of
 ``pifo_13``, ``pifo_23`` and ``pifo_32`` the figures that the sign-offs of
 releases 1.3, 2.3 and 3.2 recorded in run r31, and those of ``pifo_14``,
 ``pifo_24`` and ``pifo_33`` the figures that the sign-offs of releases 1.4,
-2.4 and 3.3 recorded in run r33. Later sign-off runs are compared against
+2.4 and 3.3 recorded in run r33, and those of ``pifo_15``, ``pifo_25`` and
+``pifo_34`` the figures that the sign-offs of releases 1.5, 2.5 and 3.4
+recorded in run r34. Later sign-off runs are compared against
 them. Run r10
 reproduced the layout of release 1.0.
 

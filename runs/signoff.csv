@@ -164,6 +164,86 @@ pifo_14,setup_slack_ns,0.036347
 pifo_14,synth_cells,54326
 pifo_14,timed_endpoints,30418
 pifo_14,wire_length_um,423662
+pifo_15,bench_advertise_latency,4
+pifo_15,bench_appends_enqueue_interval,1.5
+pifo_15,bench_appends_grant_interval,1.5
+pifo_15,bench_enqueue_interval,1.0306
+pifo_15,bench_give_way_advertise_cycles,4
+pifo_15,bench_give_way_grant_gap_cycles,13
+pifo_15,bench_give_way_lower_advertise_cycles,25
+pifo_15,bench_grant_interval,1.3345
+pifo_15,bench_hot_enqueue_interval,1.0909
+pifo_15,bench_hot_grant_interval,1.3986
+pifo_15,bench_mark_pair_appended_advertise_cycles,28
+pifo_15,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_15,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_15,bench_mark_pair_first_first_advertise_cycles,29
+pifo_15,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_15,bench_mark_pair_second_first_advertise_cycles,28
+pifo_15,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_15,bench_mark_switch_gap1_later_first_next_advertise_cycles,28
+pifo_15,bench_mark_switch_gap1_next_advertise_cycles,28
+pifo_15,bench_mark_switch_gap2_later_first_next_advertise_cycles,27
+pifo_15,bench_mark_switch_gap2_next_advertise_cycles,27
+pifo_15,bench_mark_switch_gap3_later_first_next_advertise_cycles,26
+pifo_15,bench_mark_switch_gap3_next_advertise_cycles,26
+pifo_15,bench_mark_switch_gap4_later_first_next_advertise_cycles,25
+pifo_15,bench_mark_switch_gap4_next_advertise_cycles,25
+pifo_15,bench_mark_tail_append_first_advertise_cycles,17
+pifo_15,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_15,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_15,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_15,bench_pairs_grant_interval_241_242,1.3486
+pifo_15,bench_pairs_grant_interval_241_301,1.3559
+pifo_15,bench_pass_advertise_cycles,61
+pifo_15,bench_pass_behind_advertise_cycles,119
+pifo_15,bench_pass_behind_grant_gap_cycles,60
+pifo_15,bench_pass_below_advertise_cycles,25
+pifo_15,bench_pass_below_grant_gap_cycles,12
+pifo_15,bench_pass_below_stop_advertise_cycles,25
+pifo_15,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_15,bench_pass_below_stop_grant_gap_cycles,21
+pifo_15,bench_pass_busy_advertise_cycles,23
+pifo_15,bench_pass_busy_behind_advertise_cycles,645
+pifo_15,bench_pass_busy_grant_gap_cycles,260
+pifo_15,bench_pass_grant_gap_cycles,11
+pifo_15,bench_pass_many_advertise_cycles,89
+pifo_15,bench_pass_many_grant_gap_cycles,11
+pifo_15,bench_pass_same_above_advertise_cycles,66
+pifo_15,bench_pass_same_above_grant_gap_cycles,16
+pifo_15,bench_pass_same_advertise_cycles,32
+pifo_15,bench_pass_same_bucket_advertise_cycles,64
+pifo_15,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_15,bench_pass_same_grant_gap_cycles,22
+pifo_15,bench_pass_soon_advertise_cycles,0
+pifo_15,bench_pass_soon_grant_gap_cycles,11
+pifo_15,bench_reach_advertise_cycles,61
+pifo_15,bench_reach_below_advertise_cycles,61
+pifo_15,bench_reach_below_grant_gap_cycles,11
+pifo_15,bench_reach_grant_gap_cycles,11
+pifo_15,bench_refill_grant_interval,1.5
+pifo_15,bench_refill_interval,1.5025
+pifo_15,bench_relist_races_out_of_order,0
+pifo_15,bench_sparse_enqueue_interval,1.2295
+pifo_15,bench_sparse_grant_interval,1.5
+pifo_15,bench_walk_enqueue_100_advertise_cycles,4
+pifo_15,bench_walk_enqueue_20_advertise_cycles,4
+pifo_15,bench_walk_enqueue_40_advertise_cycles,4
+pifo_15,bench_walk_enqueue_60_advertise_cycles,4
+pifo_15,bench_walk_enqueue_80_advertise_cycles,4
+pifo_15,cell_area_um2,7132.16
+pifo_15,core_area_um2,21766.8
+pifo_15,die_area_um2,23097.6
+pifo_15,excepted_endpoints,81
+pifo_15,exceptions,17
+pifo_15,hold_slack_ns,0.011599
+pifo_15,max_delays_ns,1.1198
+pifo_15,period_ns,1.1198
+pifo_15,power_mw,68.0195
+pifo_15,setup_slack_ns,0.052658
+pifo_15,synth_cells,55878
+pifo_15,timed_endpoints,30422
+pifo_15,wire_length_um,427569
 pifo_22,bench_advertise_latency,4
 pifo_22,bench_appends_enqueue_interval,1.5
 pifo_22,bench_appends_grant_interval,1.5
@@ -312,6 +392,87 @@ pifo_24,setup_slack_ns,0.039803
 pifo_24,synth_cells,54326
 pifo_24,timed_endpoints,30488
 pifo_24,wire_length_um,407140
+pifo_25,bench_advertise_latency,4
+pifo_25,bench_appends_enqueue_interval,1.5
+pifo_25,bench_appends_grant_interval,1.5
+pifo_25,bench_enqueue_interval,1.0306
+pifo_25,bench_give_way_advertise_cycles,4
+pifo_25,bench_give_way_grant_gap_cycles,13
+pifo_25,bench_give_way_lower_advertise_cycles,25
+pifo_25,bench_grant_interval,1.3345
+pifo_25,bench_hot_enqueue_interval,1.0909
+pifo_25,bench_hot_grant_interval,1.3986
+pifo_25,bench_mark_pair_appended_advertise_cycles,28
+pifo_25,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_25,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_25,bench_mark_pair_first_first_advertise_cycles,29
+pifo_25,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_25,bench_mark_pair_second_first_advertise_cycles,28
+pifo_25,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_25,bench_mark_switch_gap1_later_first_next_advertise_cycles,28
+pifo_25,bench_mark_switch_gap1_next_advertise_cycles,28
+pifo_25,bench_mark_switch_gap2_later_first_next_advertise_cycles,27
+pifo_25,bench_mark_switch_gap2_next_advertise_cycles,27
+pifo_25,bench_mark_switch_gap3_later_first_next_advertise_cycles,26
+pifo_25,bench_mark_switch_gap3_next_advertise_cycles,26
+pifo_25,bench_mark_switch_gap4_later_first_next_advertise_cycles,25
+pifo_25,bench_mark_switch_gap4_next_advertise_cycles,25
+pifo_25,bench_mark_tail_append_first_advertise_cycles,17
+pifo_25,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_25,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_25,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_25,bench_pairs_grant_interval_241_242,1.3486
+pifo_25,bench_pairs_grant_interval_241_301,1.3559
+pifo_25,bench_pass_advertise_cycles,61
+pifo_25,bench_pass_behind_advertise_cycles,119
+pifo_25,bench_pass_behind_grant_gap_cycles,60
+pifo_25,bench_pass_below_advertise_cycles,25
+pifo_25,bench_pass_below_grant_gap_cycles,12
+pifo_25,bench_pass_below_stop_advertise_cycles,25
+pifo_25,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_25,bench_pass_below_stop_grant_gap_cycles,21
+pifo_25,bench_pass_busy_advertise_cycles,23
+pifo_25,bench_pass_busy_behind_advertise_cycles,645
+pifo_25,bench_pass_busy_grant_gap_cycles,260
+pifo_25,bench_pass_grant_gap_cycles,11
+pifo_25,bench_pass_many_advertise_cycles,89
+pifo_25,bench_pass_many_grant_gap_cycles,11
+pifo_25,bench_pass_same_above_advertise_cycles,66
+pifo_25,bench_pass_same_above_grant_gap_cycles,16
+pifo_25,bench_pass_same_advertise_cycles,32
+pifo_25,bench_pass_same_bucket_advertise_cycles,64
+pifo_25,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_25,bench_pass_same_grant_gap_cycles,22
+pifo_25,bench_pass_soon_advertise_cycles,0
+pifo_25,bench_pass_soon_grant_gap_cycles,11
+pifo_25,bench_reach_advertise_cycles,61
+pifo_25,bench_reach_below_advertise_cycles,61
+pifo_25,bench_reach_below_grant_gap_cycles,11
+pifo_25,bench_reach_grant_gap_cycles,11
+pifo_25,bench_refill_grant_interval,1.5
+pifo_25,bench_refill_interval,1.5025
+pifo_25,bench_relist_races_out_of_order,0
+pifo_25,bench_sparse_enqueue_interval,1.2295
+pifo_25,bench_sparse_grant_interval,1.5
+pifo_25,bench_walk_enqueue_100_advertise_cycles,4
+pifo_25,bench_walk_enqueue_20_advertise_cycles,4
+pifo_25,bench_walk_enqueue_40_advertise_cycles,4
+pifo_25,bench_walk_enqueue_60_advertise_cycles,4
+pifo_25,bench_walk_enqueue_80_advertise_cycles,4
+pifo_25,cell_area_um2,7240.76
+pifo_25,core_area_um2,18754.8
+pifo_25,die_area_um2,19991.6
+pifo_25,die_aspect,1.6
+pifo_25,excepted_endpoints,81
+pifo_25,exceptions,17
+pifo_25,hold_slack_ns,0.012019
+pifo_25,max_delays_ns,1.1198
+pifo_25,period_ns,1.1198
+pifo_25,power_mw,67.9083
+pifo_25,setup_slack_ns,0.057357
+pifo_25,synth_cells,55878
+pifo_25,timed_endpoints,30492
+pifo_25,wire_length_um,401798
 pifo_31,bench_advertise_latency,4
 pifo_31,bench_appends_enqueue_interval,1.5
 pifo_31,bench_appends_grant_interval,1.5
@@ -460,6 +621,87 @@ pifo_33,setup_slack_ns,0.039718
 pifo_33,synth_cells,54379
 pifo_33,timed_endpoints,30488
 pifo_33,wire_length_um,417584
+pifo_34,bench_advertise_latency,4
+pifo_34,bench_appends_enqueue_interval,1.5
+pifo_34,bench_appends_grant_interval,1.5
+pifo_34,bench_enqueue_interval,1.0235
+pifo_34,bench_give_way_advertise_cycles,4
+pifo_34,bench_give_way_grant_gap_cycles,13
+pifo_34,bench_give_way_lower_advertise_cycles,25
+pifo_34,bench_grant_interval,1.3345
+pifo_34,bench_hot_enqueue_interval,1.0909
+pifo_34,bench_hot_grant_interval,1.3986
+pifo_34,bench_mark_pair_appended_advertise_cycles,28
+pifo_34,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_34,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_34,bench_mark_pair_first_first_advertise_cycles,29
+pifo_34,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_34,bench_mark_pair_second_first_advertise_cycles,28
+pifo_34,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_34,bench_mark_switch_gap1_later_first_next_advertise_cycles,28
+pifo_34,bench_mark_switch_gap1_next_advertise_cycles,28
+pifo_34,bench_mark_switch_gap2_later_first_next_advertise_cycles,27
+pifo_34,bench_mark_switch_gap2_next_advertise_cycles,27
+pifo_34,bench_mark_switch_gap3_later_first_next_advertise_cycles,26
+pifo_34,bench_mark_switch_gap3_next_advertise_cycles,26
+pifo_34,bench_mark_switch_gap4_later_first_next_advertise_cycles,25
+pifo_34,bench_mark_switch_gap4_next_advertise_cycles,25
+pifo_34,bench_mark_tail_append_first_advertise_cycles,17
+pifo_34,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_34,bench_pairs_enqueue_interval_241_242,1.0121
+pifo_34,bench_pairs_enqueue_interval_241_301,1.016
+pifo_34,bench_pairs_grant_interval_241_242,1.3491
+pifo_34,bench_pairs_grant_interval_241_301,1.3482
+pifo_34,bench_pass_advertise_cycles,61
+pifo_34,bench_pass_behind_advertise_cycles,119
+pifo_34,bench_pass_behind_grant_gap_cycles,60
+pifo_34,bench_pass_below_advertise_cycles,25
+pifo_34,bench_pass_below_grant_gap_cycles,11
+pifo_34,bench_pass_below_stop_advertise_cycles,25
+pifo_34,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_34,bench_pass_below_stop_grant_gap_cycles,21
+pifo_34,bench_pass_busy_advertise_cycles,23
+pifo_34,bench_pass_busy_behind_advertise_cycles,645
+pifo_34,bench_pass_busy_grant_gap_cycles,260
+pifo_34,bench_pass_grant_gap_cycles,11
+pifo_34,bench_pass_many_advertise_cycles,91
+pifo_34,bench_pass_many_grant_gap_cycles,11
+pifo_34,bench_pass_same_above_advertise_cycles,68
+pifo_34,bench_pass_same_above_grant_gap_cycles,16
+pifo_34,bench_pass_same_advertise_cycles,32
+pifo_34,bench_pass_same_bucket_advertise_cycles,64
+pifo_34,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_34,bench_pass_same_grant_gap_cycles,22
+pifo_34,bench_pass_soon_advertise_cycles,0
+pifo_34,bench_pass_soon_grant_gap_cycles,12
+pifo_34,bench_reach_advertise_cycles,61
+pifo_34,bench_reach_below_advertise_cycles,61
+pifo_34,bench_reach_below_grant_gap_cycles,11
+pifo_34,bench_reach_grant_gap_cycles,11
+pifo_34,bench_refill_grant_interval,1.5
+pifo_34,bench_refill_interval,1.5025
+pifo_34,bench_relist_races_out_of_order,0
+pifo_34,bench_sparse_enqueue_interval,1.2295
+pifo_34,bench_sparse_grant_interval,1.5
+pifo_34,bench_walk_enqueue_100_advertise_cycles,4
+pifo_34,bench_walk_enqueue_20_advertise_cycles,4
+pifo_34,bench_walk_enqueue_40_advertise_cycles,4
+pifo_34,bench_walk_enqueue_60_advertise_cycles,4
+pifo_34,bench_walk_enqueue_80_advertise_cycles,4
+pifo_34,cell_area_um2,7351.82
+pifo_34,core_area_um2,18754.8
+pifo_34,die_area_um2,19991.6
+pifo_34,die_aspect,1.6
+pifo_34,excepted_endpoints,81
+pifo_34,exceptions,17
+pifo_34,hold_slack_ns,0.011882
+pifo_34,max_delays_ns,1
+pifo_34,period_ns,1
+pifo_34,power_mw,76.0078
+pifo_34,setup_slack_ns,0.040639
+pifo_34,synth_cells,55693
+pifo_34,timed_endpoints,30492
+pifo_34,wire_length_um,408754
 pifo_eco1,bench_advertise_latency,4
 pifo_eco1,bench_appends_enqueue_interval,1.5
 pifo_eco1,bench_appends_grant_interval,1.5
