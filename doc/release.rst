@@ -1032,6 +1032,8 @@ d8d9c4a   ``.ci/run``, clean clone, with   974 s                   21 of 21
 135eea6   ``.ci/run``, clean clone, with   1,049 s                 21 of 21
           sign-offs beside it
 990354c   ``.ci/run``, clean clone, alone  859 s                   21 of 21
+235318b   ``.ci/run``, clean clone, with   496 s                   21 of 21
+          view checks beside it
 ========  ===============================  ======================  ============
 
 Up to commit aed19df the command could run over its aim. From commit 8f84b49
