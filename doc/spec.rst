@@ -1440,9 +1440,9 @@ a refill decided and advertised (256 cycles) and 8 cycles more for each
 element passed. Every element of a run must then leave in rank order, the
 passed ones in arrival order among themselves, with no gap of grants over
 the same bound, and the model's order checks hold throughout. The figures
-are the sign-off's at 893 MHz, from Verilator, in run r33. At 1 GHz the runs
-give the same figures, except 91 for ``pass_many`` and 68 for
-``pass_same_above``.
+are the sign-off's at 893 MHz, from Verilator, in run r34, where the runs
+of run r33 gave the same figures again. At 1 GHz the runs give the same
+figures, except 91 for ``pass_many`` and 68 for ``pass_same_above``.
 
 ==========================  ====================================================  =======  ======
 Run                         Case                                                  Bound    Figure
