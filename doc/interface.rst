@@ -138,7 +138,8 @@ The advertisement is launched from flops at every edge. Slot 0 carries the
 lowest-rank eligible element of the front array and slot 1 the next one.
 Elements of equal rank are taken in arrival order, except that an element
 can leave ahead of an older one of its rank that was not yet eligible when
-the window passed it (section 6). Slot 0 never shows an element that departs
+the window passed it, or that was evicted ahead of it while the window
+searched its bucket (section 6). Slot 0 never shows an element that departs
 after the one in slot 1. While the front array holds no eligible entry, the
 slots carry the first eligible elements of the buckets instead, from the
 window of section 6.
