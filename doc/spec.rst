@@ -430,21 +430,20 @@ instead.
 
 The window gives way when the floor is set back while it holds an element,
 because an element that it passed became eligible or an eligible element was
-committed below the floor, when an element that a walk found not yet
-eligible becomes eligible while the window holds a marked element, when an
-eligible element is pushed onto the head of a bucket while a mark stands,
-because an entry evicted while it was not yet eligible can land there ahead
-of a marked element of its rank, when a walk finds an eligible element ahead
-of a marked element of its list, and when an eligible element is committed
-to a bucket below that of entry 0. No
-other cause makes it give way. It hides its entries, once none of the last
-three advertisements shows them. Each marked entry loses its mark, and each
-unmarked one is returned to the head of its bucket, entry 1 first, with the
-current time if it is eligible. A return takes the cell kept for its element
-and enters an empty operation queue while the ingress holds every enqueue,
-so that no append waiting for a cell stands ahead of it, and no window read
-is made until the returns are committed. A refill or a wait for a kept cell
-moves an unmarked entry 0 into the array instead while it gives way.
+committed below the floor, when an element that a walk found not yet eligible
+becomes eligible while the window holds a marked element, when an eligible
+element is pushed onto the head of a bucket while a mark stands, because an
+entry evicted while it was not yet eligible can land there ahead of a marked
+element of its rank, when a walk finds an eligible element ahead of a marked
+element of its list, and when an eligible element is committed to a bucket
+below that of entry 0. No other cause makes it give way. It hides its entries,
+once none of the last three advertisements shows them. Each marked entry loses
+its mark, and each unmarked one is returned to the head of its bucket, entry 1
+first, with the current time if it is eligible. A return takes the cell kept
+for its element and enters an empty operation queue while the ingress holds
+every enqueue, so that no append waiting for a cell stands ahead of it, and no
+window read is made until the returns are committed. A refill or a wait for a
+kept cell moves an unmarked entry 0 into the array instead while it gives way.
 
 While the window is in use, from the request of a read until the window is
 empty, and while a walk goes on even when the window no longer wants an
