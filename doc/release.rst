@@ -1536,8 +1536,9 @@ its rank. Release 1.5 is laid out from synthesis in the outline, macro places
 and pins of 1.0, release 2.5 in the compact footprint of 2.0 with the spares
 of 2.1, and release 3.4 is its 1 GHz grade. They replace 1.4, 2.4 and 3.3.
 Each working build gave SIGNOFF PASS with ``--record`` (run r34), and a
-second clean build of each gave the same DEF, netlist, database and GDS. No
-release run from a clean checkout was made for them.
+second clean build of each gave the same DEF, netlist, database and GDS. The
+release run from a clean checkout of commit 235318b (run r35) gave SIGNOFF
+PASS for 1.0, 1.5, 2.5 and 3.4 and the same files again.
 
 14.1 Faults
 ===========
@@ -1659,13 +1660,23 @@ File                 sha256, working build and second build
 1.5 ``final.gds``    ``c70672c770d395e8e442735938345ebffe361290455eba3dcf791679a9dd60d9``
 ===================  ====================================================================
 
-No release run from a clean checkout, one ``make signoff`` that rebuilds every
-release and signs each off, was made for these releases.
+One ``make signoff`` from a clean checkout of commit 235318b, with an empty
+build folder and an empty ``HOME`` (run r35), rebuilt release 1.0 and
+releases 1.5, 2.5 and 3.4 from synthesis, ran the whole sign-off command on
+the four, the own checks on their final netlists, and the hand-off views with
+their checks. It gave SIGNOFF PASS for ``pifo``, ``pifo_15``, ``pifo_25`` and
+``pifo_34``, with the ``record`` item passing all 22, 82, 83 and 83 recorded
+figures, and every own check passed. The views of 1.0 and 1.5 passed 44 of 44
+and 48 of 48 checks, and those of 2.5 and 3.4 failed the same checks as the
+working builds (section 14.3), so ``make`` ended with an error. It took 1 hour
+40 minutes of wall time. The DEF, netlist, database and GDS of each release
+equal those in the table above. Releases 1.5, 2.5 and 3.4 are commit 235318b.
+The later commits add the records and notes of the release and change no
+input of the layout or of the views.
 
 14.5 Open
 =========
 
-* No release run was made (section 14.4).
 * An eligible enqueue of the lowest rank into a full array that meets a
   window read's issue cycle, or the cycles while the read is out, goes to
   its bucket and reaches slot 0 after 23 cycles instead of 4. A floor reset

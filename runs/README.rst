@@ -53,6 +53,7 @@ r33   970c015, 1.4 layout    SIGNOFF PASS      +36.3 ps   0    +9.7 ps   0      
 r34   8b70949, 3.4 layout    SIGNOFF PASS      +40.6 ps   0    +11.9 ps  0         0    7,352 um2
 r34   8b70949, 2.5 layout    SIGNOFF PASS      +57.4 ps   0    +12.0 ps  0         0    7,241 um2
 r34   8b70949, 1.5 layout    SIGNOFF PASS      +52.7 ps   0    +11.6 ps  0         0    7,132 um2
+r35   235318b, release run   SIGNOFF PASS x4   +40.6 ps   0    +11.6 ps  0         0    see record
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -158,6 +159,9 @@ The records:
   hold and of the refill burst at ``FRONT_BANKS`` = 8, CI on a clean clone,
   and two clean builds of each, with ``grade34_layout.png``
   (``make grade-pictures``).
+* ``r35_release_1_5_2_5_3_4.rst``: the release run of 1.0, 1.5, 2.5 and 3.4
+  from a clean checkout of commit 235318b (four configurations SIGNOFF PASS,
+  the same files as the working builds).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and

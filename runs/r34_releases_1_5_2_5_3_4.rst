@@ -148,7 +148,7 @@ of 21 steps in 496 s with the view checks beside it.
 What was not run
 ================
 
-No release run from a clean checkout was made. The hold errors of the models
+The release run from a clean checkout is run r35. The hold errors of the models
 at the scan inputs of 2.5 and 3.4 were not traced. The two faults that the
 second review found and that stand (an enqueue diverted beside a window
 read, and the soonest time that a floor reset clears while marks stand) were

@@ -24,8 +24,9 @@ every earlier release and thirteen of the window that the first patch added
 
 The working builds of the three gave SIGNOFF PASS for `pifo_34`, `pifo_25`
 and `pifo_15`, and a second clean build of each gave the same DEF, netlist,
-database and GDS (run r34). No release run from a clean checkout was made for
-them. Releases 1.4, 2.4 and 3.3 (commit 72c5c97) are no longer offered,
+database and GDS (run r34). The release run from a clean checkout of commit
+235318b gave SIGNOFF PASS for the three and 1.0, with the same files (run
+r35). Releases 1.4, 2.4 and 3.3 (commit 72c5c97) are no longer offered,
 because an unlink of their window could switch to the other mark and lose
 elements, and an eviction beside a window read or walk could send equal ranks
 out of arrival order. Releases 1.3, 2.3 and 3.2 carry three more faults of
@@ -77,7 +78,7 @@ figures of the three releases come from their sign-off in run r34, recorded in
 | Coverage, lines / branches | at least 90% | 99.9% / 99.2% | 99.9% / 99.2% | 99.9% / 99.2% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent (patched RTL) |
-| Two clean builds | the same files | DEF, netlist, database and GDS identical (r34) | identical (r34) | identical (r34) |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r34, and the release run r35) | identical (r34, r35) | identical (r34, r35) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
@@ -92,7 +93,9 @@ Closed in releases 3.4, 2.5 and 1.5:
 
 - Each gave SIGNOFF PASS on its working build with its own checks, and two
   clean builds of each gave the same DEF, netlist, database and GDS (run r34).
-  None stands in `signoff/pending`.
+  The release run from a clean checkout of commit 235318b, one `make
+  signoff`, gave SIGNOFF PASS for 1.0, 1.5, 2.5 and 3.4 and the same files
+  again in 1 hour 40 minutes (run r35). None stands in `signoff/pending`.
 - The hold check at a top and the routed harness passed on the views of all
   three (run r34).
 - An unlink of a granted window element keeps the mark that it started with,
@@ -114,8 +117,6 @@ Closed in releases 3.4, 2.5 and 1.5:
 
 Open:
 
-- No release run from a clean checkout was made for 1.5, 2.5 and 3.4. The
-  last one, run r30, was of 1.2, 2.2 and 3.1.
 - The view check of 1.5 passes all 48 checks. That of 2.5 fails two of 48
   and that of 3.4 four of 47: their models read the hold of `scan_in[20]`
   and `scan_in[2]` (2.5, SS, up to 3.21 ps) and of `scan_in[16]` (3.4, SS and
