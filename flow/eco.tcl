@@ -8,6 +8,9 @@ file mkdir $report_dir
 read_db $build_dir/6_route.odb
 set block [ord::get_db_block]
 source flow/load_timing.tcl
+foreach hook [lsort [glob -nocomplain tools/hooks/route_layers*.tcl]] {
+    source $hook
+}
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 
 set setup_before [worst_slack -max -corner slow]

@@ -66,6 +66,8 @@ $(BUILD)/settings/finish.tcl: FORCE
 # again on new content and never on dates alone, and a stage that gives the
 # same database again stops the chain there.
 stage_hooks = $(sort $(wildcard tools/hooks/$(1)_*.tcl))
+# The ECO stage routes under the routing stage's layer hook too.
+ROUTE_LAYER_HOOKS = $(sort $(wildcard tools/hooks/route_layers*.tcl))
 stage_key   = $(call write_key,sha256sum $(filter-out FORCE,$(1)) $(call stage_hooks,$(2)) \
                   && echo '$(PNR)' $(if $(PNR_VERSION),&& $(PNR_VERSION)))
 
@@ -94,13 +96,14 @@ $(LAYOUT_KEYS)/cts.key: $(BUILD)/settings/cts.tcl $(BUILD)/4_place.odb $(LAYOUT_
 	$(call stage_key,flow/cts.tcl flow/load_timing.tcl $^,cts)
 
 $(LAYOUT_KEYS)/global_route.key: $(BUILD)/settings/route.tcl $(BUILD)/5_cts.odb $(LAYOUT_SDC) FORCE
-	$(call stage_key,flow/route.tcl flow/load_timing.tcl $^,route)
+	$(call stage_key,flow/route.tcl flow/load_timing.tcl flow/port_wires.tcl $^,route)
 
 $(LAYOUT_KEYS)/route.key: $(BUILD)/settings/route.tcl $(BUILD)/6_1_global_route.odb $(LAYOUT_SDC) FORCE
-	$(call stage_key,flow/route.tcl flow/load_timing.tcl $^,route)
+	$(call stage_key,flow/route.tcl flow/load_timing.tcl flow/port_wires.tcl $^,route)
 
 $(LAYOUT_KEYS)/eco.key: $(BUILD)/settings/eco.tcl $(BUILD)/6_route.odb $(LAYOUT_SDC) FORCE
-	$(call stage_key,flow/eco.tcl flow/load_timing.tcl $(CONSTRAINTS)/pifo_shift.sdc $^,eco)
+	$(call stage_key,flow/eco.tcl flow/load_timing.tcl flow/port_wires.tcl $(ROUTE_LAYER_HOOKS) \
+	    $(CONSTRAINTS)/pifo_shift.sdc $^,eco)
 
 $(LAYOUT_KEYS)/finish.key: $(BUILD)/settings/finish.tcl $(BUILD)/7_eco.odb FORCE
 	$(call stage_key,flow/finish.tcl scripts/gds_dates.py $^,finish)

@@ -95,7 +95,8 @@ puts "global placement [expr {[clock seconds] - $stage_start}] s"
 # ------------------------------------------------------------------------------
 
 # Every signal port gets a buffer at its pin, unless a buffer already stands
-# alone on its net. The clock pins get their trees later.
+# alone on its net and the build's settings leave port_buffers_held clear.
+# The clock pins get their trees later.
 set clock_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[get_full_name [get_property $clock sources]]
@@ -153,7 +154,8 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {!$port_buffers_held && [llength $iterms] == 1
+        && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         continue
     }
     lassign [$bterm getFirstPinLocation] found x y
@@ -181,6 +183,15 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
+# Held port buffers stay where they were legalized: later repairs move cells
+# along late paths, which took some 30 um away from their pins.
+if {$port_buffers_held} {
+    foreach inst [$block getInsts] {
+        if {[string match port_buffer_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
 puts "repair and legalization [expr {[clock seconds] - $stage_start}] s"
 
 # Audit against the approved list

@@ -19,6 +19,9 @@ if {$route_step eq "global"} {
 }
 set block [ord::get_db_block]
 source flow/load_timing.tcl
+foreach hook [lsort [glob -nocomplain tools/hooks/route_layers*.tcl]] {
+    source $hook
+}
 
 if {$route_step eq "global"} {
 

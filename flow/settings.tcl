@@ -205,6 +205,10 @@ set place_density      0.66
 set place_util_max     0.70
 set place_setup_margin 0.0      ;# ps, repair target of placement
 set port_buffer        BUFx4_ASAP7_75t_R
+# With port_buffers_held set, every signal port gets a port buffer of its own,
+# even where another buffer already stands alone on its net, and the port
+# buffers are fixed where placement legalized them.
+set port_buffers_held  0
 set report_path_count  20
 
 # ------------------------------------------------------------------------------
@@ -235,6 +239,10 @@ set hold_buffer_max    25       ;# percent of the cells
 
 set route_signal_layers M2-M7
 set route_clock_layers  M4-M7
+# Layers of the port nets whose pins stand over a macro, whose first cells
+# stand on its far side (flow/port_wires.tcl). Empty leaves them to the
+# routers.
+set port_wire_layers    ""
 # Share of each layer's tracks held back from global routing. Usage stays at
 # 11 to 24% a layer, and the only hot spots (120% on under 3% of the die) are
 # the mouths of the bank channels, which no adjustment moved. M2 and M3 keep a
