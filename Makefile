@@ -20,14 +20,14 @@ SHELL        = /bin/bash
 
 # The 1 GHz grade, built in build/compact_1g, has constraints of its own in
 # constraints/1g, beside the 893 MHz files, and its sign-off in
-# build/signoff/pifo_34. The sign-offs of the derivative and of release 1.5
-# are in build/signoff/pifo_25 and pifo_15.
+# build/signoff/pifo_341. The sign-offs of the derivative and of release 1.5
+# are in build/signoff/pifo_251 and pifo_15.
 ifneq ($(filter build/compact_1g%,$(BUILD)),)
 CONSTRAINTS ?= constraints/1g
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_34
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_341
 endif
 ifeq ($(patsubst %/,%,$(BUILD)),build/compact)
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_25
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_251
 endif
 ifeq ($(patsubst %/,%,$(BUILD)),build/full)
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)_15
@@ -67,16 +67,16 @@ include tools/tools.mk
 include tests/checks.mk
 include flow/handoff.mk
 
-# The patched sources of releases 1.5, 2.5 and 3.4
+# The patched sources of releases 1.5, 2.5.1 and 3.4.1
 include fix/fix.mk
 
 # Release 1.5 in the outline of release 1.0
 include flow/full.mk
 
-# The compact derivative with spare cells, release 2.5
+# The compact derivative with spare cells, release 2.5.1
 include flow/compact.mk
 
-# The 1 GHz speed grade of the derivative, release 3.4
+# The 1 GHz speed grade of the derivative, release 3.4.1
 include flow/grade.mk
 
 # ------------------------------------------------------------------------------
@@ -165,8 +165,8 @@ ci:
 
 # The whole sign-off, then the project's own checks of the final netlist and
 # the hand-off views, which read the sign-off's parasitics, for release 1.0,
-# release 1.5, release 2.5 and release 3.4. All run even when one fails, and
-# make fails if any did.
+# release 1.5, release 2.5.1 and release 3.4.1. All run even when one fails,
+# and make fails if any did.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/synth.v

@@ -1,5 +1,5 @@
 # ==============================================================================
-# fix.mk    Patched sources of releases 1.5, 2.5 and 3.4
+# fix.mk    Patched sources of releases 1.5, 2.5.1 and 3.4.1
 # ==============================================================================
 
 # The RTL and bench of 1.0 and the patch of 1.1 are released as they stand, so

@@ -1,9 +1,9 @@
 # ==============================================================================
-# compact.mk    Compact derivative, release 2.5
+# compact.mk    Compact derivative, release 2.5.1
 # ==============================================================================
 
 COMPACT_BUILD    ?= build/compact
-COMPACT_SIGNOFF   = build/signoff/$(DESIGN)_25
+COMPACT_SIGNOFF   = build/signoff/$(DESIGN)_251
 COMPACT_MAKE      = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD)
 
 # The derivative lays out the patched RTL from synthesis, in an outline of its
@@ -54,9 +54,9 @@ endef
 compact-checks: compact
 	$(call derivative_checks,$(COMPACT_MAKE),$(COMPACT_BUILD),$(COMPACT_SIGNOFF))
 
-# Release 2.5
+# Release 2.5.1
 compact-signoff: compact
-	$(call derivative_signoff,signoff/$(DESIGN)_25.toml,compact-checks,$(COMPACT_MAKE))
+	$(call derivative_signoff,signoff/$(DESIGN)_251.toml,compact-checks,$(COMPACT_MAKE))
 
 # make compact-TARGET makes TARGET in the derivative's build.
 compact-%: fix-sources

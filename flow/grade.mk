@@ -1,5 +1,5 @@
 # ==============================================================================
-# grade.mk    1 GHz speed grade of the compact derivative, release 3.4
+# grade.mk    1 GHz speed grade of the compact derivative, release 3.4.1
 # ==============================================================================
 
 # The grade lays out the RTL of the derivative from synthesis at a 1.000 ns
@@ -9,7 +9,7 @@
 # flow/compact.mk).
 
 GRADE_BUILD    ?= build/compact_1g
-GRADE_SIGNOFF   = build/signoff/$(DESIGN)_34
+GRADE_SIGNOFF   = build/signoff/$(DESIGN)_341
 GRADE_MAKE      = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD)
 
 ifeq ($(filter build/compact%,$(BUILD)),)
@@ -27,9 +27,9 @@ grade: fix-sources
 grade-checks: grade
 	$(call derivative_checks,$(GRADE_MAKE),$(GRADE_BUILD),$(GRADE_SIGNOFF))
 
-# Release 3.4
+# Release 3.4.1
 grade-signoff: grade
-	$(call derivative_signoff,signoff/$(DESIGN)_34.toml,grade-checks,$(GRADE_MAKE))
+	$(call derivative_signoff,signoff/$(DESIGN)_341.toml,grade-checks,$(GRADE_MAKE))
 
 # make grade-TARGET makes TARGET in the grade's build.
 grade-%: fix-sources

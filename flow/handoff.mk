@@ -27,10 +27,10 @@ RELEASE_HANDOFF ?= $(if $(OWN_OUTLINE),,$(RELEASE_BUILD)/handoff)
 FROZEN_START    ?= $(if $(OWN_OUTLINE),,$(RELEASE_BUILD)/final.def)
 EDGE_ORDER      ?= $(if $(IS_COMPACT),$(RELEASE_BUILD)/handoff/$(DESIGN).pins)
 # The release whose columns of the boundary note's window table describe this
-# build: 1.0 for build/pifo, 1.5 for build/full, 3.4 for the 1 GHz grade and
-# 2.5 for any other compact build.
-RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_GRADE),3.4,$(if $(IS_COMPACT),2.5,$(if $(IS_FULL),1.5))))
-# Release 2.5 replaces 2.0 to 2.4 in their footprint. Its LEF and pin order
+# build: 1.0 for build/pifo, 1.5 for build/full, 3.4.1 for the 1 GHz grade
+# and 2.5.1 for any other compact build.
+RELEASE_NAME    ?= $(if $(IS_RELEASE),1.0,$(if $(IS_GRADE),3.4.1,$(if $(IS_COMPACT),2.5.1,$(if $(IS_FULL),1.5))))
+# Release 2.5.1 replaces 2.0 to 2.5 in their footprint. Its LEF and pin order
 # must be those of 2.0 byte for byte, and its windows no tighter than the 2.0
 # columns of the note, except where its own section of the notes lists them.
 # The 1 GHz grade keeps the LEF and pin order of 2.0 too, but its windows are
@@ -146,7 +146,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(CONSTRAINTS)/$(DESIGN)_%.sdc
 # The boundary note is the section of the integration notes that says what the
 # top must supply at the ports, without its ruled lines. The note of a compact
 # build or of release 1.5 also carries the subsection that gives the windows of
-# its release (section 12.1 for 1.5, 14.1 for 2.5, 15.1 for 3.4), without its
+# its release (section 12.1 for 1.5, 14.1 for 2.5.1, 15.1 for 3.4.1), without its
 # trailing blank lines.
 INTEGRATION_NOTES ?= doc/integration.rst
 WINDOW_SECTION    ?= $(if $(or $(IS_COMPACT),$(IS_FULL)),Port windows of release $(RELEASE_NAME))

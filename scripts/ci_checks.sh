@@ -34,7 +34,7 @@ finished() {
     return $status
 }
 
-# The patched sources of releases 1.5, 2.5 and 3.4
+# The patched sources of releases 1.5, 2.5.1 and 3.4.1
 step fix-sources make fix-sources
 
 # The block, release 1.5, the derivative and its 1 GHz grade go through
@@ -63,12 +63,12 @@ step equivalence make equivalence BUILD=$BUILD NETLIST=$BUILD/placed.v
 step full-placement finished build/ci/full_place.log $place_full
 step compact-placement finished build/ci/compact_place.log $place_compact
 step grade-placement finished build/ci/grade_place.log $place_grade
-signoff run signoff/pifo_25.toml --only lock,design,bench,coverage,mutants -j 4 \
+signoff run signoff/pifo_251.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out $SIGNOFF_OUT/ci_fix_function > build/ci/fix_function.log 2>&1 &
 function_fix=$!
 
-# Release 1.5 in the outline of 1.0, release 2.5, the derivative with spares,
-# and release 3.4, its 1 GHz grade
+# Release 1.5 in the outline of 1.0, release 2.5.1, the derivative with
+# spares, and release 3.4.1, its 1 GHz grade
 step full-floorplan make full-layout-check
 step full-equivalence make full-equivalence NETLIST=build/full/placed.v
 step compact-floorplan make compact-layout-check
@@ -86,10 +86,10 @@ early_block=$!
 signoff run signoff/pifo_15.toml --early build/full/placed.def --out $SIGNOFF_OUT/ci_full_early \
     > build/ci/full_early.log 2>&1 &
 early_full=$!
-signoff run signoff/pifo_25.toml --early build/compact/placed.def --out $SIGNOFF_OUT/ci_compact_early \
+signoff run signoff/pifo_251.toml --early build/compact/placed.def --out $SIGNOFF_OUT/ci_compact_early \
     > build/ci/compact_early.log 2>&1 &
 early_compact=$!
-signoff run signoff/pifo_34.toml --early build/compact_1g/placed.def --out $SIGNOFF_OUT/ci_grade_early \
+signoff run signoff/pifo_341.toml --early build/compact_1g/placed.def --out $SIGNOFF_OUT/ci_grade_early \
     > build/ci/grade_early.log 2>&1 &
 early_grade=$!
 step early finished build/ci/early.log $early_block

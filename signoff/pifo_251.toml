@@ -1,5 +1,5 @@
 # ==============================================================================
-# pifo_25.toml    Sign-off configuration of release 2.5
+# pifo_251.toml    Sign-off configuration of release 2.5.1
 # ==============================================================================
 
 include = "signoff/pifo_compact.limits.toml"
@@ -80,7 +80,7 @@ reason = "test_mode bypasses both reset synchronizers, so the pins drive the res
 
 
 # ------------------------------------------------------------------------------
-# Cases that the RTL of releases 1.5, 2.5 and 3.4 mends
+# Cases that the RTL of releases 1.5, 2.5.1 and 3.4.1 mends
 # ------------------------------------------------------------------------------
 
 # Two hot lists below the refill engine, in cycles per transfer

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pifo_34.toml    Sign-off configuration of release 3.4, the 1 GHz grade
+# pifo_341.toml    Sign-off configuration of release 3.4.1, the 1 GHz grade
 # ==============================================================================
 
 include = "signoff/pifo_1g.limits.toml"
@@ -80,7 +80,7 @@ reason = "test_mode bypasses both reset synchronizers, so the pins drive the res
 
 
 # ------------------------------------------------------------------------------
-# Cases that the RTL of releases 1.5, 2.5 and 3.4 mends
+# Cases that the RTL of releases 1.5, 2.5.1 and 3.4.1 mends
 # ------------------------------------------------------------------------------
 
 # Two hot lists below the refill engine, in cycles per transfer
