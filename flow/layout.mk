@@ -84,7 +84,7 @@ $(LAYOUT_KEYS)/scan.key: $(BUILD)/settings/scan.tcl $(BUILD)/2_pdn.odb FORCE
 	$(call stage_key,flow/scan_swap.tcl $^,scan)
 
 $(LAYOUT_KEYS)/place.key: $(BUILD)/settings/place.tcl $(BUILD)/3_scan.odb $(LAYOUT_SDC) FORCE
-	$(call stage_key,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $^,place)
+	$(call stage_key,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/port_wires.tcl $^,place)
 
 $(LAYOUT_KEYS)/picture.key: $(BUILD)/placed.def FORCE
 	$(call stage_key,flow/picture.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $^,picture)

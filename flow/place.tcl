@@ -95,8 +95,10 @@ puts "global placement [expr {[clock seconds] - $stage_start}] s"
 # ------------------------------------------------------------------------------
 
 # Every signal port gets a buffer at its pin, unless a buffer already stands
-# alone on its net and the build's settings leave port_buffers_held clear.
-# The clock pins get their trees later.
+# alone on its net. With port_buffers_held set, a port whose pin stands over a
+# macro (flow/port_wires.tcl) has its port buffer held where placement
+# legalizes it (below), and a buffer that stands alone on its net moves to the
+# pin and takes the port buffer's master. The clock pins get their trees later.
 set clock_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[get_full_name [get_property $clock sources]]
@@ -146,30 +148,60 @@ proc clear_of_macros {x y} {
     return [list $x $y]
 }
 
+set over_macros {}
+if {$port_buffers_held} {
+    source flow/port_wires.tcl
+    set over_macros [port_nets_over_macros]
+}
 set buffered {}
+set held     {}
+set adopted  {}
 foreach bterm [$block getBTerms] {
     set net  [$bterm getNet]
     set name [$bterm getName]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} {
         continue
     }
-    set iterms [$net getITerms]
-    if {!$port_buffers_held && [llength $iterms] == 1
-        && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-        continue
-    }
+    set hold_it [expr {[$net getName] in $over_macros}]
     lassign [$bterm getFirstPinLocation] found x y
     lassign [clear_of_macros $x $y] x y
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        # A held port keeps the buffer that stands alone on its net as its
+        # port buffer, moved to the pin and given the port buffer's master.
+        if {$hold_it} {
+            set inst [[lindex $iterms 0] getInst]
+            $inst swapMaster [[ord::get_db] findMaster $port_buffer]
+            $inst setLocation $x $y
+            $inst setDoNotTouch 1
+            lappend held $inst
+            lappend adopted $name
+        }
+        continue
+    }
     set label [regsub -all {[^A-Za-z0-9]+} $name _]
     insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $port_buffer \
         -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]] \
         -buffer_name port_buffer_$label -net_name ${label}_buffered
     lappend buffered $name
+    if {$hold_it} {
+        set found {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match port_buffer_${label}* [[$iterm getInst] getName]]} {
+                lappend found [$iterm getInst]
+            }
+        }
+        if {[llength $found] != 1} {
+            error "port $name: [llength $found] port buffers on its net"
+        }
+        lappend held {*}$found
+    }
 }
 # Repair takes out buffers that it finds useless, such as those on the reset
 # pins, whose paths carry only a maximum delay.
 set_dont_touch [get_cells port_buffer_*]
-puts "[llength $buffered] ports buffered"
+puts "[llength $buffered] ports buffered; [llength $held] port buffers over a macro held,\
+    [llength $adopted] of them the buffer that stood alone on the net"
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
@@ -183,14 +215,10 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
-# Held port buffers stay where they were legalized: later repairs move cells
-# along late paths, which took some 30 um away from their pins.
-if {$port_buffers_held} {
-    foreach inst [$block getInsts] {
-        if {[string match port_buffer_* [$inst getName]]} {
-            $inst setPlacementStatus FIRM
-        }
-    }
+# The steps after placement move cells along late paths, which would take held
+# port buffers off their pins, so these are fixed.
+foreach inst $held {
+    $inst setPlacementStatus FIRM
 }
 puts "repair and legalization [expr {[clock seconds] - $stage_start}] s"
 

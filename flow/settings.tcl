@@ -205,9 +205,9 @@ set place_density      0.66
 set place_util_max     0.70
 set place_setup_margin 0.0      ;# ps, repair target of placement
 set port_buffer        BUFx4_ASAP7_75t_R
-# With port_buffers_held set, every signal port gets a port buffer of its own,
-# even where another buffer already stands alone on its net, and the port
-# buffers are fixed where placement legalized them.
+# With port_buffers_held set, each signal port whose pin stands over a macro
+# (flow/port_wires.tcl) has a port buffer of its own at the pin, fixed where
+# placement legalizes it.
 set port_buffers_held  0
 set report_path_count  20
 

@@ -73,14 +73,11 @@ set place_setup_margin 35.0
 # The south pins stand over bank 4, so the first cell of each port there
 # stands on the far side of the bank. A timing model takes the wire from the
 # pin to that cell into its arcs as driven from an ideal source, while the top
-# drives the block through it: on scan_in[16] of 3.4 at SS the model reached
-# the port buffer 2.6 ps later and with 64.5 ps of slew instead of 55.4 ps,
-# and read 3.6 ps more hold slack than the block (run r36). Some ports had no
-# port buffer, because a buffer of timed placement stood alone on the net,
-# and the steps after placement moved others up to 40 um off their pins, so
-# their wires ran up to 100 um. With the nets on M6 and M7 alone, the model
-# still read 3.8 ps more at scan_in[5] (run r36). Every port therefore gets a
-# port buffer of its own, fixed where placement legalized it.
+# drives the block through it, so the model reads the port's slack off by more
+# the longer and more resistive that wire is (integration notes, section 3.3).
+# Each port over the bank therefore has a port buffer of its own, at the far
+# edge of the bank and fixed there: a buffer that stands alone on its net
+# becomes the port buffer.
 set port_buffers_held  1
 
 # ------------------------------------------------------------------------------
@@ -88,10 +85,7 @@ set port_buffers_held  1
 # ------------------------------------------------------------------------------
 
 # The port nets over bank 4 run on M6 and M7, whose wires have 12 and 13 ohm/um
-# in the kit's values against 19 on M5, which shrinks the wire terms that the
-# models take from an ideal source (section Placement and timing). With both
-# measures the worst model of 3.4.1 reads 2.15 ps more slack than the block,
-# against the bound of 3.0 ps (run r36).
+# in the kit's values against 19 on M5 (section Placement and timing).
 set port_wire_layers   M6-M7
 
 # ------------------------------------------------------------------------------
