@@ -22,13 +22,13 @@ be rebuilt. They were built and checked in run r19, the release run of 1.1.1,
 whose figures the release notes keep. Release 2.0 holds the RTL of 1.1.1, laid out anew in a smaller outline
 of 178.848 x 111.78 um, and section 13 lists what changes for the chip.
 
-The releases offered now are 1.5, 2.5 and 3.4, which carry the patched RTL of
-the release notes, section 14, laid out in run r34. Release 1.5 keeps the
-outline, pins and views of 1.0 (section 12), release 2.5 the footprint of 2.0
-(section 14) and release 3.4 the same footprint at 1 GHz (section 15). Where
-this document gives a figure of 1.0, 1.1.1, 2.0, 2.1, 3.0, 1.2, 2.2, 3.1, 1.3,
-2.3, 3.2, 1.4, 2.4 or 3.3 alone, it describes that release, which is no
-longer offered.
+The releases offered now are 1.5, 2.5.1 and 3.4.1, which carry the patched
+RTL of the release notes, section 14. Release 1.5, laid out in run r34,
+keeps the outline, pins and views of 1.0 (section 12). Releases 2.5.1 and
+3.4.1, laid out in run r36, hold the footprint of 2.0 (section 14) and the
+same footprint at 1 GHz (section 15). Where this document gives a figure of
+1.0, 1.1.1, 2.0, 2.1, 3.0, 1.2, 2.2, 3.1, 1.3, 2.3, 3.2, 1.4, 2.4, 3.3, 2.5
+or 3.4 alone, it describes that release, which is no longer offered.
 
 
 ------------------------------------------------------------------------------
@@ -257,22 +257,22 @@ are derived as follows.
   of the 1,119.8 ps period. Release 2.0 writes its models without the term
   (section 13).
 
-An input with a long net to its first cell broke the bound of 3 ps in the
-compact layouts of 2.3 and 3.2 (run r31), and breaks it in 3.3 at three scan
-inputs, by up to 0.9 ps (run r33). The models of 2.5 break it at
-``scan_in[20]`` and ``scan_in[2]`` by up to 0.21 ps and those of 3.4 at
-``scan_in[16]`` by up to 0.74 ps, whose paths were not traced (sections 14.2
-and 15.1, run r34). The models of 1.5 pass at every input. The hold path of ``scan_in[17]`` of 3.2 at SS was
-reported in both views (run r31). The model gives the top's
-driver 7.5 ps less delay into the same 13.9 fF than the flat block gives it
-into the wired net (22.0 against 29.5 ps), and its hold arc asks for 12.8 ps
-less than the flat block's requirement counted from the pin, so the model
-reads 5.4 ps more hold slack. Along the net the slew rises from 55 to 71 ps
-before the first cell, a ``BUFx2``. On ``scan_in[3]``, whose first cell is a
-``BUFx4`` near the pin, the two terms are 3.4 and 4.2 ps and the check
-passes. The failing ports read about as much less setup slack as they read
-more hold slack. Why the hold arcs come out low behind such a net was not
-traced, and no change of the models or the layout was tried.
+A port whose pin stands over a macro has its first cell on the far side of
+the macro. The model takes the wire between them into its arcs as driven from
+an ideal source at the pin, while the flat block is driven through it by the
+top's driver, so the two read the wire's delay and slew differently, by more
+the longer and more resistive the wire is. On ``scan_in[16]`` of release
+3.4, whose port buffer stood 48 um from its pin on M5, the model at SS
+reached the buffer 2.6 ps later and with 64.5 ps of slew instead of 55.4 ps,
+so its data reached the scan flop 5.7 ps later than in the flat block. The
+clock, whose pin also stands over bank 4, reached the flop 2.1 ps later, and
+the model read 3.6 ps more hold slack (run r36). In releases 2.5.1 and 3.4.1
+the port buffer of each port over bank 4 stands at the far edge of the bank,
+fixed there, and the nets from the pins run on M6 and M7, whose wires have
+12 and 13 ohm/um against 19 on M5 (``flow/settings_compact.tcl``). Their
+models read at most 2.28 ps (2.5.1) and 2.44 ps (3.4.1) more slack than the
+flat block (sections 14.2 and 15.1, run r36). The models of 1.5 are within
+the bounds at every port (section 12.1, run r34).
 
 The results of run r10 are listed below, with the worst pessimistic and the
 worst optimistic port check at each corner. ``rst_n`` and ``trst_n`` are not
@@ -420,8 +420,8 @@ Full scan uses 24 chains, each at most 300 flops, shifted at 100 MHz with
 ``test_mode`` and ``scan_en`` high. In release 1.0, chains 0 to 22 are on
 ``clk`` and hold 293 or 294 flops each, and chain 23 is on ``tclk`` and holds 18
 (run r10). From releases 1.2, 2.2 and 3.1 on, chain 23 holds ``clk`` flops
-ahead of its 18 ``tclk`` flops, and in 1.5, 2.5 and 3.4 the chains hold 296
-to 298 flops (run r34). Both
+ahead of its 18 ``tclk`` flops, and in 1.5, 2.5.1 and 3.4.1 the chains hold 296
+to 298 flops (runs r34 and r36). Both
 clocks then pulse at each shift edge, together or ``tclk`` first, and
 ``scan_in[23]`` is sampled on ``clk``. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``, and ``pifo_scan_chains.txt`` gives
@@ -873,264 +873,268 @@ sign-off with the block fed over its own M9 pins, as in section 7.
 
 
 ------------------------------------------------------------------------------
-14. Release 2.5
+14. Release 2.5.1
 ------------------------------------------------------------------------------
 
-Release 2.5 is the compact derivative with the patched RTL of the release
+Release 2.5.1 is the compact derivative with the patched RTL of the release
 notes, section 14, laid out anew in the footprint of 2.0 and 2.1 with the
-spares of 2.1. Its outline, pins, pin order and LEF abstract are those of 2.0,
-and a chip places it in that footprint. The layout is new, so 2.5 has timing
-models and port windows of its own. ``make compact`` builds release 2.5 into
-``build/compact``, and ``make compact-signoff`` builds and checks its views
-after its sign-off. Releases 2.0 and 2.1 are built from their release commits
-6788d62 and f49bb57.
+spares of 2.1. The port buffers of the ports over bank 4 stand at the far
+edge of the bank, fixed there, and the nets from their pins run on M6 and M7
+(section 3.3). Its outline, pins, pin order and LEF abstract are those of
+2.0, and a chip places it in that footprint. The layout is new, so 2.5.1 has
+timing models and port windows of its own. ``make compact`` builds release
+2.5.1 into ``build/compact``, and ``make compact-signoff`` builds and checks
+its views after its sign-off. Releases 2.0, 2.1 and 2.5 are built from their
+release commits 6788d62, f49bb57 and 235318b.
 
-The view check of 2.5 runs the checks of section 1 and the edge order check
+The view check of 2.5.1 runs the checks of section 1 and the edge order check
 of section 13, and holds the views to release 2.0 as follows.
 
 * The sha256 of ``pifo.lef`` and of ``pifo.pins`` must equal those of 2.0,
   which ``flow/views_2.0.txt`` holds from the release run r21. Note that the
   first line of the LEF gives the version of the tool that wrote it, so a new
   version of that tool fails this check even where the abstract is unchanged.
-* Each window of 2.5, computed from the flat block, must be no tighter than
+* Each window of 2.5.1, computed from the flat block, must be no tighter than
   the 2.0 column of section 3.2. An input's latest arrival at SS must be no
   earlier and its hold time at FF no larger, and an output's latest valid
   time at SS no later and its earliest change at FF no earlier. Both figures
   are compared to 0.1 ps, as the notes print them. The check prints every
-  row with the 2.0 and 2.5 figures, their difference and whether it is
+  row with the 2.0 and 2.5.1 figures, their difference and whether it is
   tighter.
 
-14.1 Port windows of release 2.5
-================================
+14.1 Port windows of release 2.5.1
+==================================
 
-The windows of release 2.5 are listed below. They are counted as in section
-3.2, and a top that places 2.5 takes them instead of the 2.0 columns. The
-figures come from the view check of the working build of run r34.
+The windows of release 2.5.1 are listed below. They are counted as in
+section 3.2, and a top that places 2.5.1 takes them instead of the 2.0
+columns. The figures come from the view check of the working build of run
+r36.
 
 =============================  =====  =================  =================
-Ports                          Clock  2.5 latest, SS     2.5 hold or
+Ports                          Clock  2.5.1 latest, SS   2.5.1 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    803.3 ps arrival   89.0 ps hold
-``gnt_*`` inputs               clk    1,082.3 ps         84.0 ps hold
+``enq_*`` inputs               clk    796.2 ps arrival   85.9 ps hold
+``gnt_*`` inputs               clk    1,082.8 ps         77.2 ps hold
                                       arrival
-``time_gray``                  tclk   3,100.5 ps         24.7 ps hold
+``time_gray``                  tclk   3,113.9 ps         26.9 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    989.8 ps arrival   87.8 ps hold
-``scan_in[23]``                clk    1,113.0 ps         80.2 ps hold
+``scan_in[0]`` to ``[22]``     clk    976.4 ps arrival   88.1 ps hold
+``scan_in[23]``                clk    1,106.5 ps         75.5 ps hold
                                       arrival
-``enq_ready``                  clk    493.2 ps valid     222.1 ps change
-``adv_*``                      clk    480.2 ps valid     176.0 ps change
-``desc_*``                     clk    670.2 ps valid     204.1 ps change
-``scan_out[0]`` to ``[22]``    clk    617.2 ps valid     200.0 ps change
-``scan_out[23]``               tclk   291.2 ps valid     125.6 ps change
+``enq_ready``                  clk    546.2 ps valid     238.2 ps change
+``adv_*``                      clk    475.3 ps valid     176.0 ps change
+``desc_*``                     clk    644.9 ps valid     206.7 ps change
+``scan_out[0]`` to ``[22]``    clk    637.5 ps valid     198.0 ps change
+``scan_out[23]``               tclk   304.2 ps valid     129.0 ps change
 =============================  =====  =================  =================
 
 The view check holds each window to the 2.0 column of section 3.2. Sixteen
-windows of 2.5 are tighter than those of 2.0, and they are listed below. Each
-port still meets the budget of the specification, which the sign-off of 2.5
-checks, so a top that holds the budgets holds these windows. ``scan_in[23]``
-feeds a ``clk`` flop at the head of chain 23 (section 6), so its window
-counts from ``clk``. The ``adv_*`` and ``desc_*`` outputs are valid 93.6 ps
-and 104.2 ps later than in 2.0, inside the budget of section 3.2. The routed
-harness of section 8.1 and the hold check of section 8.2 were run on the 2.5
-views at a pitch of 13.152 um between two blocks (run r34).
+windows of 2.5.1 are tighter than those of 2.0, and they are listed below.
+Each port still meets the budget of the specification, which the sign-off of
+2.5.1 checks, so a top that holds the budgets holds these windows.
+``scan_in[23]`` feeds a ``clk`` flop at the head of chain 23 (section 6), so
+its window counts from ``clk``. The ``adv_*`` and ``desc_*`` outputs are
+valid 88.7 ps and 78.9 ps later than in 2.0, inside the budget of section
+3.2. The routed harness of section 8.1 and the hold check of section 8.2 were
+run on the 2.5.1 views at a pitch of 13.152 um between two blocks (run
+r36).
 
 =============================  ==================  ==========  ======================================
 Ports                          Window              Tighter by  Reason
 =============================  ==================  ==========  ======================================
-``enq_*`` inputs               latest, SS          12.6 ps     Inside the budget of section 3.2;
+``enq_*`` inputs               latest, SS          19.7 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``enq_*`` inputs               hold or change, FF  15.6 ps     Inside the budget of section 3.2;
+                                                               r36)
+``enq_*`` inputs               hold or change, FF  12.5 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``gnt_*`` inputs               latest, SS          11.2 ps     Inside the budget of section 3.2;
+                                                               r36)
+``gnt_*`` inputs               latest, SS          10.7 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``gnt_*`` inputs               hold or change, FF  8.5 ps      Inside the budget of section 3.2;
+                                                               r36)
+``gnt_*`` inputs               hold or change, FF  1.7 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``time_gray``                  latest, SS          19.0 ps     Inside the budget of section 3.2;
+                                                               r36)
+``time_gray``                  latest, SS          5.6 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``time_gray``                  hold or change, FF  2.0 ps      Inside the budget of section 3.2;
+                                                               r36)
+``time_gray``                  hold or change, FF  4.2 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``scan_in[0]`` to ``[22]``     latest, SS          5.0 ps      Inside the budget of section 3.2;
+                                                               r36)
+``scan_in[0]`` to ``[22]``     latest, SS          18.4 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``scan_in[0]`` to ``[22]``     hold or change, FF  4.3 ps      Inside the budget of section 3.2;
+                                                               r36)
+``scan_in[0]`` to ``[22]``     hold or change, FF  4.6 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``scan_in[23]``                latest, SS          1977.4 ps   Timed on ``clk`` from 2.2 (section 6);
+                                                               r36)
+``scan_in[23]``                latest, SS          1983.9 ps   Timed on ``clk`` from 2.2 (section 6);
                                                                inside the budget of section 3.2
-``scan_in[23]``                hold or change, FF  76.7 ps     Timed on ``clk`` from 2.2 (section 6);
+``scan_in[23]``                hold or change, FF  72.0 ps     Timed on ``clk`` from 2.2 (section 6);
                                                                inside the budget of section 3.2
-``enq_ready``                  hold or change, FF  2.8 ps      Inside the budget of section 3.2;
+``enq_ready``                  latest, SS          32.2 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``adv_*``                      latest, SS          93.6 ps     Inside the budget of section 3.2;
+                                                               r36)
+``adv_*``                      latest, SS          88.7 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``desc_*``                     latest, SS          104.2 ps    Inside the budget of section 3.2;
+                                                               r36)
+``desc_*``                     latest, SS          78.9 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``scan_out[0]`` to ``[22]``    latest, SS          13.3 ps     Inside the budget of section 3.2;
+                                                               r36)
+``scan_out[0]`` to ``[22]``    latest, SS          33.6 ps     Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``scan_out[0]`` to ``[22]``    hold or change, FF  1.7 ps      Inside the budget of section 3.2;
+                                                               r36)
+``scan_out[0]`` to ``[22]``    hold or change, FF  3.7 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
-``scan_out[23]``               hold or change, FF  13.1 ps     Inside the budget of section 3.2;
+                                                               r36)
+``scan_out[23]``               hold or change, FF  9.7 ps      Inside the budget of section 3.2;
                                                                harness and FF hold check pass (run
-                                                               r34)
+                                                               r36)
 =============================  ==================  ==========  ======================================
 
-A window of 2.5 that is tighter than that of 2.0 fails the view check unless
+A window of 2.5.1 that is tighter than that of 2.0 fails the view check unless
 this subsection lists it in the table above. Ports is the row's name as in
 the window table, Window is ``latest, SS`` or ``hold or change, FF``, Tighter
 by is the amount that the check prints and Reason says why the window can
 stand. A window is listed only after the routed harness of section 8.1 and
-the hold check of section 8.2 have passed on the 2.5 views. A listed window
+the hold check of section 8.2 have passed on the 2.5.1 views. A listed window
 that is not tighter by exactly that amount also fails.
 
 14.2 What changes for the chip
 ==============================
 
-Release 2.5 takes the footprint, pins, pin order and LEF abstract of 2.0, so
-a top that places 2.0 or 2.1 places 2.5 in the same places. A top takes the
-timing models, port windows (section 14.1), netlists, SPEF and GDS of 2.5
-with it, and its tree and hold repair are built again from the new models.
-Its test program takes the 2.5 chain order (``pifo_scan_chains.txt``) and the
-chain 23 of section 6. The other figures that change are listed below
-against release 2.1. The insertion delays are those of the models, with an
-ideal clock edge at the pin.
+Release 2.5.1 takes the footprint, pins, pin order and LEF abstract of 2.0,
+so a top that places 2.0, 2.1 or 2.5 places 2.5.1 in the same places. A top
+takes the timing models, port windows (section 14.1), netlists, SPEF and GDS
+of 2.5.1 with it, and its tree and hold repair are built again from the new
+models. Its test program takes the 2.5.1 chain order
+(``pifo_scan_chains.txt``) and the chain 23 of section 6. The other figures
+that change are listed below against release 2.1. The insertion delays are
+those of the models, with an ideal clock edge at the pin.
 
-==============================================  ==================  ===================
-Figure                                          Release 2.5 (r34)   Release 2.1 (r24)
-==============================================  ==================  ===================
-insertion delay of ``clk``, SS                  149.5-185.6 ps      147.1-183.9 ps
-insertion delay of ``clk``, TT                  114.0-142.1 ps      112.1-140.1 ps
-insertion delay of ``clk``, FF                  94.2-117.2 ps       92.5-115.4 ps
-insertion delay of ``tclk``, SS                 47.6-51.3 ps        22.8-25.1 ps
-insertion delay of ``tclk``, TT                 37.3-40.1 ps        18.5-20.5 ps
-insertion delay of ``tclk``, FF                 31.4-33.8 ps        16.1-17.9 ps
-scan flops on ``clk``                           7,122, 35 spares    6,868, 35 spares
-longest scan chain                              298 flops           299 flops
-leakage of the TT model                         1.361 mW            1.321 mW
-power at TT with the hot-spot workload          67.9 mW (estimate)  67.8 mW (estimate)
-static drop of the block, VDD / VSS             1.36% / 0.71%       1.35% / 0.71%
-==============================================  ==================  ===================
+==============================================  ====================  ===================
+Figure                                          Release 2.5.1 (r36)   Release 2.1 (r24)
+==============================================  ====================  ===================
+insertion delay of ``clk``, SS                  150.6-189.7 ps        147.1-183.9 ps
+insertion delay of ``clk``, TT                  114.0-144.2 ps        112.1-140.1 ps
+insertion delay of ``clk``, FF                  91.8-118.5 ps         92.5-115.4 ps
+insertion delay of ``tclk``, SS                 47.6-51.3 ps          22.8-25.1 ps
+insertion delay of ``tclk``, TT                 37.3-40.1 ps          18.5-20.5 ps
+insertion delay of ``tclk``, FF                 31.4-33.8 ps          16.1-17.9 ps
+scan flops on ``clk``                           7,122, 35 spares      6,868, 35 spares
+longest scan chain                              298 flops             299 flops
+leakage of the TT model                         1.368 mW              1.321 mW
+power at TT with the hot-spot workload          67.7 mW (estimate)    67.8 mW (estimate)
+static drop of the block, VDD / VSS             1.36% / 0.71%         1.35% / 0.71%
+==============================================  ====================  ===================
 
 At a pitch of 13.152 um between two blocks, the hold check of section 8.2
-read +15.4 ps of hold at FF after 39 top buffers and +460.2 ps of setup at SS
-(run r34). The routed harness of section 8.1 at the same pitch connected the
+read +15.8 ps of hold at FF after 63 top buffers and +437.7 ps of setup at SS
+(run r36). The routed harness of section 8.1 at the same pitch connected the
 pair through the gap with no router marker and no pin shapes closer than their
-spacing, and read +518.7 ps of setup and +50.9 ps of hold at SS with ideal
+spacing, and read +496.4 ps of setup and +51.8 ps of hold at SS with ideal
 clocks. With the tree builder's default tree, not repaired, it misses hold by
-121.0 ps on its global routes, so a top repairs its tree as in section 8.2.
+87.0 ps on its global routes, so a top repairs its tree as in section 8.2.
 
-The view check of 2.5 fails two of its 48 checks: the functional and shift
-models at SS read the hold of ``scan_in[20]`` and ``scan_in[2]`` 3.21 ps and
-3.20 ps more optimistic than the flat block, against the bound of 3.0 ps of
-section 3.3 (run r34). Their paths were not traced. Section 3.3 describes the
-same error at inputs with long nets in 2.3, 3.2 and 3.3. At TT and FF every
-input passes. A top that takes the hold of those ports from the models
-should keep 1 ps more margin there.
+The view check of 2.5.1 passes all 48 checks. Its models read at most
+2.28 ps more slack than the flat block (``desc_data[12]`` hold at FF) and at
+most 3.15 ps less (``desc_handle[11]`` setup at SS), within the bounds of
+section 3.3 (run r36).
 
 
 ------------------------------------------------------------------------------
-15. Release 3.4
+15. Release 3.4.1
 ------------------------------------------------------------------------------
 
-Release 3.4 is the 1 GHz speed grade of the compact derivative: the patched
-RTL of release 2.5 in the same footprint, laid out anew from synthesis at a
-``clk`` period of 1.000 ns. A chip places it in the footprint of 2.0, 2.1 and
-2.5, with the same pins, pin order and LEF abstract, and takes the grade whose
-clock its traffic manager runs. ``make grade`` builds release 3.4 into
-``build/compact_1g``, and ``make grade-signoff`` builds and checks its views
-after its sign-off. Release 3.0 is built from its release commit a71ccb0.
+Release 3.4.1 is the 1 GHz speed grade of the compact derivative: the
+patched RTL of release 2.5.1 in the same footprint, laid out anew from
+synthesis at a ``clk`` period of 1.000 ns, with the port buffers and port
+wires over bank 4 of section 14. A chip places it in the footprint of 2.0,
+2.1 and 2.5.1, with the same pins, pin order and LEF abstract, and takes the
+grade whose clock its traffic manager runs. ``make grade`` builds release
+3.4.1 into ``build/compact_1g``, and ``make grade-signoff`` builds and checks
+its views after its sign-off. Releases 3.0 and 3.4 are built from their
+release commits a71ccb0 and 235318b.
 
-The view check of 3.4 runs the checks of section 1 and the edge order check
-of section 13, and holds the sha256 of ``pifo.lef`` and ``pifo.pins`` to those
-of 2.0 (``flow/views_2.0.txt``), as for 2.5. Its windows are those of its own
-period, so they are held to the 3.4 columns of section 15.1 alone and not
-compared with those of 2.0.
+The view check of 3.4.1 runs the checks of section 1 and the edge order
+check of section 13, and holds the sha256 of ``pifo.lef`` and ``pifo.pins`` to
+those of 2.0 (``flow/views_2.0.txt``), as for 2.5.1. Its windows are those of
+its own period, so they are held to the 3.4.1 columns of section 15.1 alone
+and not compared with those of 2.0.
 
-15.1 Port windows of release 3.4
-================================
+15.1 Port windows of release 3.4.1
+==================================
 
-The windows of release 3.4 are listed below. They are counted as in section
+The windows of release 3.4.1 are listed below. They are counted as in section
 3.2 with the port budgets of 1 GHz: 650 ps outside for the grant and
 advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``, the time
 base and the scan inputs, and 400 ps for the descriptor and scan outputs.
 The ``time_gray`` budget follows the core period, so it is 450 ps against
 504 ps at 893 MHz, although ``tclk`` stays at 3.2 ns. ``scan_in[23]`` is
 timed on ``clk`` (section 6). The figures come from the view check of the
-working build of run r34.
+working build of run r36.
 
 =============================  =====  =================  =================
-Ports                          Clock  3.4 latest, SS     3.4 hold or
+Ports                          Clock  3.4.1 latest, SS   3.4.1 hold or
                                                          change, FF
 =============================  =====  =================  =================
-``enq_*`` inputs               clk    708.1 ps arrival   80.6 ps hold
-``gnt_*`` inputs               clk    957.8 ps arrival   79.8 ps hold
-``time_gray``                  tclk   3,104.6 ps         27.5 ps hold
+``enq_*`` inputs               clk    753.2 ps arrival   80.8 ps hold
+``gnt_*`` inputs               clk    979.4 ps arrival   78.5 ps hold
+``time_gray``                  tclk   3,104.0 ps         26.0 ps hold
                                       arrival
-``scan_in[0]`` to ``[22]``     clk    885.5 ps arrival   87.6 ps hold
-``scan_in[23]``                clk    969.5 ps arrival   68.5 ps hold
-``enq_ready``                  clk    576.0 ps valid     248.7 ps change
-``adv_*``                      clk    439.3 ps valid     176.5 ps change
-``desc_*``                     clk    619.2 ps valid     204.3 ps change
-``scan_out[0]`` to ``[22]``    clk    570.3 ps valid     206.2 ps change
-``scan_out[23]``               tclk   352.6 ps valid     151.3 ps change
+``scan_in[0]`` to ``[22]``     clk    863.9 ps arrival   80.1 ps hold
+``scan_in[23]``                clk    974.9 ps arrival   69.2 ps hold
+``enq_ready``                  clk    529.2 ps valid     236.4 ps change
+``adv_*``                      clk    433.4 ps valid     174.8 ps change
+``desc_*``                     clk    637.0 ps valid     202.4 ps change
+``scan_out[0]`` to ``[22]``    clk    570.9 ps valid     207.0 ps change
+``scan_out[23]``               tclk   342.4 ps valid     146.6 ps change
 =============================  =====  =================  =================
 
-The view check of 3.4 fails four of its 47 checks: the functional and shift
-models at SS and TT read the hold of ``scan_in[16]`` more optimistic than the
-flat block, by 3.74 ps at SS and 3.71 ps at TT, against the bound of 3.0 ps
-of section 3.3, and at FF by less than the bound (run r34). A top that takes
-the hold of that port from the models should keep 1 ps more margin there.
+The view check of 3.4.1 passes all 47 checks. Its models read at most
+2.44 ps more slack than the flat block (``scan_in[21]`` hold at TT) and at
+most 3.04 ps less (``scan_in[21]`` setup at FF), within the bounds of section
+3.3 (run r36).
 
 15.2 What changes for the chip
 ==============================
 
-A top that places 2.5 places 3.4 in the same places, with the same pins, pin
-order and LEF abstract. It takes the timing models, port windows (section
-15.1), netlists, SPEF and GDS of 3.4, runs ``clk`` at 1.000 ns, and builds its
-tree and hold repair again from the 3.4 models. The port budgets of the top
-are the shares of the period of section 3.2 at 1 GHz: 650 ps outside for the
-grant and advertisement ports, 450 ps for the enqueue inputs, ``enq_ready``
-and ``time_gray``, and 400 ps for the descriptor outputs. The other figures
-that change are listed below against release 2.5. The insertion delays are
-those of the models, with an ideal clock edge at the pin.
+A top that places 2.5.1 places 3.4.1 in the same places, with the same pins,
+pin order and LEF abstract. It takes the timing models, port windows
+(section 15.1), netlists, SPEF and GDS of 3.4.1, runs ``clk`` at 1.000 ns,
+and builds its tree and hold repair again from the 3.4.1 models. The port
+budgets of the top are the shares of the period of section 3.2 at 1 GHz:
+650 ps outside for the grant and advertisement ports, 450 ps for the enqueue
+inputs, ``enq_ready`` and ``time_gray``, and 400 ps for the descriptor
+outputs. The other figures that change are listed below against release
+2.5.1. The insertion delays are those of the models, with an ideal clock
+edge at the pin.
 
-==============================================  ==================  ===================
-Figure                                          Release 3.4 (r34)   Release 2.5 (r34)
-==============================================  ==================  ===================
-``clk`` period                                  1.000 ns            1.1198 ns
-insertion delay of ``clk``, SS                  145.8-180.4 ps      149.5-185.6 ps
-insertion delay of ``clk``, TT                  111.4-137.2 ps      114.0-142.1 ps
-insertion delay of ``clk``, FF                  92.0-113.2 ps       94.2-117.2 ps
-insertion delay of ``tclk``, SS                 50.6-54.8 ps        47.6-51.3 ps
-insertion delay of ``tclk``, TT                 39.1-42.6 ps        37.3-40.1 ps
-insertion delay of ``tclk``, FF                 32.5-35.5 ps        31.4-33.8 ps
-leakage of the TT model                         1.375 mW            1.361 mW
-power at TT with the hot-spot workload          76.0 mW (estimate)  67.9 mW (estimate)
-static drop of the block, VDD / VSS             1.52% / 0.80%       1.36% / 0.71%
-SLVT share of the standard cells                13.68%              11.19%
-==============================================  ==================  ===================
+==============================================  ====================  ====================
+Figure                                          Release 3.4.1 (r36)   Release 2.5.1 (r36)
+==============================================  ====================  ====================
+``clk`` period                                  1.000 ns              1.1198 ns
+insertion delay of ``clk``, SS                  150.0-183.6 ps        150.6-189.7 ps
+insertion delay of ``clk``, TT                  113.8-139.7 ps        114.0-144.2 ps
+insertion delay of ``clk``, FF                  93.2-115.0 ps         91.8-118.5 ps
+insertion delay of ``tclk``, SS                 51.0-54.5 ps          47.6-51.3 ps
+insertion delay of ``tclk``, TT                 39.3-42.2 ps          37.3-40.1 ps
+insertion delay of ``tclk``, FF                 32.6-35.2 ps          31.4-33.8 ps
+leakage of the TT model                         1.393 mW              1.368 mW
+power at TT with the hot-spot workload          76.3 mW (estimate)    67.7 mW (estimate)
+static drop of the block, VDD / VSS             1.52% / 0.80%         1.36% / 0.71%
+SLVT share of the standard cells                14.73%                12.78%
+==============================================  ====================  ====================
 
 The drop analysis adds the memory power of the limits (2.8 mW a bank and
 1.68 mW a table at 1 GHz) to each memory's own power at the workload's
 activity. At a pitch of 13.152 um between two blocks and at 1 GHz, the hold
-check of section 8.2 read +15.4 ps of hold at FF after 28 top buffers and
-+367.1 ps of setup at SS (run r34). The routed harness of section 8.1 at the
-same pitch connected the pair through the gap with no router marker and no
-pin shapes closer than their spacing, and read +428.8 ps of setup and
-+51.9 ps of hold at SS with ideal clocks. With the tree builder's default
-tree, not repaired, it misses hold by 82.6 ps on its global routes, so a top
-repairs its tree as in section 8.2. Release 2.5 stays the grade for a chip at
-893 MHz: 3.4 also meets 893 MHz, but its models, windows and leakage are
-those of its own layout, and it has not been signed off at that clock.
+check of section 8.2 read +15.5 ps of hold at FF after 28 top buffers and
++410.6 ps of setup at SS (run r36). The routed harness of section
+8.1 at the same pitch connected the pair through the gap with no router
+marker and no pin shapes closer than their spacing, and read +471.8 ps of
+setup and +51.7 ps of hold at SS with ideal clocks. With the tree builder's
+default tree, not repaired, it misses hold by 93.6 ps on its global routes,
+so a top repairs its tree as in section 8.2.
+Release 2.5.1 stays the grade for a chip at 893 MHz: 3.4.1 also meets
+893 MHz, but its models, windows and leakage are those of its own layout,
+and it has not been signed off at that clock.

@@ -473,6 +473,87 @@ pifo_25,setup_slack_ns,0.057357
 pifo_25,synth_cells,55878
 pifo_25,timed_endpoints,30492
 pifo_25,wire_length_um,401798
+pifo_251,bench_advertise_latency,4
+pifo_251,bench_appends_enqueue_interval,1.5
+pifo_251,bench_appends_grant_interval,1.5
+pifo_251,bench_enqueue_interval,1.0306
+pifo_251,bench_give_way_advertise_cycles,4
+pifo_251,bench_give_way_grant_gap_cycles,13
+pifo_251,bench_give_way_lower_advertise_cycles,25
+pifo_251,bench_grant_interval,1.3345
+pifo_251,bench_hot_enqueue_interval,1.0909
+pifo_251,bench_hot_grant_interval,1.3986
+pifo_251,bench_mark_pair_appended_advertise_cycles,28
+pifo_251,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_251,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_251,bench_mark_pair_first_first_advertise_cycles,29
+pifo_251,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_251,bench_mark_pair_second_first_advertise_cycles,28
+pifo_251,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_251,bench_mark_switch_gap1_later_first_next_advertise_cycles,28
+pifo_251,bench_mark_switch_gap1_next_advertise_cycles,28
+pifo_251,bench_mark_switch_gap2_later_first_next_advertise_cycles,27
+pifo_251,bench_mark_switch_gap2_next_advertise_cycles,27
+pifo_251,bench_mark_switch_gap3_later_first_next_advertise_cycles,26
+pifo_251,bench_mark_switch_gap3_next_advertise_cycles,26
+pifo_251,bench_mark_switch_gap4_later_first_next_advertise_cycles,25
+pifo_251,bench_mark_switch_gap4_next_advertise_cycles,25
+pifo_251,bench_mark_tail_append_first_advertise_cycles,17
+pifo_251,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_251,bench_pairs_enqueue_interval_241_242,1.0147
+pifo_251,bench_pairs_enqueue_interval_241_301,1.0137
+pifo_251,bench_pairs_grant_interval_241_242,1.3486
+pifo_251,bench_pairs_grant_interval_241_301,1.3559
+pifo_251,bench_pass_advertise_cycles,61
+pifo_251,bench_pass_behind_advertise_cycles,119
+pifo_251,bench_pass_behind_grant_gap_cycles,60
+pifo_251,bench_pass_below_advertise_cycles,25
+pifo_251,bench_pass_below_grant_gap_cycles,12
+pifo_251,bench_pass_below_stop_advertise_cycles,25
+pifo_251,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_251,bench_pass_below_stop_grant_gap_cycles,21
+pifo_251,bench_pass_busy_advertise_cycles,23
+pifo_251,bench_pass_busy_behind_advertise_cycles,645
+pifo_251,bench_pass_busy_grant_gap_cycles,260
+pifo_251,bench_pass_grant_gap_cycles,11
+pifo_251,bench_pass_many_advertise_cycles,89
+pifo_251,bench_pass_many_grant_gap_cycles,11
+pifo_251,bench_pass_same_above_advertise_cycles,66
+pifo_251,bench_pass_same_above_grant_gap_cycles,16
+pifo_251,bench_pass_same_advertise_cycles,32
+pifo_251,bench_pass_same_bucket_advertise_cycles,64
+pifo_251,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_251,bench_pass_same_grant_gap_cycles,22
+pifo_251,bench_pass_soon_advertise_cycles,0
+pifo_251,bench_pass_soon_grant_gap_cycles,11
+pifo_251,bench_reach_advertise_cycles,61
+pifo_251,bench_reach_below_advertise_cycles,61
+pifo_251,bench_reach_below_grant_gap_cycles,11
+pifo_251,bench_reach_grant_gap_cycles,11
+pifo_251,bench_refill_grant_interval,1.5
+pifo_251,bench_refill_interval,1.5025
+pifo_251,bench_relist_races_out_of_order,0
+pifo_251,bench_sparse_enqueue_interval,1.2295
+pifo_251,bench_sparse_grant_interval,1.5
+pifo_251,bench_walk_enqueue_100_advertise_cycles,4
+pifo_251,bench_walk_enqueue_20_advertise_cycles,4
+pifo_251,bench_walk_enqueue_40_advertise_cycles,4
+pifo_251,bench_walk_enqueue_60_advertise_cycles,4
+pifo_251,bench_walk_enqueue_80_advertise_cycles,4
+pifo_251,cell_area_um2,7258.06
+pifo_251,core_area_um2,18754.8
+pifo_251,die_area_um2,19991.6
+pifo_251,die_aspect,1.6
+pifo_251,excepted_endpoints,81
+pifo_251,exceptions,17
+pifo_251,hold_slack_ns,0.011462
+pifo_251,max_delays_ns,1.1198
+pifo_251,period_ns,1.1198
+pifo_251,power_mw,67.7314
+pifo_251,setup_slack_ns,0.049624
+pifo_251,synth_cells,55878
+pifo_251,timed_endpoints,30492
+pifo_251,wire_length_um,403520
 pifo_31,bench_advertise_latency,4
 pifo_31,bench_appends_enqueue_interval,1.5
 pifo_31,bench_appends_grant_interval,1.5
@@ -702,6 +783,87 @@ pifo_34,setup_slack_ns,0.040639
 pifo_34,synth_cells,55693
 pifo_34,timed_endpoints,30492
 pifo_34,wire_length_um,408754
+pifo_341,bench_advertise_latency,4
+pifo_341,bench_appends_enqueue_interval,1.5
+pifo_341,bench_appends_grant_interval,1.5
+pifo_341,bench_enqueue_interval,1.0235
+pifo_341,bench_give_way_advertise_cycles,4
+pifo_341,bench_give_way_grant_gap_cycles,13
+pifo_341,bench_give_way_lower_advertise_cycles,25
+pifo_341,bench_grant_interval,1.3345
+pifo_341,bench_hot_enqueue_interval,1.0909
+pifo_341,bench_hot_grant_interval,1.3986
+pifo_341,bench_mark_pair_appended_advertise_cycles,28
+pifo_341,bench_mark_pair_appended_late_advertise_cycles,32
+pifo_341,bench_mark_pair_appended_third_advertise_cycles,19
+pifo_341,bench_mark_pair_first_first_advertise_cycles,29
+pifo_341,bench_mark_pair_first_first_third_advertise_cycles,16
+pifo_341,bench_mark_pair_second_first_advertise_cycles,28
+pifo_341,bench_mark_pair_second_first_third_advertise_cycles,16
+pifo_341,bench_mark_switch_gap1_later_first_next_advertise_cycles,28
+pifo_341,bench_mark_switch_gap1_next_advertise_cycles,28
+pifo_341,bench_mark_switch_gap2_later_first_next_advertise_cycles,27
+pifo_341,bench_mark_switch_gap2_next_advertise_cycles,27
+pifo_341,bench_mark_switch_gap3_later_first_next_advertise_cycles,26
+pifo_341,bench_mark_switch_gap3_next_advertise_cycles,26
+pifo_341,bench_mark_switch_gap4_later_first_next_advertise_cycles,25
+pifo_341,bench_mark_switch_gap4_next_advertise_cycles,25
+pifo_341,bench_mark_tail_append_first_advertise_cycles,17
+pifo_341,bench_mark_tail_refill_first_advertise_cycles,19
+pifo_341,bench_pairs_enqueue_interval_241_242,1.0121
+pifo_341,bench_pairs_enqueue_interval_241_301,1.016
+pifo_341,bench_pairs_grant_interval_241_242,1.3491
+pifo_341,bench_pairs_grant_interval_241_301,1.3482
+pifo_341,bench_pass_advertise_cycles,61
+pifo_341,bench_pass_behind_advertise_cycles,119
+pifo_341,bench_pass_behind_grant_gap_cycles,60
+pifo_341,bench_pass_below_advertise_cycles,25
+pifo_341,bench_pass_below_grant_gap_cycles,11
+pifo_341,bench_pass_below_stop_advertise_cycles,25
+pifo_341,bench_pass_below_stop_behind_advertise_cycles,17
+pifo_341,bench_pass_below_stop_grant_gap_cycles,21
+pifo_341,bench_pass_busy_advertise_cycles,23
+pifo_341,bench_pass_busy_behind_advertise_cycles,645
+pifo_341,bench_pass_busy_grant_gap_cycles,260
+pifo_341,bench_pass_grant_gap_cycles,11
+pifo_341,bench_pass_many_advertise_cycles,91
+pifo_341,bench_pass_many_grant_gap_cycles,11
+pifo_341,bench_pass_same_above_advertise_cycles,68
+pifo_341,bench_pass_same_above_grant_gap_cycles,16
+pifo_341,bench_pass_same_advertise_cycles,32
+pifo_341,bench_pass_same_bucket_advertise_cycles,64
+pifo_341,bench_pass_same_bucket_grant_gap_cycles,22
+pifo_341,bench_pass_same_grant_gap_cycles,22
+pifo_341,bench_pass_soon_advertise_cycles,0
+pifo_341,bench_pass_soon_grant_gap_cycles,12
+pifo_341,bench_reach_advertise_cycles,61
+pifo_341,bench_reach_below_advertise_cycles,61
+pifo_341,bench_reach_below_grant_gap_cycles,11
+pifo_341,bench_reach_grant_gap_cycles,11
+pifo_341,bench_refill_grant_interval,1.5
+pifo_341,bench_refill_interval,1.5025
+pifo_341,bench_relist_races_out_of_order,0
+pifo_341,bench_sparse_enqueue_interval,1.2295
+pifo_341,bench_sparse_grant_interval,1.5
+pifo_341,bench_walk_enqueue_100_advertise_cycles,4
+pifo_341,bench_walk_enqueue_20_advertise_cycles,4
+pifo_341,bench_walk_enqueue_40_advertise_cycles,4
+pifo_341,bench_walk_enqueue_60_advertise_cycles,4
+pifo_341,bench_walk_enqueue_80_advertise_cycles,4
+pifo_341,cell_area_um2,7402.59
+pifo_341,core_area_um2,18754.8
+pifo_341,die_area_um2,19991.6
+pifo_341,die_aspect,1.6
+pifo_341,excepted_endpoints,81
+pifo_341,exceptions,17
+pifo_341,hold_slack_ns,0.011656
+pifo_341,max_delays_ns,1
+pifo_341,period_ns,1
+pifo_341,power_mw,76.2632
+pifo_341,setup_slack_ns,0.038271
+pifo_341,synth_cells,55693
+pifo_341,timed_endpoints,30492
+pifo_341,wire_length_um,412346
 pifo_eco1,bench_advertise_latency,4
 pifo_eco1,bench_appends_enqueue_interval,1.5
 pifo_eco1,bench_appends_grant_interval,1.5
