@@ -2,16 +2,20 @@
 Kirkjufell-PIFO release notes
 ==============================================================================
 
-Releases 3.4, 2.5 and 1.5 of the ``pifo`` block are the releases to take
-(section 14). They carry the RTL of release 1.1.1 with four patches, the
-first of which mends three faults of every earlier release, the second eight
-faults of the window that the first added, the third three more and the
-fourth two more of the window: 3.4 for a chip that clocks the block at 1 GHz
-in the compact footprint, 2.5 for the compact footprint at 893 MHz, and 1.5
-for a chip that keeps the outline and pins of 1.0. The releases below are no
-longer offered, because each carries some of those faults, and their
-sections stay as the record of their release. Releases 3.3, 2.4 and 1.4 are
-commit 72c5c97 (section 13), releases 3.2, 2.3 and 1.3 commit 0205307
+Releases 3.4.1, 2.5.1 and 1.5 of the ``pifo`` block are the releases to
+take (sections 14 and 15). They carry the RTL of release 1.1.1 with four
+patches, the first of which mends three faults of every earlier release, the
+second eight faults of the window that the first added, the third three more
+and the fourth two more of the window: 3.4.1 for a chip that clocks the
+block at 1 GHz in the compact footprint, 2.5.1 for the compact footprint at
+893 MHz, and 1.5 for a chip that keeps the outline and pins of 1.0. Releases
+3.4.1 and 2.5.1 hold the RTL of 3.4 and 2.5 and replace their layouts and
+views, whose timing models read the hold of some scan inputs more
+optimistic than the block beyond the bound of the view check (section 15).
+The releases below are no longer offered, because each carries some of
+those faults, and their sections stay as the record of their release.
+Releases 3.4 and 2.5 are commit 235318b (section 14), releases 3.3, 2.4 and
+1.4 commit 72c5c97 (section 13), releases 3.2, 2.3 and 1.3 commit 0205307
 (section 12), and releases 3.1, 2.2 and 1.2 commit 4a87645 (section 11).
 
 Release 3.0 of the ``pifo`` block is commit a71ccb0 (section 9). It is the
@@ -1034,6 +1038,8 @@ d8d9c4a   ``.ci/run``, clean clone, with   974 s                   21 of 21
 990354c   ``.ci/run``, clean clone, alone  859 s                   21 of 21
 235318b   ``.ci/run``, clean clone, with   496 s                   21 of 21
           view checks beside it
+071fe09   ``.ci/run``, clean clone, with   638 s                   21 of 21
+          the release run r37 beside it
 ========  ===============================  ======================  ============
 
 Up to commit aed19df the command could run over its aim. From commit 8f84b49
@@ -1691,7 +1697,8 @@ input of the layout or of the views.
   ``SHIFT`` above 0, an entry evicted while the window is in use can fall
   behind a window element of its bucket with a higher rank.
 * The view checks of 2.5 and 3.4 fail on the hold that their models read at
-  scan inputs (section 14.3).
+  scan inputs (section 14.3). Releases 2.5.1 and 3.4.1 replace them and pass
+  (section 15).
 * Releases 2.5 and 3.4 start at 65.7% and 65.8% of the core of the frozen
   outline of 2.0, fixed at 63%, and are placed at 71.6% and 71.9% against
   the limit of 72%, with the placer's target density at 0.68. Release 1.5
@@ -1701,3 +1708,109 @@ input of the layout or of the views.
 * Open from 1.2 and unchanged: a second list occupied below the engine while
   the quick list holds an unread element costs a reload, three hot lists ran
   only in a probe, and the items of section 11.5 from 2.1 and 3.0.
+
+
+------------------------------------------------------------------------------
+15. Releases 2.5.1 and 3.4.1
+------------------------------------------------------------------------------
+
+Releases 2.5.1 and 3.4.1 of the ``pifo`` block hold the RTL of releases 2.5
+and 3.4 and replace their layouts and views in the same footprint, with the
+same outline, pins, pin order and LEF abstract. Release 1.5 stands as it is
+(section 14). Each working build gave SIGNOFF PASS with ``--record`` (run
+r36).
+
+15.1 Reason
+===========
+
+The view checks of 2.5 and 3.4 failed: their timing models read the hold of
+``scan_in[20]`` and ``scan_in[2]`` (2.5, up to 3.21 ps at SS) and of
+``scan_in[16]`` (3.4, up to 3.74 ps at SS and TT) more optimistic than the
+flat block, against the bound of 3.0 ps of the integration notes, section
+3.3. The south pins of the footprint stand over bank 4, so the port buffer
+of each stands on the far side of the bank, and the net from the pin runs
+about 48 um across it. The model takes that wire into its arcs as driven
+from an ideal source at the pin, while the top drives the block through it,
+so the two read the wire's delay and slew differently. Some of these ports
+had as their only buffer one that timed placement had put in, and the steps
+after placement had moved other port buffers up to 40 um off their pins
+(run r36).
+
+15.2 What changed
+=================
+
+* The port buffer of each of the 49 signal ports whose pins stand over bank 4
+  stands at the far edge of the bank and is fixed there once placement has
+  legalized it. Where a buffer stood alone on such a port's net, it is that
+  buffer, moved to the pin and given the port buffer's master, so no cell is
+  added (commit 9be3db4).
+* The nets from those pins, and that of ``clk``, run on M6 and M7, whose
+  wires have 12 and 13 ohm/um against 19 on M5 (commits dedadb0 and
+  282d113).
+* Both are settings of the compact layouts (``flow/settings_compact.tcl``),
+  so releases 1.0 and 1.5 gave the same DEF, netlist, database and GDS as
+  before.
+* The sign-off configurations are ``signoff/pifo_251.toml`` and
+  ``signoff/pifo_341.toml``, with the limits, modes, crossings and goals of
+  2.5 and 3.4, and the integration notes give the windows of 2.5.1 and 3.4.1
+  in sections 14.1 and 15.1.
+
+15.3 Sign-off of the working builds
+===================================
+
+Each working build gave SIGNOFF PASS with ``--record`` (run r36), and its own
+checks passed. The figures are listed below, with those of 3.4 and 2.5 from
+run r34.
+
+==============================  ===================  =====================  =====================
+Figure                          Specification        3.4.1 (r36), 3.4       2.5.1 (r36), 2.5
+==============================  ===================  =====================  =====================
+Clock ``clk``                   893 MHz, 1 GHz       1.000 ns               1.1198 ns
+                                (3.4.1)
+Setup slack, func / shift, SS   >= 0                 +38.3 / +689 ps;       +49.6 / +822 ps;
+                                                     +40.6 / +689 ps        +57.4 / +835 ps
+Hold slack, func / shift, FF    >= 0                 +11.7 / +11.7 ps;      +11.5 / +11.5 ps;
+                                                     +11.9 / +11.9 ps       +12.0 / +12.0 ps
+Standard-cell area              (reported)           7,402.6 um2;           7,258.1 um2;
+                                                     7,351.8 um2            7,240.8 um2
+Standard cells                  about 49,000         64,573; 64,300         63,065; 62,935
+Placed utilization              <= 72% (the          71.9%; 71.9%           71.6%; 71.6%
+                                floorplan check)
+SLVT share                      <= 32%               14.73%; 13.68%         12.78%; 11.19%
+Clock slew, TT                  <= 60 ps             22.8 ps; 23.5 ps       28.7 ps; 26.4 ps
+Port skew, func, SS             within limit         9.8 ps; 9.3 ps         10.9 ps; 8.4 ps
+Power, TT, workload             (reported)           76.3 mW; 76.0 mW       67.7 mW; 67.9 mW
+                                                     (estimates)            (estimates)
+Leakage, TT                     (reported)           1.402 mW; 1.382 mW     1.375 mW; 1.366 mW
+Static drop, worst rail         <= 3% per rail       1.52%; 1.52%           1.36%; 1.36%
+Router and DRC markers          0                    0 and 0                0 and 0
+Coverage, lines / branches      >= 90%               99.9% / 99.2%          99.9% / 99.2%
+Mutants                         (limits)             30 of 30, 19 of 20     30 of 30, 19 of 20
+View checks passed              all                  47 of 47; 43 of 47     48 of 48; 46 of 48
+==============================  ===================  =====================  =====================
+
+The bench, the rate goals and the cells after synthesis are those of 3.4 and
+2.5, whose RTL the releases hold. The refill-rate bench gives 0.977 refills a
+cycle with one-element buckets in separate words, and the spares of 2.5.1
+and 3.4.1 stay within their reach (``make compact-checks``, ``make
+grade-checks``).
+
+15.4 Views
+==========
+
+Releases 2.5.1 and 3.4.1 keep the LEF and pin order of 2.0 byte for byte.
+The view check of 2.5.1 passes all 48 checks and that of 3.4.1 all 47. Their
+models read at most 2.28 ps and 2.44 ps more slack than the flat block and
+at most 3.15 ps and 3.04 ps less, against the bounds of 3.0 ps and 25 ps
+(integration notes, section 3.3). Sixteen windows of 2.5.1 are tighter than
+those of 2.0, each inside the budget of the specification (integration
+notes, section 14.1). At 13.152 um between two blocks, the hold check at a
+top read +15.8 ps at FF after 63 top buffers for 2.5.1 and +15.5 ps after 28
+for 3.4.1, and the routed harness of each had no router marker and no pin
+clash (run r36).
+
+15.5 Open
+=========
+
+* The items of section 14.5 stand for 1.5, 2.5.1 and 3.4.1, but for the view
+  checks of 2.5 and 3.4, which 2.5.1 and 3.4.1 pass.

@@ -1245,7 +1245,9 @@ chains of 297 or 298 and of 296 flops (run r33).
 
 The patch of 1.5 adds one register on ``clk``, the mark that an unlink keeps
 (section 4.5). Releases 2.5 and 3.4 hold 7,122 flops on ``clk`` and release
-1.5 holds 7,087, on chains of 297 or 298 and of 296 or 297 flops (run r34).
+1.5 holds 7,087, on chains of 297 or 298 and of 296 or 297 flops (run r34),
+and releases 2.5.1 and 3.4.1 hold the same 7,122 on chains of 297 or 298
+(run r36).
 
 18.10 Static drop
 =================

@@ -54,6 +54,8 @@ r34   8b70949, 3.4 layout    SIGNOFF PASS      +40.6 ps   0    +11.9 ps  0      
 r34   8b70949, 2.5 layout    SIGNOFF PASS      +57.4 ps   0    +12.0 ps  0         0    7,241 um2
 r34   8b70949, 1.5 layout    SIGNOFF PASS      +52.7 ps   0    +11.6 ps  0         0    7,132 um2
 r35   235318b, release run   SIGNOFF PASS x4   +40.6 ps   0    +11.6 ps  0         0    see record
+r36   9be3db4, 3.4.1 layout  SIGNOFF PASS      +38.3 ps   0    +11.7 ps  0         0    7,403 um2
+r36   9be3db4, 2.5.1 layout  SIGNOFF PASS      +49.6 ps   0    +11.5 ps  0         0    7,258 um2
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -157,11 +159,17 @@ The records:
   releases 1.5, 2.5 and 3.4 laid out and signed off with ``--record``, their
   own checks, views, hold checks and routed harnesses, probes of the unlink
   hold and of the refill burst at ``FRONT_BANKS`` = 8, CI on a clean clone,
-  and two clean builds of each, with ``grade34_layout.png``
-  (``make grade-pictures``).
+  and two clean builds of each. Its picture of 3.4 was replaced by that of
+  3.4.1 (run r36).
 * ``r35_release_1_5_2_5_3_4.rst``: the release run of 1.0, 1.5, 2.5 and 3.4
   from a clean checkout of commit 235318b (four configurations SIGNOFF PASS,
   the same files as the working builds).
+* ``r36_releases_2_5_1_3_4_1.rst``: the hold error of the timing models of
+  2.5 and 3.4 at scan inputs traced, four layout trials, releases 2.5.1 and
+  3.4.1 laid out and signed off with ``--record``, their own checks, views,
+  hold checks and routed harnesses, and CI on a clean clone, with
+  ``grade341_layout.png`` (the routed layout of 3.4.1, ``final.png`` of
+  ``make grade``).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and
@@ -178,8 +186,9 @@ releases 1.3, 2.3 and 3.2 recorded in run r31, and those of ``pifo_14``,
 ``pifo_24`` and ``pifo_33`` the figures that the sign-offs of releases 1.4,
 2.4 and 3.3 recorded in run r33, and those of ``pifo_15``, ``pifo_25`` and
 ``pifo_34`` the figures that the sign-offs of releases 1.5, 2.5 and 3.4
-recorded in run r34. Later sign-off runs are compared against
-them. Run r10
+recorded in run r34, and those of ``pifo_251`` and ``pifo_341`` the figures
+that the sign-offs of releases 2.5.1 and 3.4.1 recorded in run r36. Later
+sign-off runs are compared against them. Run r10
 reproduced the layout of release 1.0.
 
 The cell area of r03 counts taps and fill-free standard cells as the flow
