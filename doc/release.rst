@@ -1809,8 +1809,23 @@ top read +15.8 ps at FF after 63 top buffers for 2.5.1 and +15.5 ps after 28
 for 3.4.1, and the routed harness of each had no router marker and no pin
 clash (run r36).
 
-15.5 Open
+15.5 Release run
+================
+
+One ``make signoff`` from a clean checkout of commit 071fe09, with an empty
+build folder and an empty ``HOME`` (run r37), gave SIGNOFF PASS for ``pifo``
+and ``pifo_15`` with every recorded figure matched, and their own checks and
+views passed (44 of 44 and 48 of 48). It gave SIGNOFF PASS for ``pifo_251`` too. The DEF, netlist, database and GDS of
+1.0, 1.5 and 2.5.1 equal those of the working builds, and a third clean
+clone gave those of 3.4.1 with ``make grade``. The run had not reached the
+sign-off of 3.4.1 when the work landed, so the release run of 3.4.1 is not
+complete; its working build's sign-off, own checks and views passed (run
+r36). Releases 2.5.1 and 3.4.1 are commit 071fe09.
+
+15.6 Open
 =========
+
+* The release run of section 15.5 did not reach the sign-off of 3.4.1.
 
 * The items of section 14.5 stand for 1.5, 2.5.1 and 3.4.1, but for the view
   checks of 2.5 and 3.4, which 2.5.1 and 3.4.1 pass.

@@ -56,6 +56,7 @@ r34   8b70949, 1.5 layout    SIGNOFF PASS      +52.7 ps   0    +11.6 ps  0      
 r35   235318b, release run   SIGNOFF PASS x4   +40.6 ps   0    +11.6 ps  0         0    see record
 r36   9be3db4, 3.4.1 layout  SIGNOFF PASS      +38.3 ps   0    +11.7 ps  0         0    7,403 um2
 r36   9be3db4, 2.5.1 layout  SIGNOFF PASS      +49.6 ps   0    +11.5 ps  0         0    7,258 um2
+r37   071fe09, release run   PASS x3, partial  n/a        n/a  n/a       n/a       n/a  see record
 ====  =====================  ================  =========  ===  ========  ========  ===  ==========
 
 The records:
@@ -170,6 +171,10 @@ The records:
   hold checks and routed harnesses, and CI on a clean clone, with
   ``grade341_layout.png`` (the routed layout of 3.4.1, ``final.png`` of
   ``make grade``).
+* ``r37_release_run_2_5_1_3_4_1.rst``: the release run from a clean checkout
+  of commit 071fe09, which had not reached the sign-off of 3.4.1 when the
+  work landed, and a clean build of 3.4.1 (the same files as the working
+  builds).
 
 ``signoff.csv`` holds the figures that the sign-off run on the layout of
 commit ee6c100 recorded with ``--record`` for ``pifo`` (release 1.0), and

@@ -23,7 +23,10 @@ every earlier release and thirteen of the window that the first patch added
 | 1.5 | keeps the outline and pins of 1.0 | outline, macro places and pins of 1.0 | 893 MHz |
 
 The working builds of the three gave SIGNOFF PASS for `pifo_341` and
-`pifo_251` (run r36) and `pifo_15` (run r34). Releases 2.5.1
+`pifo_251` (run r36) and `pifo_15` (run r34). A `make signoff` from a clean
+checkout of commit 071fe09 (run r37) gave SIGNOFF PASS for 1.0, 1.5 and 2.5.1
+and the same DEF, netlist, database and GDS for all four; it had not
+reached the sign-off of 3.4.1 when the work landed. Releases 2.5.1
 and 3.4.1 hold the RTL of 2.5 and 3.4 and replace their layouts and views:
 the port buffers of the ports over bank 4 stand at the bank's far edge,
 fixed there, and their nets run on M6 and M7, so that the timing models read
@@ -85,7 +88,7 @@ project's own checks of the same builds.
 | Coverage, lines / branches | at least 90% | 99.9% / 99.2% | 99.9% / 99.2% | 99.9% / 99.2% |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Final netlist against the RTL | equivalent | equivalent (patched RTL) | equivalent (patched RTL) | equivalent (patched RTL) |
-| Two clean builds | the same files | DEF, netlist, database and GDS identical (r34, and the release run r35) | identical (r34, r35) | identical (r34, r35) |
+| Two clean builds | the same files | DEF, netlist, database and GDS identical (r36 and a clean clone in r37) | identical (r36, the release run r37) | identical (r34, r35, r37) |
 
 Figures on paths through the memories rest on their typical-only views and are
 estimates. The commit of each run is given in its record. The block is one
